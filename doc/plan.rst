@@ -302,21 +302,25 @@ The height then follows from 53% utilization.
 The top is sized from the partition.
 The stack height is four partitions and three 40 µm channels, the die width is the partition, one 40 µm channel and the east strip, and the height follows from the 1.6:1 ratio.
 
+Both outlines were frozen at the RTL freeze, at the figures in the table below, and they are now limits of the specification (die area at most 1,848,000 µm² for the partition and 14,288,000 µm² for the top).
+The floorplan scripts still make the derivation above, but only as a check that the frozen core holds the SRAM row and the partition stack, and the partition's utilization is then judged after placement by our own check against the 53% target.
+
 The plan estimated about 350,000 µm² of cells a partition at ``HOLD_DEPTH`` 8, a 2800 x 460 µm partition and a die of about 3700 x 2310 µm.
 The trial synthesis set ``HOLD_DEPTH`` to 4, the depth nearest 16,000 cells, and the RTL came out larger than planned, so the outline grew.
 The allowance for the tree and repair is the growth measured from synthesis to the final layout in the first full pass, 1.093.
-The figures below are from the third full pass of both levels (run record *Trial synthesis and the holding FIFO depth*).
+The figures below are from the third full pass of both levels, on the sources of commit a2ae28c (run record *Trial synthesis and the holding FIFO depth*).
+*Size by unit* at the end of this section breaks them down by unit and adds the block's totals.
 
 ==================================  ======================================  ======================================
 Item                                Plan estimate                           As built
 ==================================  ======================================  ======================================
 ``HOLD_DEPTH``                      8                                       4
 cells of a partition (synthesis)    16,000                                  27,089 (5,688 registers)
-cell area, scan flops counted       about 350,000 µm²                       585,545 µm² (639,752 µm² final)
+cell area, scan flops counted       about 350,000 µm²                       585,545 µm² (635,965 µm² final)
 partition core                      about 2790 x 451 µm                     2784.00 x 653.94 µm (173 rows)
 partition outline                   about 2800 x 460 µm                     2793.6 x 661.5 µm
 utilization, final layout           53%                                     52.2%
-cells of the top (synthesis)        14,000                                  13,209 (4,723 registers)
+cells of the top (synthesis)        14,000                                  13,201 (4,723 registers)
 stack of four groups                about 1960 µm                           2766 µm (4 x 661.5 + 3 x 40)
 die                                 about 3700 x 2310 µm                    4778.4 x 2990.0 µm
 ==================================  ======================================  ======================================
@@ -350,6 +354,180 @@ Level           Signal layers                       Power
 In the partition, Metal5 crosses the SRAMs for signals, and Metal5 straps also cross the SRAMs' Metal4 supply pins.
 At the top, TopMetal1 and TopMetal2 carry only power: a signal on TopMetal1 next to the ring left a spacing fault in the first pass, and Metal5 has room for the top's few long wires. Metal5 straps cross the lane SRAMs' supply pins as in the partition.
 The supply comes from the core ring through six taps per rail, three on the north edge and three on the south edge.
+
+Size by unit
+~~~~~~~~~~~~
+
+The plan sized the levels, not their units.
+It expected 16,000 cells in a partition and 14,000 at the top, about 78,000 placed cells for the block, and the review counted about 2,070 flops a partition (*Analcime-TSB design review*, R9).
+The top came out close to its estimate, while the partition has 1.7 times the cells and 2.7 times the flops.
+The tables below show where the cells are, so that each departure can be traced to the logic that causes it.
+
+Synthesis keeps the hierarchy only in the names of registers, clock gates and macros, and it names every other cell afresh.
+The script gives such a cell to the unit whose registers, clock gates or macros it feeds, through other renamed cells.
+A cell that feeds a unit and that unit's parent goes to the deeper unit, and a cell that feeds several units goes to the one unit that drives it, since it is then that unit's output logic with several readers.
+What is left stays in the row ``glue``, together with the registers of the level itself.
+Generate blocks (``g_link[*]``, ``g_buffer[*]``) are not a level of their own, and ``Copies`` counts the instances merged in a row.
+Areas are the Liberty cell areas at the slow corner, before the scan swap.
+The outline script takes the cells' LEF footprints instead, in which ``sg13g2_a22oi_1`` is 0.04 µm² larger, so it counts 250 µm² more in a partition.
+
+The two tables below are generated by ``flow/checks/unit_sizes.py`` from the synthesized netlists of the third full pass (commit a2ae28c), with ``HOLD_DEPTH`` at 4.
+They are made without the Makefile by
+
+.. code-block:: text
+
+   python3 flow/checks/unit_sizes.py \
+       --liberty $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+       --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+       --split 'g_link[*].u_link' --split u_compactor build/flow-group/synth/link_group.v
+
+and for the top by the same line with ``--black-box link_group build/flow-top3/synth/tsb_top.v`` in place of the last three arguments.
+The script fails on a file that it cannot read or parse, on a cell that no Liberty file holds, and when its rows do not add up to the whole netlist.
+
+Partition, ``link_group``:
+
+=======================================  ======  ======  =========  ==========
+Unit                                     Copies   Cells  Registers  Area (µm²)
+=======================================  ======  ======  =========  ==========
+g_link[*].u_link                              4     311         88       6,373
+g_link[*].u_link.u_clock_gate                 4      28          0         385
+g_link[*].u_link.u_decoder                    4     522        196      12,850
+g_link[*].u_link.u_hold                       4   5,564        968      88,057
+g_link[*].u_link.u_input                      4     268        264      12,969
+g_link[*].u_link.u_resync                     4   1,560        328      27,522
+g_link[*].u_link.u_writer                     4   3,363        968      67,405
+g_link[*].u_sram                              4     128        128       6,271
+u_bist                                        1     366         46       5,267
+u_bist_clock_gate                             1       3          0          47
+u_compactor                                   1   2,463        435      41,344
+u_compactor.u_clock_gate                      1      19          0         221
+u_compactor.u_packer                          1   8,405      1,659     140,939
+u_compactor.u_reader                          1   1,818        223      27,000
+u_config                                      1      37         24       1,301
+u_progress                                    1   2,176        357      33,173
+u_reset                                       1       7          2         136
+glue                                                 51          2         511
+standard cells                                   27,089      5,688     471,771
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
+total                                            27,093      5,688   1,074,372
+=======================================  ======  ======  =========  ==========
+
+Of the 21,395 renamed cells of the partition, 18,340 feed one unit only, 2,544 feed a unit and its parent, 470 go to the unit that drives them, and 41 stay in ``glue``.
+
+Top, ``tsb_top``, with the four groups as black boxes:
+
+=======================================  ======  ======  =========  ==========
+Unit                                     Copies   Cells  Registers  Area (µm²)
+=======================================  ======  ======  =========  ==========
+g_buffer[*].u_segment_buffer                  4   4,172      2,352     134,804
+u_bist_gate                                   1       4          0          53
+u_clock_mux_g0                                1       1          0          20
+u_clock_mux_g1                                1       1          0          20
+u_clock_mux_g2                                1       1          0          20
+u_clock_mux_g3                                1       1          0          20
+u_clock_mux_top                               1       1          0          20
+u_downlink_decoder                            1     124         47       2,940
+u_lane0_fifo                                  1   1,040        498      29,689
+u_lane0_framer                                1   2,084        175      29,597
+u_lane1_fifo                                  1   1,039        498      29,671
+u_lane1_framer                                1   2,025        175      29,020
+u_march_bist                                  1     371         46       5,294
+u_reset_sync                                  1       4          2         125
+u_size_report_table                           1     719        544      29,148
+u_watermark_tracker                           1   1,298        120      16,905
+glue                                                316        266      13,479
+standard cells                                   13,201      4,723     320,825
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
+link_group (black box)                                4
+total                                            13,209      4,723     923,425
+=======================================  ======  ======  =========  ==========
+
+Of the 8,392 renamed cells of the top, 6,567 feed one unit only, 19 feed a unit and its parent, 1,774 go to the unit that drives them, and 32 stay in ``glue``.
+
+The plan gave no figure for a unit, so the tables below set each unit's content in the plan beside what sets its size as built.
+Counts are for one copy.
+Most of the combinational cells in the storage units are enable multiplexers (an ``a22oi`` and an inverter for each bit), because the kit has no flop with an enable.
+
+=========================  ===============================  ==============================================================
+Unit (partition)           Plan                             As built
+=========================  ===============================  ==============================================================
+``u_input``                two register stages              66 flops, as planned
+``u_decoder``              classifies words                 49 flops; it also adds the link's offset to every marker,
+                                                            which the plan gave to the resynchronizer
+``u_resync``               local and global epoch, window   82 flops (L, E, the hit's rebuilt epoch and payload), with the
+                                                            window arithmetic and modulo compares
+``u_hold``                 ``HOLD_DEPTH`` 8 entries         4 entries of 46 bits and the writer's 47-bit input register,
+                                                            242 flops; about 1,390 cells, mostly the enable multiplexers
+                                                            and the bucket check of the head and of the arriving hit
+                                                            against the writer's eight bucket epochs
+``u_writer``               8-entry fill-pointer table,      200 flops of table (busy bit, epoch, 7-bit count and overflow
+                           16-bit epochs                    flag for each bucket) and a 42-bit port-A register; the table
+                                                            is read three times a cycle, for the hit's bucket, the size
+                                                            report and the drain, each an 8-way multiplexer and a 16-bit
+                                                            compare
+``g_link[*].u_link``       not listed                       offset, enable and drop count, 22 flops
+``g_link[*].u_sram``       read stage at ``DOUT``           32 flops, as planned
+``u_progress``             minimum of the locked links      20 candidates, since E and every held epoch of each link take
+                                                            part (review R4); 31 compare-and-select nodes of 16 bits,
+                                                            registered every second level in 21 stages of 17 bits
+``u_compactor``            closed-up-to and drained-up-to   a header store for eight pending epochs (312 flops of drop and
+                           epochs, size reports             invalid counts, flags, joined links, size, overflow and
+                                                            fullest link), since closes run ahead of the drain (review R1)
+``u_compactor.u_reader``   four buckets read at once        a read address and count for each link, and a two-entry
+                                                            segment queue
+``u_compactor.u_packer``   two hits a word                  four link queues of five hits (640 flops) and the fullest
+                                                            link's pair queue of 26 hits in two banks (832 flops), with the
+                                                            merge by rank and link; added by the compactor fix (run record
+                                                            *Envelope run*), and the largest unit at 31% of the cells
+other units                BIST, configuration slave        as planned
+``glue``                   not listed                       the port gate after reset and the registered ``bist_start``
+=========================  ===============================  ==============================================================
+
+================================  ===============================  ==========================================================
+Unit (top)                        Plan                             As built
+================================  ===============================  ==========================================================
+``g_buffer[*].u_segment_buffer``  not in the plan                  an eight-word buffer of each group's segment stream and its
+                                                                   port register (588 flops), which returns the group's
+                                                                   credits; its 8-way read multiplexer of 64 bits, read by
+                                                                   both framers, is counted here
+``u_laneN_framer``                framing state, pending sizes     175 flops; about 600 of its cells are the CRC-32 over a
+                                  and CRC for each lane            64-bit word in one cycle
+``u_laneN_fifo``                  512 x 64 from two SRAMs,         498 flops: the write register, a read-ahead queue of four
+                                  reading ahead                    words (256 flops) and the output register, so that a word
+                                                                   can leave every cycle
+``u_size_report_table``           pending sizes                    eight epoch slots for each group, 17 bits each (544 flops)
+``u_watermark_tracker``           closes epochs in order           120 flops, as planned
+other units                       downlink, BIST, clock muxes,     as planned
+                                  reset synchronizer
+``glue``                          crossbar                         266 flops: the registered progress, drain, size and BIST
+                                                                   reports of the four groups and the crossbar's turn bits
+================================  ===============================  ==========================================================
+
+Synthesis keeps the registers that are constant, or equal to another, from reset on, so that equivalence and the sign-off's RTL check can pair every register with the RTL.
+A synthesis of the same sources without that policy gave 26,604 cells and 5,592 flops, so the policy costs 485 cells and 96 flops a partition.
+68 of those flops are the stages of the progress tree over its spare leaves, which are constant.
+Scan adds no cell at synthesis, since each flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, but it adds 20 µm² a flop, 113,500 µm² a partition.
+
+Block totals.
+The block holds 121,557 standard cells after synthesis and 149,993 in the final layouts, against the plan's 78,000.
+That is 1.56 times the estimate at synthesis and 1.92 times placed.
+Counts leave out the 20 SRAMs, the fill cells and the antenna cells that the layout adds (100 in a partition and 1,272 at the top, 1,672 in all).
+
+=====================  ======  ===========  ============  ====================================================
+Level                  Plan    Synthesis    Final layout  Growth from synthesis to the final layout
+=====================  ======  ===========  ============  ====================================================
+one partition          16,000  27,089       32,563        2,605 buffers, 1,242 inverters, 1,543 tie cells,
+                                                          80 delay cells, 4 more gates from timing repair
+four partitions        64,000  108,356      130,252
+top                    14,000  13,201       19,741        3,413 buffers, 1,579 inverters, 1,440 tie cells,
+                                                          108 delay cells
+block                  78,000  121,557      149,993
+=====================  ======  ===========  ============  ====================================================
+
+The buffers are the clock trees and the repair of fan-out and long wires, and at the top the longest wires run about 1 mm from the stack to the tracker.
+The tie cells come from the layout, which splits the few synthesized ties so that each drives only nearby pins, mostly the reset pins of flops without a reset and the SRAMs' unused data and mask pins.
+The delay cells are hold repair.
+The final counts are read by the same script with ``--placed`` from ``build/flow-group/layout/results/ihp-sg13g2/link_group/base/6_final.v`` and ``build/flow-top3/final/tsb_top.v``, and the fill and antenna cells from the DEF files beside them.
 
 Power and IR drop
 -----------------

@@ -85,10 +85,10 @@ tsb_top
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS tsb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Notes the top's run printed on its decks and levels:
+Notes the top's run printed on its decks and levels, with the report's path given relative to the repository:
 
 .. code-block:: text
 
-   note: black boxes, not checked inside: link_group (passed in /var/cache/analcime-tsb/build/signoff/link_group/report.json)
+   note: black boxes, not checked inside: link_group (passed in build/signoff/link_group/report.json)
    note: density was not checked
    note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells

@@ -1,0 +1,628 @@
+#!/usr/bin/env python3
+"""Cells, registers and cell area by unit of a flat gate-level netlist, as a reStructuredText table."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+PHYSICAL_ONLY = re.compile(r"fill|decap|tap", re.IGNORECASE)
+ANTENNA = re.compile(r"antenna", re.IGNORECASE)
+GENERATED_NAME = re.compile(r"^_\d+_$")
+INDEX = re.compile(r"\[\d+\]")
+
+
+class InputError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path, encoding="latin-1") as handle:
+            return handle.read()
+    except OSError as error:
+        raise InputError(f"{path}: cannot read: {error}") from None
+
+
+def line_of(text, position):
+    return text.count("\n", 0, position) + 1
+
+
+# Liberty
+
+LIBERTY_TOKEN = re.compile(
+    r"""
+    (?P<space>\s+)
+  | (?P<group>[A-Za-z_][\w.]*)\s*\((?P<group_args>[^(){};]*)\)\s*\{
+  | (?P<close>\})
+  | (?P<simple>[A-Za-z_][\w.]*)\s*:[ \t]*(?P<value>"[^"]*"|[^;{}"\n]*?)[ \t]*(?:;|(?=\n))
+  | (?P<complex>[A-Za-z_][\w.]*)\s*\((?P<complex_args>(?:"[^"]*"|[^();{}"])*)\)\s*;
+    """,
+    re.VERBOSE,
+)
+
+
+def read_liberty(path, cells):
+    text = read_text(path)
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.DOTALL)
+    text = text.replace("\\\n", " \n")
+
+    stack = []
+    cell = None
+    position = 0
+    while position < len(text):
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise InputError(f"{path}:{line_of(text, position)}: unreadable Liberty text")
+        position = match.end()
+
+        if match.group("group"):
+            name = match.group("group")
+            argument = match.group("group_args").strip().strip('"')
+            stack.append((name, argument))
+            if name == "cell" and len(stack) == 2:
+                cell = {"area": None, "register": False, "macro": False, "outputs": set(), "library": path}
+                cells[argument] = cell
+            elif cell is not None and len(stack) == 3 and name in ("ff", "ff_bank"):
+                cell["register"] = True
+            elif cell is not None and len(stack) == 3 and name == "memory":
+                cell["macro"] = True
+        elif match.group("simple"):
+            name = match.group("simple")
+            value = match.group("value").strip().strip('"')
+            if cell is not None and len(stack) == 2 and name == "area":
+                try:
+                    cell["area"] = float(value)
+                except ValueError:
+                    raise InputError(f"{path}:{line_of(text, match.start())}: area {value!r}") from None
+            elif cell is not None and name == "direction" and len(stack) == 3 and value == "output":
+                group, pin = stack[-1]
+                if group in ("pin", "bus"):
+                    cell["outputs"].add(pin)
+        elif match.group("close"):
+            if not stack:
+                raise InputError(f"{path}:{line_of(text, match.start())}: unbalanced brace")
+            stack.pop()
+            if len(stack) < 2:
+                cell = None
+
+    if stack:
+        raise InputError(f"{path}: file ends inside group {stack[-1][0]}")
+    for name, found in cells.items():
+        if found["area"] is None and found["library"] == path:
+            raise InputError(f"{path}: cell {name} has no area")
+
+
+# Verilog netlist
+
+VERILOG_TOKEN = re.compile(
+    r"""
+    (?P<space>\s+)
+  | (?P<comment>/\*.*?\*/|//[^\n]*)
+  | (?P<escaped>\\\S+)
+  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
+  | (?P<constant>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)
+  | (?P<number>\d+)
+  | (?P<punctuation>[()\[\]{}.,;:=\#])
+    """,
+    re.VERBOSE | re.DOTALL,
+)
+
+
+def tokenize(path, text):
+    tokens = []
+    line = 1
+    position = 0
+    while position < len(text):
+        match = VERILOG_TOKEN.match(text, position)
+        if not match:
+            raise InputError(f"{path}:{line}: cannot parse near {text[position:position + 40]!r}")
+        kind = match.lastgroup
+        value = match.group(0)
+        if kind == "escaped":
+            tokens.append(("name", value[1:], line))
+        elif kind not in ("space", "comment"):
+            tokens.append((kind, value, line))
+        line += value.count("\n")
+        position = match.end()
+    return tokens
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.module = None
+        self.ports = {}
+        self.widths = {}
+        self.instances = []
+        self.aliases = []
+
+    def fail(self, token, message):
+        raise InputError(f"{self.path}:{token[2]}: {message}")
+
+
+class Parser:
+    def __init__(self, netlist, tokens):
+        self.netlist = netlist
+        self.tokens = tokens
+        self.index = 0
+
+    def peek(self):
+        if self.index >= len(self.tokens):
+            last = self.tokens[-1] if self.tokens else ("end", "", 0)
+            self.netlist.fail(last, "unexpected end of file")
+        return self.tokens[self.index]
+
+    def take(self, kind=None, value=None):
+        token = self.peek()
+        if (kind and token[0] != kind) or (value and token[1] != value):
+            self.netlist.fail(token, f"expected {value or kind}, found {token[1]!r}")
+        self.index += 1
+        return token
+
+    def accept(self, value):
+        if self.index < len(self.tokens) and self.tokens[self.index][1] == value:
+            self.index += 1
+            return True
+        return False
+
+    def number(self):
+        return int(self.take("number")[1])
+
+    def range(self):
+        if not self.accept("["):
+            return None
+        high = self.number()
+        self.take(value=":")
+        low = self.number()
+        self.take(value="]")
+        return high, low
+
+    def parse(self):
+        netlist = self.netlist
+        if not self.tokens:
+            raise InputError(f"{netlist.path}: empty netlist")
+        self.take(value="module")
+        netlist.module = self.take("name")[1]
+        if self.accept("("):
+            if not self.accept(")"):
+                while True:
+                    netlist.ports[self.take("name")[1]] = None
+                    if self.accept(")"):
+                        break
+                    self.take(value=",")
+        self.take(value=";")
+
+        while True:
+            token = self.peek()
+            word = token[1] if token[0] == "name" else None
+            if word == "endmodule":
+                self.index += 1
+                break
+            if word in ("input", "output", "inout", "wire"):
+                self.declaration()
+            elif word == "assign":
+                self.assignment()
+            elif token[0] == "name":
+                self.instance()
+            else:
+                netlist.fail(token, f"cannot parse statement starting with {token[1]!r}")
+
+        if self.index != len(self.tokens):
+            netlist.fail(self.tokens[self.index], "text after endmodule (one flat module expected)")
+        for port, direction in netlist.ports.items():
+            if direction is None:
+                raise InputError(f"{netlist.path}: port {port} has no direction")
+
+    def declaration(self):
+        direction = self.take("name")[1]
+        self.accept("wire")
+        width = self.range()
+        while True:
+            token = self.take("name")
+            self.netlist.widths[token[1]] = width
+            if direction != "wire":
+                if token[1] not in self.netlist.ports:
+                    self.netlist.fail(token, f"{token[1]} is not in the port list")
+                self.netlist.ports[token[1]] = direction
+            if self.accept(";"):
+                return
+            self.take(value=",")
+
+    def assignment(self):
+        self.take(value="assign")
+        while True:
+            left = self.expression()
+            self.take(value="=")
+            right = self.expression()
+            if len(left) != len(right):
+                self.netlist.fail(self.peek(), "assignment with sides of different widths")
+            self.netlist.aliases.extend(zip(left, right))
+            if self.accept(";"):
+                return
+            self.take(value=",")
+
+    def instance(self):
+        cell_token = self.take("name")
+        if self.peek()[1] == "#":
+            self.netlist.fail(cell_token, "parameterized instance in a gate-level netlist")
+        name = self.take("name")[1]
+        self.take(value="(")
+        pins = {}
+        if not self.accept(")"):
+            while True:
+                if self.peek()[1] != ".":
+                    self.netlist.fail(self.peek(), f"instance {name}: connection by position")
+                self.take(value=".")
+                pin = self.take("name")[1]
+                self.take(value="(")
+                pins[pin] = [] if self.peek()[1] == ")" else self.expression()
+                self.take(value=")")
+                if self.accept(")"):
+                    break
+                self.take(value=",")
+        self.take(value=";")
+        self.netlist.instances.append((cell_token[1], name, pins, cell_token[2]))
+
+    def expression(self):
+        token = self.peek()
+        if token[1] == "{":
+            self.index += 1
+            bits = []
+            while True:
+                bits.extend(self.expression())
+                if self.accept("}"):
+                    return bits
+                self.take(value=",")
+        if token[0] in ("constant", "number"):
+            self.index += 1
+            return [None]
+        if token[0] != "name":
+            self.netlist.fail(token, f"cannot parse connection {token[1]!r}")
+        self.index += 1
+        name = token[1]
+        if self.accept("["):
+            high = self.number()
+            low = high
+            if self.accept(":"):
+                low = self.number()
+            self.take(value="]")
+            step = 1 if low >= high else -1
+            return [(name, bit) for bit in range(high, low + step, step)]
+        width = self.netlist.widths.get(name)
+        if width is None:
+            return [(name, None)]
+        high, low = width
+        step = 1 if low >= high else -1
+        return [(name, bit) for bit in range(high, low + step, step)]
+
+
+def read_netlist(path):
+    netlist = Netlist(path)
+    Parser(netlist, tokenize(path, read_text(path))).parse()
+    return netlist
+
+
+# Units
+
+def split_path(name):
+    parts = []
+    depth = 0
+    current = ""
+    for character in name:
+        if character == "[":
+            depth += 1
+        elif character == "]":
+            depth -= 1
+        if character == "." and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += character
+    parts.append(current)
+    return parts
+
+
+def unit_of(name, splits):
+    # Generate blocks (g_ by the team's naming) are not instances, so they do not count as a level.
+    scopes = split_path(name)[:-1]
+    unit = []
+    levels = 0
+    wanted = 1
+    for scope in scopes:
+        unit.append(INDEX.sub("[*]", scope))
+        if not scope.startswith("g_"):
+            levels += 1
+            if ".".join(unit) in splits:
+                wanted += 1
+        if levels == wanted:
+            break
+    if levels == 0:
+        return None
+    return ".".join(unit)
+
+
+def cone_units(start_names, neighbours, unit, anonymous):
+    # Units met first along the fan-out (or fan-in) of each unnamed cell, through other unnamed cells only
+    reached = {}
+    visited = set()
+    for start in start_names:
+        stack = [(start, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if name in reached:
+                continue
+            if not expanded:
+                if name in visited:
+                    continue
+                visited.add(name)
+                stack.append((name, True))
+                stack.extend((other, False) for other in neighbours(name) if other in anonymous and other not in visited)
+                continue
+            units = set()
+            for other in neighbours(name):
+                if other is None:
+                    units.add("glue")
+                elif other in anonymous:
+                    units |= reached.get(other) or set()
+                else:
+                    units.add(unit[other])
+            reached[name] = units
+    return reached
+
+
+def without_ancestors(units):
+    # The level itself (glue) is the ancestor of every unit
+    kept = set()
+    for candidate in units:
+        prefix = "" if candidate == "glue" else candidate + "."
+        if not any(other != candidate and (candidate == "glue" or other.startswith(prefix)) for other in units):
+            kept.add(candidate)
+    return kept
+
+
+def attribute(netlist, cells, black_boxes, splits):
+    # Synthesis names combinational cells afresh (_123_), so we give such a cell to the unit whose registers,
+    # macros or clock gates it feeds. A cell that feeds a unit and its parent goes to the deeper one, and one
+    # that feeds several units goes to the unit that drives it, since it is then that unit's output logic.
+    parent = {}
+
+    def root(net):
+        parent.setdefault(net, net)
+        while parent[net] != net:
+            parent[net] = parent[parent[net]]
+            net = parent[net]
+        return net
+
+    for left, right in netlist.aliases:
+        if left is not None and right is not None:
+            parent[root(left)] = root(right)
+
+    sinks = defaultdict(list)
+    drivers = defaultdict(list)
+    inputs_of = {}
+    outputs_of = {}
+    unit = {}
+    anonymous = set()
+    for cell_type, name, pins, _ in netlist.instances:
+        if GENERATED_NAME.match(name):
+            anonymous.add(name)
+        else:
+            unit[name] = unit_of(name, splits) or "glue"
+        box = cell_type in black_boxes
+        outputs = set() if box else cells[cell_type]["outputs"]
+        inputs_of[name] = []
+        outputs_of[name] = []
+        for pin, bits in pins.items():
+            for bit in bits:
+                if bit is None:
+                    continue
+                net = root(bit)
+                if box or pin in outputs:
+                    drivers[net].append(name)
+                    outputs_of[name].append(net)
+                if box or pin not in outputs:
+                    sinks[net].append(name)
+                    inputs_of[name].append(net)
+
+    for port, direction in netlist.ports.items():
+        width = netlist.widths.get(port)
+        bits = [(port, None)] if width is None else [(port, bit) for bit in range(min(width), max(width) + 1)]
+        for bit in bits:
+            if direction == "input":
+                drivers[root(bit)].append(None)
+            else:
+                sinks[root(bit)].append(None)
+
+    order = sorted(anonymous)
+    fanout = cone_units(order, lambda name: [s for net in outputs_of[name] for s in sinks[net]], unit, anonymous)
+    fanin = cone_units(order, lambda name: [d for net in inputs_of[name] for d in drivers[net]], unit, anonymous)
+
+    counts = {"fan-out": 0, "deeper unit": 0, "fan-in": 0, "shared": 0}
+    for name in order:
+        units = fanout[name] or {"glue"}
+        if len(units) == 1:
+            counts["fan-out"] += 1
+        else:
+            units = without_ancestors(units)
+            if len(units) == 1:
+                counts["deeper unit"] += 1
+            else:
+                sources = without_ancestors(fanin[name] or {"glue"})
+                if len(units & sources) == 1:
+                    units = units & sources
+                    counts["fan-in"] += 1
+                elif len(sources) == 1 and sources != {"glue"}:
+                    units = sources
+                    counts["fan-in"] += 1
+                else:
+                    units = {"glue"}
+                    counts["shared"] += 1
+        unit[name] = next(iter(units))
+    return unit, counts
+
+
+# Tables
+
+def rst_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        cells = [row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]
+        return "  ".join(cells).rstrip()
+
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def whole(value):
+    return f"{value:,}"
+
+
+def unit_report(netlist, cells, black_boxes, splits):
+    unit, counts = attribute(netlist, cells, black_boxes, splits)
+    rows = defaultdict(lambda: {"cells": 0, "registers": 0, "area": 0.0, "copies": set()})
+    macros = defaultdict(lambda: {"cells": 0, "area": 0.0})
+    boxes = defaultdict(int)
+
+    # Rows are filled by instance name, so a name used twice or a cell lost on the way shows in the total
+    cell_of = {name: cell_type for cell_type, name, _, _ in netlist.instances}
+    for name, cell_type in cell_of.items():
+        if cell_type in black_boxes:
+            boxes[cell_type] += 1
+            continue
+        cell = cells[cell_type]
+        if cell["macro"]:
+            macros[cell_type]["cells"] += 1
+            macros[cell_type]["area"] += cell["area"]
+            continue
+        row = rows[unit[name]]
+        row["cells"] += 1
+        row["registers"] += int(cell["register"])
+        row["area"] += cell["area"]
+        if not GENERATED_NAME.match(name) and unit[name] != "glue":
+            row["copies"].add(".".join(split_path(name)[:len(split_path(unit[name]))]))
+
+    table = []
+    for name in sorted(rows, key=lambda key: (key == "glue", key)):
+        row = rows[name]
+        copies = whole(len(row["copies"])) if row["copies"] else ""
+        table.append([name, copies, whole(row["cells"]), whole(row["registers"]), f"{row['area']:,.0f}"])
+
+    standard = {key: sum(row[key] for row in rows.values()) for key in ("cells", "registers", "area")}
+    table.append(["standard cells", "", whole(standard["cells"]), whole(standard["registers"]),
+                  f"{standard['area']:,.0f}"])
+    for name in sorted(macros):
+        table.append([f"{name} (macro)", "", whole(macros[name]["cells"]), "", f"{macros[name]['area']:,.0f}"])
+    for name in sorted(boxes):
+        table.append([f"{name} (black box)", "", whole(boxes[name]), "", ""])
+
+    total_cells = standard["cells"] + sum(row["cells"] for row in macros.values()) + sum(boxes.values())
+    total_area = standard["area"] + sum(row["area"] for row in macros.values())
+    whole_area = sum(cells[cell_type]["area"] for cell_type, _, _, _ in netlist.instances if cell_type not in black_boxes)
+    if total_cells != len(netlist.instances) or abs(total_area - whole_area) > 1e-6 * max(whole_area, 1.0):
+        raise InputError(f"{netlist.path}: rows add up to {total_cells} cells and {total_area:.3f} µm², "
+                         f"the netlist holds {len(netlist.instances)} cells and {whole_area:.3f} µm²")
+    table.append(["total", "", whole(total_cells), whole(standard["registers"]), f"{total_area:,.0f}"])
+
+    header = ["Unit", "Copies", "Cells", "Registers", "Area (µm²)"]
+    renamed = sum(counts.values())
+    note = (f"{renamed:,} of {standard['cells']:,} standard cells carry no unit in their name. "
+            f"Of these, {counts['fan-out']:,} feed one unit only, {counts['deeper unit']:,} feed a unit and its "
+            f"parent and go to the deeper one, {counts['fan-in']:,} go to the unit that drives them, "
+            f"and {counts['shared']:,} stay in glue.")
+    return rst_table(header, table) + "\n\n" + note
+
+
+# Placed cells
+
+def read_def_components(path):
+    text = read_text(path)
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.DOTALL | re.MULTILINE)
+    if not match:
+        raise InputError(f"{path}: no COMPONENTS section")
+    components = []
+    for statement in match.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise InputError(f"{path}: cannot parse component {statement.strip()[:60]!r}")
+        components.append((words[2], words[1]))
+    if len(components) != int(match.group(1)):
+        raise InputError(f"{path}: COMPONENTS declares {match.group(1)}, found {len(components)}")
+    return components
+
+
+def placed_report(path, cells, black_boxes):
+    if path.endswith(".def"):
+        components = read_def_components(path)
+    else:
+        components = [(cell_type, name) for cell_type, name, _, _ in read_netlist(path).instances]
+
+    counts = defaultdict(int)
+    area = defaultdict(float)
+    for cell_type, name in components:
+        if cell_type in black_boxes:
+            kind = "black boxes"
+        elif cell_type not in cells:
+            raise InputError(f"{path}: cell {cell_type} of {name} is in no Liberty file")
+        elif cells[cell_type]["macro"]:
+            kind = "macros"
+        elif ANTENNA.search(cell_type):
+            kind = "antenna cells"
+        elif PHYSICAL_ONLY.search(cell_type):
+            kind = "fill, tap and decap cells"
+        elif cells[cell_type]["register"]:
+            kind = "registers"
+        else:
+            kind = "other standard cells"
+        counts[kind] += 1
+        area[kind] += cells[cell_type]["area"] if kind != "black boxes" else 0.0
+
+    kinds = ["registers", "other standard cells", "antenna cells", "fill, tap and decap cells", "macros", "black boxes"]
+    table = [[kind, whole(counts[kind]), f"{area[kind]:,.0f}"] for kind in kinds]
+    logic = counts["registers"] + counts["other standard cells"]
+    table.append(["standard cells without fill, tap, decap and antenna", whole(logic),
+                  f"{area['registers'] + area['other standard cells']:,.0f}"])
+    table.append(["all cells", whole(len(components)), f"{sum(area.values()):,.0f}"])
+    if sum(counts.values()) != len(components):
+        raise InputError(f"{path}: kinds add up to {sum(counts.values())}, the file holds {len(components)}")
+    return rst_table(["Cells", "Count", "Area (µm²)"], table)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="flat Verilog netlist of one module, or with --placed also a DEF")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty file, once a file")
+    parser.add_argument("--black-box", action="append", default=[], help="module kept as a black box")
+    parser.add_argument("--split", action="append", default=[],
+                        help="unit shown one instance level deeper, as its path with [*] for indices")
+    parser.add_argument("--placed", action="store_true",
+                        help="count the cells of a placed netlist or DEF by kind instead")
+    arguments = parser.parse_args()
+
+    try:
+        cells = {}
+        for path in arguments.liberty:
+            read_liberty(path, cells)
+        black_boxes = set(arguments.black_box)
+        if arguments.placed:
+            report = placed_report(arguments.netlist, cells, black_boxes)
+        else:
+            netlist = read_netlist(arguments.netlist)
+            for cell_type, name, _, line in netlist.instances:
+                if cell_type not in cells and cell_type not in black_boxes:
+                    raise InputError(f"{netlist.path}:{line}: cell {cell_type} of {name} is in no Liberty file")
+            report = unit_report(netlist, cells, black_boxes, set(arguments.split))
+    except InputError as error:
+        print(f"unit_sizes: {error}", file=sys.stderr)
+        return 1
+
+    sys.stdout.reconfigure(encoding="utf-8")
+    print(report)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
