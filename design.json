@@ -60,7 +60,9 @@
       "+test=jumps",
       "+test=bist",
       "+test=reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=start_race",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",
