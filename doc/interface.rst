@@ -79,7 +79,7 @@ A hit is dropped and counted, with its link's drop flag set, when:
 
 * its link is not locked;
 * it is out of window;
-* it is late: G is not after the group's closed-up-to epoch (see Closing), tested when the hit leaves the resynchronizer and again by the bucket writer in the cycle in which it would write the hit, against the closed-up-to epoch that includes a close taking effect in that cycle;
+* it is late: its group has not yet taken the tracker's start message since reset, or G is not after the group's closed-up-to epoch (see Closing), tested when the hit leaves the resynchronizer and again by the bucket writer in the cycle in which it would write the hit, against the closed-up-to epoch that includes a close taking effect in that cycle;
 * its bucket is busy with a later epoch, which can only follow a backward jump of its link (holding it would keep the link's progress below an epoch that could then never close);
 * it finds the link's holding FIFO full;
 * its bucket already holds 64 hits of its epoch (the bucket's overflow flag is then set as well);
@@ -88,6 +88,10 @@ A hit is dropped and counted, with its link's drop flag set, when:
 Rejoining.
 A locked link joins its group's progress minimum once its E is after the group's closed-up-to epoch, or at once while no start message has yet been received since reset (the start message sets the closed-up-to epoch, and the rule applies from then on).
 It stays in the minimum until it loses lock.
+
+A link that locks before its group's start message therefore takes part in the tracker's start epoch, but its hits count as late until the start message arrives.
+Without that rule, a hit of an epoch before the tracker's first one could be written into a bucket that the start message declares drained, and that bucket would then hold back the link's hits eight epochs later for good.
+A link that joins after the start needs no wait: a hit of its first epoch that is still in flight when the close of that epoch reaches the group is dropped and counted by the writer's late check, and any other hit ends in its microslice.
 
 Buckets and the holding FIFO
 ----------------------------
