@@ -22,10 +22,12 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
 
 # Floorplan
-# The outline follows from the netlist (outline.tcl): four SRAMs and their halos set the width, and the
-# standard cells with scan flops counted, grown by the clock tree and repair, fill 53% of the core less the
-# macros. The growth is the final cell area over the synthesized one with scan counted, 639,752 over 585,545 um2
-# in the first full pass of this RTL.
+# The core is frozen at the outline of the RTL freeze, 2784.00 x 653.94 um (173 rows). It was derived from that
+# netlist: four SRAMs and their halos set the width, and the standard cells with scan flops counted, grown by the
+# clock tree and repair, fill 53% of the core less the macros. The growth is the final cell area over the
+# synthesized one with scan counted, 639,752 over 585,545 um2 in the first full pass. outline.tcl repeats the
+# derivation as a check on each netlist and reports the utilization it foresees at the frozen core.
+export GROUP_CORE_SIZE = 2784.00 653.94
 export GROUP_UTILIZATION = 0.53
 export GROUP_LAYOUT_GROWTH = 1.093
 export GROUP_DIE_MARGIN = 4.8 3.78

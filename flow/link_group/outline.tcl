@@ -1,4 +1,4 @@
-# Partition outline from the synthesized netlist
+# Frozen partition outline, checked against the synthesized netlist
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -47,9 +47,20 @@ set core_width [expr {ceil($row_width / $site_width + 4) * $site_width}]
 
 # Height from utilization: final cell area, after the clock tree and repair, over core area less the macros
 set core_needed [expr {$macro_area + $cell_area * $::env(GROUP_LAYOUT_GROWTH) / $::env(GROUP_UTILIZATION)}]
-set rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+set rows_needed [expr {int(ceil($core_needed / $core_width / $row_height))}]
+
+# The frozen core must still hold the SRAM row; its utilization is judged after placement
+lassign $::env(GROUP_CORE_SIZE) frozen_width frozen_height
+if {$core_width > $frozen_width + 1e-6} {
+    utl::error FLW 902 "the SRAM row needs a core [format %.2f $core_width] um wide, more than the frozen $frozen_width um"
+}
+set rows [expr {int(round($frozen_height / $row_height))}]
+if {abs($rows * $row_height - $frozen_height) > 1e-6} {
+    utl::error FLW 903 "the frozen core height $frozen_height um is not a whole number of rows"
+}
+set core_width $frozen_width
+set core_height $frozen_height
+set utilization [expr {$cell_area * $::env(GROUP_LAYOUT_GROWTH) / ($core_width * $core_height - $macro_area)}]
 
 lassign $::env(GROUP_DIE_MARGIN) margin_x margin_y
 set core_ux [expr {$margin_x + $core_width}]
@@ -61,9 +72,10 @@ set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report "flops (counted as scan flops)         $flop_count"
 puts $report "standard-cell area um2                [format %.0f $cell_area]"
 puts $report "macro area um2                        [format %.0f $macro_area]"
-puts $report "core um                               [format "%.2f x %.2f" $core_width $core_height] ($rows rows)"
+puts $report "core um                               [format "%.2f x %.2f" $core_width $core_height] ($rows rows, frozen)"
+puts $report "rows the netlist asks for at [format %.2f $::env(GROUP_UTILIZATION)]       $rows_needed"
 puts $report "die area                              $::env(DIE_AREA)"
 puts $report "core area                             $::env(CORE_AREA)"
-puts $report "utilization                           [format %.4f $utilization]"
+puts $report "utilization foreseen after growth      [format %.4f $utilization]"
 close $report
-puts "Outline: core [format "%.2f x %.2f" $core_width $core_height] um, utilization [format %.3f $utilization] with scan flops"
+puts "Outline: frozen core [format "%.2f x %.2f" $core_width $core_height] um, utilization [format %.3f $utilization] foreseen; the netlist asks for $rows_needed rows against $rows"
