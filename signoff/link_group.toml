@@ -75,3 +75,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# Power over the window in which all 16 links send at full rate while both lanes drain, as the workload run
+# marks it; group 0 of the top bench is the partition under test
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"

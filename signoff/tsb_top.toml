@@ -129,9 +129,13 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives every reset pin directly"
 
+# Power over the window in which all 16 links send at full rate while both lanes drain, as the workload run
+# marks it, so that the figure is the functional peak and does not move with the run's length
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
 
 # The kit's extra rules take over an hour on a die this size; a release of over 10,000 cells leaves them out too
 [decks]
