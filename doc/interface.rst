@@ -91,7 +91,7 @@ It stays in the minimum until it loses lock.
 
 A link that locks before its group's start message therefore takes part in the tracker's start epoch, but its hits count as late until the start message arrives.
 Without that rule, a hit of an epoch before the tracker's first one could be written into a bucket that the start message declares drained, and that bucket would then hold back the link's hits eight epochs later for good.
-A link that joins after the start needs no wait: a hit of its first epoch that is still in flight when the close of that epoch reaches the group is dropped and counted by the writer's late check, and any other hit ends in its microslice.
+A link that joins needs no wait before it takes hits: until it has settled (see Closing), a hit that is still in flight when the close of its epoch reaches the group is dropped and counted by the writer's late check, and every other hit ends in its microslice.
 
 Buckets and the holding FIFO
 ----------------------------
@@ -130,7 +130,8 @@ Enabled links must stay within 2^15 epochs of the tracker.
 On a close of e, each group reports the size of its segment for e within two cycles: the number of hits in the buckets of e of its four links (0 to 256), and for each link its drop flag and the overflow flag of its bucket of e.
 At the same edge the group takes a snapshot, and then clears, its counts of dropped hits and invalid words and the drop flags; the snapshot goes into the segment header of e.
 
-Every hit of a closed epoch in a joined link has been written before the close reaches its group: the close path takes at least 8 cycles from the resynchronizer to the group's close input, and the write path 3, and the testbench asserts it.
+Every hit of a closed epoch in a settled link has been written before the close reaches its group: the close path takes at least 8 cycles from the resynchronizer to the group's close input, and the write path 3, and an assertion in the link pipeline checks it for every link that has been joined for 63 cycles or more.
+A link is settled once the tracker has seen its progress and every close sent before has reached its group. Until then a close can overtake one of its hits, which the writer's late check then drops and counts.
 
 Segments
 --------

@@ -44,6 +44,9 @@ Message model
 ``bucket_protocol.m`` has two groups of one link each, the tracker, the framer and two lanes.
 Link 0 in group 0 is modelled in full: its front end sends markers (next, repeated, one lost, or a jump to any other epoch), configuration writes and hits with any tag.
 Its resynchronizer locks on two markers in sequence, takes a hit into a one-entry stage towards the writer (the hit in flight), and its writer passes the hit through the holding FIFO or holds it.
+As in the RTL, a locked link joins the minimum without a wait, once its E is after the closed-up-to epoch or at once before the start message, and it takes hits from the moment it locks.
+A hit is late while group 0 has not taken the start message, or when its epoch is not after the group's closed-up-to epoch.
+Late hits are dropped as they enter the stage, and again by the writer in the step that would write them into their bucket.
 Group 1 is a summary group: link 1 only sends markers, so that group 1's progress moves the tracker, and the tracker sees that progress at once while group 1 takes each close as it is sent.
 The compactors drain into the framer of the epoch's lane, which takes the groups' segments in order and sends the microslice when its lane holds a credit.
 
@@ -64,7 +67,7 @@ The bound behind the tracker stands for the specification's rule that enabled li
    * - hit written after its epoch was closed in its group
      - no close overtakes a hit (data)
    * - close overtakes a hit in flight, close overtakes a held hit
-     - when a close of e reaches group 0, no hit of e or earlier is held or on its way to the writer
+     - when a close of e reaches group 0, no hit of e or earlier is held or on its way to the writer in a settled link, one whose progress the tracker has seen since it joined and whose group has taken every close sent before
    * - bucket written with two epochs
      - ownership: a bucket holds hits of one epoch until it is freed
    * - hit written into a bucket whose size was reported, drained bucket was not in its size report
@@ -99,18 +102,20 @@ Runs
 ----
 
 All runs used four threads.
+The figures below are from one run of ``BUILD=build/model-check-new THREADS=4 model/murphi/run.sh`` on the message model with the writer's late check and without the join wait, which passed in 8 minutes 28 seconds.
 
 ==============================  =============  ==========  ==================================================
 Run                             States         Time        Covers reached, or property
 ==============================  =============  ==========  ==================================================
-message model, safety           5,973,812      145 s       held hit, overflow, out of window, late drop,
-                                                           later epoch in a bucket, drain passing a later
-                                                           epoch, four epochs waiting to drain, relock while
-                                                           closes go on, both lanes framing at once,
+message model, safety           8,014,576      197 s       held hit, overflow, out of window, drop before
+                                                           the start message, late drop, late drop by the
+                                                           writer, later epoch in a bucket, drain passing a
+                                                           later epoch, four epochs waiting to drain, relock
+                                                           while closes go on, both lanes framing at once,
                                                            a microslice with hits
-message model, held progress    915,348        92 s        liveness with three hits and withheld credits
-message model, relock progress  761,468        77 s        liveness with a relock
-message model, wide progress    131,028        13 s        liveness at the full lead with free lanes
+message model, held progress    1,191,264      143 s       liveness with three hits and withheld credits
+message model, relock progress  899,480        97 s        liveness with a relock
+message model, wide progress    175,252        18 s        liveness at the full lead with free lanes
 pipeline model                  450,733        10 s        held hit, overflow, full FIFO, free in the cycle
                                                            of another claim, hits of different epochs back
                                                            to back, drain passing a later epoch, four
@@ -119,24 +124,35 @@ pipeline model                  450,733        10 s        held hit, overflow, f
 
 Each rule that the models depend on is a constant (``RULE_...``) in the model.
 ``run.sh mutants`` clears each in turn and expects one of the runs to fail, which shows that the checks can fail and that each rule is needed.
-The last mutant run failed as expected for every rule:
+It also clears both late checks together.
+``RULE_JOIN_WAIT`` is already clear, as in the RTL, so it is not a mutant, and the start-rule mutant runs without the wait.
+Clearing ``RULE_NO_HITS_BEFORE_START`` removes the start term from both late checks, which is the RTL's check before the start rule was added.
 
-==================================  ============================================  ====================================================
-Rule cleared                        Run that fails (states, time)                 First error
-==================================  ============================================  ====================================================
-``RULE_LATE_DROP``                  safety (17,539, 1 s)                          hit written after its epoch was closed in its group
-``RULE_START_MESSAGE``              safety (4,816, 0 s)                           close arrives at a group that expects another epoch
-``RULE_DRAIN_BEFORE_CLOSE``         safety (306,022, 5 s)                         close arrives while its group still has four closed epochs to drain
-``RULE_HELD_IN_PROGRESS``           held progress (529,069, 9 s)                  close overtakes a held hit
-``RULE_NO_HITS_BEFORE_START``       safety (69,275, 1 s)                          every busy bucket waits to be drained
-``RULE_JOIN_SETTLE``                safety (17,505, 0 s)                          close overtakes a hit in flight
-``RULE_BUCKET_EPOCH_CHECK``         safety (43,376, 1 s)                          drained bucket was not in its size report
-``RULE_DROP_UNDER_LATER_EPOCH``     wide progress (131,228, 12 s)                 everything written can still be delivered
-``RULE_SINGLE_CYCLE_UPDATE``        pipeline (527, 0 s)                           two hits share an address
-``RULE_FREE_ONLY_WHAT_WAS_READ``    pipeline (3,971, 0 s)                         two hits share an address
-``RULE_WRITER_CHECKS_EPOCH``        pipeline (9,145, 0 s)                         fill pointer equals the hits written to its bucket
-==================================  ============================================  ====================================================
+The figures below are from one run of ``BUILD=build/model-check-new THREADS=4 model/murphi/run.sh mutants``, which took 22 minutes 36 seconds.
+It found an error for every rule except ``RULE_LATE_DROP``, and so the script ended with FAIL.
+With several threads the state count at the first error changes from run to run.
 
+================================================  ============================================  ====================================================
+Rule cleared                                      Run that fails (states, time)                 First error
+================================================  ============================================  ====================================================
+``RULE_LATE_DROP``                                none (safety 8,467,284, 210 s)                no error found
+``RULE_START_MESSAGE``                            safety (4,342, 0 s)                           close arrives at a group that expects another epoch
+``RULE_DRAIN_BEFORE_CLOSE``                       safety (395,688, 6 s)                         close arrives while its group still has four closed epochs to drain
+``RULE_HELD_IN_PROGRESS``                         held progress (742,086, 15 s)                 close overtakes a held hit
+``RULE_NO_HITS_BEFORE_START``                     safety (108,552, 2 s)                         every busy bucket waits to be drained
+``RULE_WRITER_LATE_CHECK``                        safety (49,137, 1 s)                          hit written after its epoch was closed in its group
+``RULE_BUCKET_EPOCH_CHECK``                       safety (47,086, 1 s)                          drained bucket was not in its size report
+``RULE_DROP_UNDER_LATER_EPOCH``                   wide progress (177,004, 18 s)                 everything written can still be delivered
+``RULE_LATE_DROP``, ``RULE_WRITER_LATE_CHECK``    safety (9,370, 0 s)                           hit written after its epoch was closed in its group
+``RULE_SINGLE_CYCLE_UPDATE``                      pipeline (385, 0 s)                           two hits share an address
+``RULE_FREE_ONLY_WHAT_WAS_READ``                  pipeline (2,942, 0 s)                         two hits share an address
+``RULE_WRITER_CHECKS_EPOCH``                      pipeline (9,620, 0 s)                         fill pointer equals the hits written to its bucket
+================================================  ============================================  ====================================================
+
+Without the check as a hit enters the stage, a late hit goes on and the writer drops it.
+No property fails, and the safety run is marked as failed only because its cover of the entry drop is never reached, while the three progress runs pass (1,225,644, 942,176 and 185,388 states).
+The model therefore does not show that the entry check is needed while the writer checks, and this mutant stays in the list as a miss.
+With both checks cleared, the safety run fails at once.
 Without the rule on held hits the safety run, which has only two hits, still passes, and the held progress run with three fails (finding 5).
 Holding a hit under a later epoch breaks only the liveness property, which the wide progress run finds (finding 8).
 
@@ -158,22 +174,34 @@ Findings
 --------
 
 The models pass with the rules below.
-Most of them are already in *Analcime-TSB interface*, and the mutant runs show that each is needed.
-Items 1, 5 and 6 are not stated, or not stated exactly, in the specification and should be added.
+Most of them are already in *Analcime-TSB interface*, and the mutant runs show that each is needed, except the entry check of item 2 while the writer's late check is in place.
+Item 1 is now stated in the specification, and items 5 and 6 are not stated, or not stated exactly, there and should be added.
 
 1. **Hits before the start message, and after a join.**
-   The specification lets a link join the minimum at once while its group has had no start message, and accepts its hits while it is locked.
+   The specification at first let a link join the minimum at once while its group had had no start message, and accepted its hits while it was locked.
    The model found a link that locks at E = 2 before its group has been sampled, while the tracker starts from the other group at F = 2.
    The link's hit of epoch 1 is accepted before the start message arrives, and whether it is written just before or just after the start, it lands in an epoch that the start message declares closed and drained.
    Its bucket is then never drained, and one turn of the buckets later it holds back every hit that maps to it.
-   The specification's late check at the writer cannot help here, since before the start message it compares against the closed-up-to epoch of reset.
    **Decision:** a group drops every hit (counted as late) until it has taken the start message.
 
-   With that rule alone the model found the same race after the start: link 0 joins at E = 18, the tracker closes 18 on group 1's progress before it has seen group 0's, and link 0's hit of 18 is in flight when that close reaches group 0.
-   The model therefore also makes a link that joins wait before it takes hits, until the tracker has seen its progress and every close sent before has reached its group.
-   In the RTL that would be a fixed wait after joining, longer than the progress and close path (2 + 3 + 2 cycles in the latency budget).
-   The model has no late check at the writer, but by our reading that check turns such hits into counted drops, which the specification allows, so the wait is optional once the writer's check is in the RTL.
-   The specification should choose one of the two and say which.
+   The same race exists after the start, when a link joins while a close of its epoch is on its way, and it could be met either by a wait after each join or by a late check at the writer.
+   The specification chose the drop before the start message together with the writer's late check, and no wait after a join (*Analcime-TSB interface*, Epoch resynchronization).
+   A hit is late while its group has not taken the start message, or when its epoch is not after the closed-up-to epoch.
+   This is tested as the hit leaves the resynchronizer and again by the bucket writer, against the closed-up-to epoch that includes a close taking effect in that cycle.
+   The model now follows the RTL, with ``RULE_NO_HITS_BEFORE_START`` and ``RULE_WRITER_LATE_CHECK`` set and ``RULE_JOIN_WAIT`` clear, and all five runs pass.
+
+   The race itself is still reachable, and the writer's check is what makes it harmless.
+   In one trace link 0 locks at E = 18 before the tracker has sampled group 0, and the tracker starts on group 1's progress with F = 18.
+   Group 0 takes the start message, link 1 moves on to 20, and the tracker closes 18 on group 1's progress alone, since it has not yet seen group 0's.
+   Link 0's hit of 18 is on time as it leaves the resynchronizer, but the close of 18 reaches group 0 while the hit is in flight, and the writer drops it and counts it as late.
+   Without the writer's check the same steps write the hit after its epoch has closed (the ``RULE_WRITER_LATE_CHECK`` mutant).
+   In another trace the tracker starts at 19 while link 0, joined before the start message, is at 18, and the writer drops link 0's hit of 19, which is E+1.
+   The checks that no close overtakes a hit in flight or a held hit therefore apply only to a settled link, just as the assertion in the link pipeline applies only to a link that has been joined for 63 cycles.
+   In a separate safety run with ``RULE_JOIN_WAIT`` set (5,973,812 states, 147 s) no property failed, and the covers of the drop before the start message and of the writer's drop were never reached.
+
+   Two sentences of the specification are narrower than what the model shows.
+   Under Epoch resynchronization, the dropped hit is described as one of the first epoch of a link that joins after the start, while in both traces the link joined before the start message and in the second the hit is of E+1.
+   Under Closing, every hit of a closed epoch in a joined link is said to be written before the close reaches its group, which holds only once the tracker has seen the link's progress.
 
 2. **Late drop** (S1).
    Without it, a link that joins at E = 17 while epoch 16 is already closed writes a hit of 16 after its close.
@@ -258,4 +286,4 @@ Running the models
 
 ``model/murphi/run.sh`` runs the five model runs and ``model/murphi/run.sh mutants`` the mutant runs.
 Both need the rumur package and a C compiler, write only under ``build/model-check/``, and take ``THREADS`` (4), ``LIMIT`` (300 seconds a run) and ``BUILD`` from the environment.
-Together the model runs take about six minutes, so they are not part of CI.
+Together the model runs take about eight and a half minutes and the mutant runs about 23, so they are not part of CI.

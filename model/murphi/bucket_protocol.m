@@ -44,9 +44,13 @@ const
   RULE_DRAIN_BEFORE_CLOSE : true;
   RULE_HELD_IN_PROGRESS : true;
   RULE_NO_HITS_BEFORE_START : true;
-  RULE_JOIN_SETTLE : true;
+  RULE_WRITER_LATE_CHECK : true;
   RULE_BUCKET_EPOCH_CHECK : true;
   RULE_DROP_UNDER_LATER_EPOCH : true;
+
+  -- A link that joins takes hits at once, as the RTL does. Set true, it waits until the
+  -- tracker has seen its progress and every close sent before has reached its group.
+  RULE_JOIN_WAIT : false;
 
 type
   epoch_t : 0..EPOCHS-1;
@@ -259,25 +263,26 @@ begin
   return true;
 end;
 
-function accepting(k : link_t) : boolean;
-var g : group_t;
+-- A link counts as settled once the tracker has seen its progress after it joined and
+-- every close sent before has reached its group. Until then a close may overtake its
+-- hits, and the writer's late check drops them.
+function settled(k : link_t) : boolean;
 begin
-  g := group_of(k);
-  if !links[k].locked then
-    return false;
-  end;
-  -- Without the start rule a locked link's hits are taken at once. The wait after a join
-  -- ends only once the group holds the start epoch, so it needs the start rule.
-  if !RULE_NO_HITS_BEFORE_START then
-    return true;
-  end;
+  return links[k].joined & links[k].settle = SETTLED;
+end;
+
+function accepting(k : link_t) : boolean;
+begin
+  return links[k].locked & (settled(k) | !RULE_JOIN_WAIT);
+end;
+
+-- late test of the holding FIFO's entry and of the writer
+function late(g : group_t; e : epoch_t) : boolean;
+begin
   if !groups[g].started then
-    return false;
+    return RULE_NO_HITS_BEFORE_START;
   end;
-  if RULE_JOIN_SETTLE then
-    return links[k].joined & links[k].settle = SETTLED;
-  end;
-  return true;
+  return !after(e, groups[g].closed);
 end;
 
 -- write one hit, or report that its bucket holds an earlier epoch
@@ -294,6 +299,10 @@ begin
     -- Only a link that jumped back finds a later epoch in the bucket. The hit is dropped,
     -- since holding it would hold the link's progress below that later epoch for good.
     cover "hit finds its bucket busy with a later epoch" true;
+    return true;
+  end;
+  if RULE_WRITER_LATE_CHECK & late(g, e) then
+    cover "late hit dropped by the writer" true;
     return true;
   end;
   assert "hit written after its epoch was closed in its group"
@@ -399,10 +408,10 @@ begin
   for k : link_t do
     if group_of(k) = g then
       assert "close overtakes a hit in flight"
-        isundefined(links[k].pipe) | after(links[k].pipe, e);
+        !settled(k) | isundefined(links[k].pipe) | after(links[k].pipe, e);
       for i : 0..HOLD_DEPTH-1 do
         assert "close overtakes a held hit"
-          i >= links[k].held_count | after(links[k].held[i], e);
+          !settled(k) | i >= links[k].held_count | after(links[k].held[i], e);
       end;
       if links[k].bucket[e % BUCKETS].busy & links[k].bucket[e % BUCKETS].epoch = e then
         links[k].bucket[e % BUCKETS].reported := true;
@@ -518,11 +527,7 @@ begin
       if links[k].locked & !links[k].joined
          & (!groups[g].started | after(links[k].marker, groups[g].closed)) then
         links[k].joined := true;
-        if RULE_JOIN_SETTLE then
-          links[k].settle := WAIT_SAMPLE;
-        else
-          links[k].settle := SETTLED;
-        end;
+        links[k].settle := WAIT_SAMPLE;
         changed := true;
       end;
       if links[k].joined & links[k].settle = WAIT_CLOSES & tracker.started
@@ -772,7 +777,9 @@ ruleset k : link_t do
         end;
         if !found then
           cover "hit out of window" true;
-        elsif RULE_LATE_DROP & !after(h, groups[g].closed) then
+        elsif RULE_NO_HITS_BEFORE_START & !groups[g].started then
+          cover "hit before the start message dropped" true;
+        elsif RULE_LATE_DROP & groups[g].started & !after(h, groups[g].closed) then
           cover "late hit dropped" true;
         else
           links[k].pipe := h;

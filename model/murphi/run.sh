@@ -115,6 +115,12 @@ case $mode in
       [ "$verdict" = error ] || status=1
     done
 
+    # The writer's late check also catches what the entry check drops, so clear both
+    run_protocol bucket_protocol_no_late_checks \
+      's/^  RULE_LATE_DROP : true;/  RULE_LATE_DROP : false;/' \
+      's/^  RULE_WRITER_LATE_CHECK : true;/  RULE_WRITER_LATE_CHECK : false;/'
+    [ "$verdict" = error ] || status=1
+
     for rule in $(sed -n 's/^  \(RULE_[A-Z_]*\) : true;.*/\1/p' "$here/fill_pointer_pipeline.m"); do
       name=fill_pointer_pipeline_no_$(echo "$rule" | sed 's/^RULE_//' | tr 'A-Z' 'a-z')
       run_model "$name" fill_pointer_pipeline.m "s/^  $rule : true;/  $rule : false;/"
