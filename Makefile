@@ -15,6 +15,8 @@ help:
 	@echo "make equiv-link_group      placed netlist against the RTL"
 	@echo "make check-link_group      placed design against the floorplan and scan targets"
 	@echo "make ci-flow               what CI runs on the flow"
+	@echo "make signoff               both levels from a clean checkout to GDS, their sign-off and the own checks"
+	@echo "make handoff               hand-off views and IR reports of both levels in build/handoff"
 
 # ---------------------------------------------------------------------------
 # Link-group partition
@@ -184,20 +186,24 @@ include flow/checks/shift_ir.mk
 include tools/gatesim.mk
 
 # ---------------------------------------------------------------------------
+# Hand-off views and IR reports of both levels, in build/handoff
+
+include flow/handoff/handoff.mk
+
+# ---------------------------------------------------------------------------
 # Sign-off and CI
 
-# Every level from a clean checkout to GDS, then the sign-off of each, partition first
+# Every level from a clean checkout to GDS, the sign-off of each, partition first, then the own checks.
+# tests/signoff_steps.sh runs the steps below in order and keeps a summary in build/signoff-run.
 .PHONY: signoff signoff-link_group signoff-tsb_top record ci
-signoff: signoff-link_group signoff-tsb_top
+signoff:
+	THREADS=$(THREADS) tests/signoff_steps.sh
 
 signoff-link_group: views-link_group
 	signoff run signoff/link_group.toml
 
-signoff-tsb_top: signoff-link_group tsb_top-final
+signoff-tsb_top: tsb_top-final
 	signoff run signoff/tsb_top.toml
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory gatesim-scan-group gatesim-scan gatesim-bist gatesim-shift-activity
-	$(MAKE) --no-print-directory shift-ir
 
 # runs/signoff.csv is written by the sign-off itself, from a whole run of each level on the committed layouts
 record:

@@ -1,0 +1,116 @@
+IR reports at hand-off
+======================
+
+``make handoff`` builds the hand-off views of ``link_group`` and ``tsb_top`` from their signed-off layouts into
+``build/handoff``, and the IR reports come with them.
+Each report gives the power and the static drop on VDD and VSS at the typical corner (1.20 V, 25 °C, typical
+parasitics) for two workloads, the functional peak and scan shift.
+The scripts are in ``flow/handoff`` (``ir.tcl`` and ``ir_summary.py``), and the full reports and all eight drop
+maps are in ``build/handoff/*/ir_*``.
+
+Activity and feed points
+------------------------
+
+===============  ================================================================================================
+Workload         Activity
+===============  ================================================================================================
+functional peak  testbench run ``test=workload`` on the final netlists of both levels in the simulator, with
+                 the SRAM contents and the registers started from seeded random values, dumped over the window
+                 of full load that the run prints (3546 to 23906 ns, 2443 cycles)
+shift            full-toggle shift dump of the gate-level runs, 80 shift cycles of 25 ns from 257.675 to
+                 259.675 us, made on the same final netlists
+===============  ================================================================================================
+
+The dumps give the activity of 98.4% of the top's pins and 99.9% of each group's.
+The top is fed at the six taps of each rail on its core ring, three on the north edge and three on the south
+edge, as listed in ``signoff/tsb_top.sources.toml``.
+Each copy of the partition is fed where the top's grid joins its supply pins: the TopVia2 arrays between the
+top's TopMetal2 straps and the group's TopMetal1 straps (880 to 952 a rail) and the TopMetal1 joints at its
+north and south edges (110 to 112).
+The top takes each copy's power from the copy's own run and draws it at the copy's pins, so that the top's
+drop runs up to those pins and the partition's drop is counted from there.
+
+Results
+-------
+
+The partition rows give the copy with the largest drop.
+The four copies lie within 0.01 mV of each other, in both workloads.
+
+==========  ========  ==========  ==============  ==============  ==========================================
+Level       Workload  Power mW    VDD drop        VSS drop        Worst place (um)
+==========  ========  ==========  ==============  ==============  ==========================================
+tsb_top     func      194.50      0.353% 4.24 mV  0.334% 4.00 mV  VDD at (3470.0, 1069.4), east strip
+tsb_top     shift     288.23      0.520% 6.24 mV  0.486% 5.83 mV  VDD at (2844.7, 1553.6), east of u_group1
+link_group  func      39.3-43.8   0.032% 0.39 mV  0.028% 0.33 mV  VDD at (350.9, 60.5) in u_group0
+link_group  shift     59.73       0.032% 0.38 mV  0.037% 0.45 mV  VSS at (1145.0, 411.7) in u_group0
+==========  ========  ==========  ==============  ==============  ==========================================
+
+Both levels stay well inside their share of 0.8% at the simulated power.
+The drops of the two levels add, so the worst rail at the block's ports is VDD in shift with 0.55%, against 1.6% at
+the simulated power (2% at 1.25 times it).
+The top's power includes the four copies (170.66 mW in the functional peak and 238.92 mW in shift).
+The project's own shift check gives 289.45 mW and 0.522% on the flow's parasitics, so the hand-off parasitics move
+the top's shift figures by less than 0.5%.
+
+The group feed is dense, which keeps the partition's drop small.
+The figure relies on the top's grid being at the top's own voltage at every joint, which holds only because the
+top's drop is reported and judged separately.
+
+Report excerpts
+---------------
+
+.. code-block:: text
+
+   tsb_top, func, typical corner at 1.2 V
+   activity   3546 ns to 23906 ns, the window of full load that the run prints, 98.4 % of 81022 pins from the dump
+   power      194.50 mW (cells 23.84 mW, link groups 170.66 mW)
+   fed at     core-ring taps of tsb_top.sources.toml: VDD 6 (3 north, 3 south), VSS 6 (3 north, 3 south)
+   drop       VDD   0.353 %    4.24 mV  at _10994_ (3470.0, 1069.4)
+   drop       VSS   0.334 %    4.00 mV  at FILLER_285_6411 (3109.4, 1111.3)
+
+.. code-block:: text
+
+   tsb_top, shift, typical corner at 1.2 V
+   activity   shift cycles 10307 to 10386, 257.675 us to 259.675 us, 80 cycles of 25 ns, from the full-toggle
+              shift run, 98.4 % of 81022 pins from the dump
+   power      288.23 mW (cells 49.31 mW, link groups 238.92 mW)
+   fed at     core-ring taps of tsb_top.sources.toml: VDD 6 (3 north, 3 south), VSS 6 (3 north, 3 south)
+   drop       VDD   0.520 %    6.24 mV  at FILLER_402_5863 (2844.7, 1553.6)
+   drop       VSS   0.486 %    5.83 mV  at FILLER_343_5860 (2844.0, 1330.6)
+
+.. code-block:: text
+
+   u_group0, shift, typical corner at 1.2 V
+   power      59.73 mW (cells 59.73 mW, link groups 0.00 mW)
+   fed at     the points where the top's grid joins the supply pins: VDD 1045, VSS 1008
+   drop       VDD   0.032 %    0.38 mV  at FILLER_108_2851 (1375.2, 415.8)
+   drop       VSS   0.037 %    0.45 mV  at rebuffer11310 (1145.0, 411.7)
+
+   copy        power mW   VDD %  VDD mV   VSS %  VSS mV
+   u_group0       59.73   0.032    0.38   0.037    0.45
+   u_group1       59.73   0.032    0.38   0.037    0.44
+   u_group2       59.73   0.032    0.38   0.037    0.45
+   u_group3       59.73   0.032    0.38   0.037    0.44
+
+Drop maps of the top
+--------------------
+
+Both maps show VDD at Metal1, in 40 um tiles.
+The four groups (west) and the four lane SRAMs (east) are black, since the top sees them as blocks that draw
+their current at their pins.
+The drop is lowest next to the six taps and highest in the middle of the east strip, where most of the top's cells
+sit farthest from the ring.
+
+.. figure:: ir_tsb_top_func.png
+
+   ``tsb_top``, VDD, functional peak (0 to 4.24 mV)
+
+.. figure:: ir_tsb_top_shift.png
+
+   ``tsb_top``, VDD, full-toggle shift (0 to 6.24 mV)
+
+Not covered
+-----------
+
+The reports are static and take no account of decoupling, switching noise or current density.
+The functional activity comes from a run without cell delays, so glitch power is left out.
