@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, signs each off and runs the project's own checks on the final layouts.
+# Every step runs even after a failure; the summary keeps the commit, each step's time and the verdict lines.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff-run
+mkdir -p "$log_dir"
+summary=$log_dir/summary.txt
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+run_start=$SECONDS
+
+commit=$(git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)
+if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then commit="$commit (with uncommitted changes)"; fi
+{
+    echo "commit   $commit"
+    echo "started  $(date -u '+%Y-%m-%d %H:%M:%S UTC')"
+    echo "host     $(nproc) cores, threads $threads"
+} > "$summary"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'pass  %-24s %6d s\n' "$name" $((SECONDS - start)) | tee -a "$summary"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        printf 'FAIL  %-24s %6d s  (%s)\n' "$name" $((SECONDS - start)) "$log_dir/$name.log" | tee -a "$summary"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# A level passes only on SIGNOFF PASS; its verdict lines go into the summary
+signoff_level() {
+    local level=$1
+    local log=$log_dir/signoff-$level.out
+    signoff run "signoff/$level.toml" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    { echo "verdict of $level:"; grep -E '^(FAIL|OPEN|N/A)|SIGNOFF ' "$log" | sed 's/^/    /'; } >> "$summary"
+    [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "SIGNOFF PASS" ]
+}
+
+# Layouts
+step partition-to-views   make --no-print-directory THREADS="$threads" views-link_group
+step top-to-gds           make --no-print-directory TSB_TOP_THREADS="$threads" tsb_top-final tsb_top-timing tsb_top-picture
+
+# Sign-off, one level at a time
+step signoff-link_group   signoff_level link_group
+step signoff-tsb_top      signoff_level tsb_top
+
+# Own checks on the final layouts and netlists
+step own-checks           make --no-print-directory own-checks
+step gatesim-scan-group   make --no-print-directory gatesim-scan-group
+step gatesim-scan-top     make --no-print-directory gatesim-scan
+step gatesim-bist         make --no-print-directory gatesim-bist
+step gatesim-shift        make --no-print-directory gatesim-shift-activity
+step shift-ir             make --no-print-directory shift-ir
+step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=build/signoff-run/poppy poppy-reset-x
+step latency-hit          make --no-print-directory latency-hit
+
+{
+    echo "figures of the own checks:"
+    for figure in build/own-checks/results/*.figure; do
+        [ -r "$figure" ] && echo "    $(basename "$figure" .figure): $(cat "$figure")"
+    done
+    grep -h -E "^(latency|FIGURE)" "$log_dir/latency-hit.log" 2>/dev/null | sed 's/^/    /'
+    echo "ended    $(date -u '+%Y-%m-%d %H:%M:%S UTC'), wall time $(( (SECONDS - run_start) / 60 )) min"
+    echo "$passed passed, $failed failed${failures:+:$failures}"
+} >> "$summary"
+tail -n 4 "$summary"
+[ "$failed" -eq 0 ]
