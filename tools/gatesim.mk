@@ -6,9 +6,9 @@ GATESIM_DIR        ?= build/gatesim
 GATESIM_THREADS    ?= 4
 GATESIM_WINDOW     ?= 80
 GATESIM_GROUP_V    ?= build/flow-group/final/link_group.v
-GATESIM_TOP_V      ?= build/flow-top3/final/tsb_top.v
+GATESIM_TOP_V      ?= build/flow-top/final/tsb_top.v
 GATESIM_CHAINS     ?= build/flow-group/layout/reports/ihp-sg13g2/link_group/base/scan_chains.txt
-GATESIM_SEGMENTS   ?= build/flow-top3/orfs/reports/ihp-sg13g2/tsb_top/base/scan_segments.txt
+GATESIM_SEGMENTS   ?= build/flow-top/orfs/reports/ihp-sg13g2/tsb_top/base/scan_segments.txt
 GATESIM_SRAM_CORE  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # The netlists run from X on the kit's cell models with their specify blocks off and no SDF, so these runs show

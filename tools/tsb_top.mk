@@ -48,10 +48,11 @@ tsb_top_fast_libs = $(tsb_top_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(tsb_top_sram_dir)/lib/$(tsb_top_sram)_fast_1p32V_m55C.lib $(TSB_GROUP_VIEWS)/link_group_fast.lib
 
 # Shift edges at the registers of each group and of the top, one corner a session:
-# $(call tsb_top_edges,STAGE.odb,SPEF or empty for placement parasitics)
+# $(call tsb_top_edges,STAGE.odb,parasitics as FOLDER/NAME of NAME_slow.spef and NAME_fast.spef, or empty for
+# placement parasitics)
 define tsb_top_edges
 	for corner in slow fast; do \
-	    TSB_CORNER=$$corner TSB_ODB=$(TSB_TOP_RESULTS)/$(1) TSB_SPEF=$(2) \
+	    TSB_CORNER=$$corner TSB_ODB=$(TSB_TOP_RESULTS)/$(1) TSB_SPEF=$(if $(2),$(2)_$$corner.spef) \
 	    TSB_SLOW_LIBS="$(tsb_top_slow_libs)" TSB_FAST_LIBS="$(tsb_top_fast_libs)" \
 	    $(tsb_top_laypnr) flow/tsb_top/shift_edges.tcl > $(TSB_TOP_REPORTS)/shift_edges_$$corner.rpt 2>&1 \
 	    || { tail -20 $(TSB_TOP_REPORTS)/shift_edges_$$corner.rpt; exit 1; }; \
@@ -71,3 +72,26 @@ tsb_top_gatesyn_standalone = $(TSB_TOP_GATESYN) --top tsb_top --threads $(TSB_TO
 	--tie-cells sg13g2_tielo L_LO sg13g2_tiehi L_HI \
 	--sdc constraints/tsb_top_func.sdc --sdc-dir /opt/signoff --sdc-dir constraints \
 	--same-polarity --registers keep
+
+# Parasitics of the final top at the slow and the fast corner, as sign-off reads them:
+# $(call tsb_top_parasitics,DEF,FOLDER,LOG)
+define tsb_top_parasitics
+	PARASITICS_DEF=$(1) PARASITICS_DIR=$(abspath $(2)) PARASITICS_NAME=tsb_top \
+	PARASITICS_LEFS="$(tsb_top_platform)/lef/sg13g2_tech.lef $(tsb_top_platform)/lef/sg13g2_stdcell.lef $(tsb_top_macro_lefs)" \
+	    $(tsb_top_laypnr) -no_init flow/tsb_top/corner_parasitics.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# Global routing ends with no gcell edge over its derated capacity: $(call tsb_top_grt_clean,LOG)
+define tsb_top_grt_clean
+	@grep -q "^global_route " $(1) || { echo "$(1) holds no global route"; exit 1; }
+	@grep "^summary grt" $(1)
+	@if grep "GRT-9010" $(1); then echo "global routing left gcell edges over the derated capacity"; exit 1; fi
+	@echo "global routing left no gcell edge over the derated capacity"
+endef
+
+# Detailed routing ends without an error even when violations are left: $(call tsb_top_route_clean,LOG)
+define tsb_top_route_clean
+	@line=$$(grep "Number of violations" $(1) | tail -1); echo "$$line"; \
+	if ! echo "$$line" | grep -q "Number of violations = 0\.$$"; then \
+	    echo "detailed routing left violations (or none were reported)"; exit 1; fi
+endef
