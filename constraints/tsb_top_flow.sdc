@@ -17,6 +17,12 @@ set_clock_uncertainty -hold 0.05 $shift_clocks
 set_clock_groups -physically_exclusive -group [get_clocks clk] -group $shift_clocks
 
 source [file join [file dirname [info script]] tsb_top_common.sdc]
+
+# Hold repair pads the ports registered at the top by 0.1 ns beyond their budgets. It reads estimated
+# wires, and on the extracted layout those port paths came out 0.06 ns below its aim; in flat timing an
+# output loses about 0.06 ns more, since the register that the budget counts from is then inside a group
+# and shares no clock buffer with the top's launching register.
+set port_hold_margin 0.1
 source [file join [file dirname [info script]] tsb_top_core.sdc]
 
 # Mode pins are left free here, so that placement, the tree and hold repair

@@ -6,7 +6,7 @@ patience = 4
 [vars]
 group_views = "build/flow-group/views"
 group_gds = "build/flow-group/final/link_group.gds"
-top_build = "build/flow-top3"
+top_build = "build/flow-top"
 
 [files]
 synth = "$top_build/synth/tsb_top.v"

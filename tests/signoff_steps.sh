@@ -49,7 +49,7 @@ signoff_level() {
 
 # Layouts
 step partition-to-views   make --no-print-directory THREADS="$threads" views-link_group
-step top-to-gds           make --no-print-directory TSB_TOP_THREADS="$threads" tsb_top-final tsb_top-timing tsb_top-picture
+step top-to-gds           make --no-print-directory TSB_TOP_THREADS="$threads" tsb_top-layout
 
 # Sign-off, one level at a time
 step signoff-link_group   signoff_level link_group

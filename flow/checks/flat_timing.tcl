@@ -47,7 +47,10 @@ foreach instance $instances {
     }
 }
 
-# Parasitics of both levels, the group's file once for each instance
+# Parasitics of both levels at this corner, the group's file once for each instance
+# Both files are the corner's, as sign-off extracts it (the LEF's via resistances, 1.12 times the capacitance
+# at slow and 0.88 times at fast). The flows' own files are one nominal extraction with a quarter of the wires'
+# resistance, on which the groups' registers read 50 ps early and an output's hold 38 ps better.
 # The files also hold the antenna diodes, which the netlists leave out, and the reader warns once for each
 # of their pins and nodes. Those warnings are counted here and not printed; the annotation report below is
 # what judges the parasitics.
@@ -101,6 +104,31 @@ foreach clock [all_clocks] {
               $name [llength $registers] $inside $pin]
 }
 
+# Clock balance between the levels: mean arrival, midway between early and late, of each level's registers.
+# The top's tree allows for each group's own insertion delay by its timing view, so the means should agree.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sums {}
+    set counts {}
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set level top
+        regexp {^(u_group[0-9])/} [get_full_name $pin] -> level
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        dict incr counts $level
+        dict set sums $level [expr {[dict exists $sums $level] ? [dict get $sums $level] + $arrival : $arrival}]
+    }
+    if {![dict exists $sums top]} continue
+    set top_mean [expr {[dict get $sums top] / [dict get $counts top]}]
+    set line [format "balance %-13s %s top %.3f ns" $name $corner $top_mean]
+    foreach instance $instances {
+        if {![dict exists $sums $instance]} continue
+        set mean [expr {[dict get $sums $instance] / [dict get $counts $instance]}]
+        append line [format ", %s %+.3f" $instance [expr {$mean - $top_mean}]]
+    }
+    puts $line
+}
+
 sta::with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints }
 set untimed [llength [regexp -all -inline -line {^\s+\S+} $gaps]]
 puts "unconstrained endpoints: $untimed"
@@ -148,6 +176,31 @@ foreach {kind delay} {setup max hold min} {
     puts [format "boundary %s %s %s %.3f ns from %s to %s" $kind $mode $corner $slack $from $to]
     lappend summary boundary_$kind [format %.3f $slack]
 }
+
+# Worst hold of each kind of path that meets the boundary between the levels or the ports
+set group_inputs [get_pins [lmap instance $instances { string cat $instance /* }] -filter "direction == input"]
+set group_outputs [get_pins [lmap instance $instances { string cat $instance /* }] -filter "direction == output"]
+set top_registers [lmap cell [all_registers -edge_triggered -cells] {
+    if {[string match u_group* [get_full_name $cell]] || [get_property $cell is_macro]} continue
+    set cell
+}]
+foreach {kind ends} [list \
+    port_to_group [list -from [all_inputs] -through $group_inputs] \
+    top_to_group [list -from $top_registers -through $group_inputs] \
+    group_to_top [list -through $group_outputs -to $top_registers] \
+    group_to_port [list -through $group_outputs -to [all_outputs]] \
+    port_to_top [list -from [all_inputs] -to $top_registers] \
+    top_to_port [list -from $top_registers -to [all_outputs]]] {
+    set worst [worst_path min {*}$ends]
+    if {$worst eq "" || abs([lindex $worst 0]) > 1e6} {
+        puts [format "class %-13s %s %s none" $kind $mode $corner]
+        continue
+    }
+    lassign $worst slack from to
+    puts [format "class %-13s %s %s hold %.3f ns from %s to %s" $kind $mode $corner $slack $from $to]
+    lappend summary hold_$kind [format %.3f $slack]
+}
+
 lappend summary tns [format %.3f [sta::total_negative_slack -max]] \
     hold_tns [format %.3f [sta::total_negative_slack -min]]
 puts "summary $summary"

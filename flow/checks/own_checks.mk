@@ -51,7 +51,8 @@ own-checks:
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAILED"; else echo "OWN CHECKS PASSED"; fi; \
 	exit $$status
 
-# Flat timing: the top and the four groups as routed netlists with their parasitics, each mode at each corner
+# Flat timing: the top and the four groups as routed netlists, each mode at each corner, with the corner's
+# parasitics as sign-off extracts them (the top's from its final folder, the group's from its views folder)
 own-check-flat-timing:
 	@mkdir -p $(OWN_CHECKS_BUILD)/flat $(OWN_CHECKS_BUILD)/results
 	@rm -f $(call own_checks_figure,flat-timing) $(OWN_CHECKS_BUILD)/flat/*.log
@@ -63,8 +64,10 @@ own-check-flat-timing:
 	awk '$$1 == "summary" { runs++; \
 	        for (i = 4; i < NF; i += 2) if ($$(i + 1) ~ /^-?[0-9.]+$$/ && (!($$i in worst) || $$(i + 1) + 0 < worst[$$i])) { \
 	            worst[$$i] = $$(i + 1) + 0; at[$$i] = $$2 " " $$3 } } \
-	    END { if (runs) printf "setup %.3f ns (%s), hold %.3f ns (%s); across the boundary setup %.3f ns, hold %.3f ns; %d runs\n", \
-	        worst["setup"], at["setup"], worst["hold"], at["hold"], worst["boundary_setup"], worst["boundary_hold"], runs }' \
+	    END { ports = "none"; split("hold_port_to_top hold_top_to_port hold_port_to_group hold_group_to_port", kinds); \
+	        for (k in kinds) if ((kinds[k] in worst) && (ports == "none" || worst[kinds[k]] < ports)) ports = worst[kinds[k]]; \
+	        if (runs) printf "setup %.3f ns (%s), hold %.3f ns (%s); across the boundary setup %.3f ns, hold %.3f ns; port paths hold %s ns; %d runs\n", \
+	        worst["setup"], at["setup"], worst["hold"], at["hold"], worst["boundary_setup"], worst["boundary_hold"], (ports == "none" ? ports : sprintf("%.3f", ports)), runs }' \
 	    $(OWN_CHECKS_BUILD)/flat/*.log > $(call own_checks_figure,flat-timing); \
 	cat $(call own_checks_figure,flat-timing); \
 	exit $$status
@@ -120,7 +123,8 @@ own-check-shift-edges: TSB_TOP_THREADS = $(CHECKS_THREADS)
 own-check-shift-edges:
 	@mkdir -p $(OWN_CHECKS_BUILD)/shift_edges $(OWN_CHECKS_BUILD)/results
 	@rm -f $(call own_checks_figure,shift-edges) $(OWN_CHECKS_BUILD)/shift_edges/*.rpt
-	@test -r $(OWN_TOP_FINAL)/tsb_top.spef || { echo "no $(OWN_TOP_FINAL)/tsb_top.spef"; exit 1; }
-	@$(call tsb_top_edges,tsb_top.odb,$(abspath $(OWN_TOP_FINAL)/tsb_top.spef))
+	@for corner in slow fast; do test -r $(OWN_TOP_FINAL)/parasitics/tsb_top_$$corner.spef || \
+	    { echo "no $(OWN_TOP_FINAL)/parasitics/tsb_top_$$corner.spef"; exit 1; }; done
+	@$(call tsb_top_edges,tsb_top.odb,$(abspath $(OWN_TOP_FINAL)/parasitics/tsb_top))
 	@sed -n 's/^spacing worst \([a-z]*\) \([-0-9.]* ns\)/\1 \2/p' $(OWN_CHECKS_BUILD)/shift_edges/shift_edges_*.rpt | \
 	    paste -sd, - | sed 's/,/, /g; s/$$/ worst spacing (limit 3 ns)/' > $(call own_checks_figure,shift-edges)

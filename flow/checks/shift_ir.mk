@@ -4,7 +4,7 @@
 SHIFT_IR_BUILD ?= build/shift-ir
 SHIFT_GROUP_FINAL ?= $(or $(GROUP),build/flow-group)/final
 SHIFT_GROUP_VIEWS ?= $(or $(TSB_GROUP_VIEWS),build/flow-group/views)
-SHIFT_TOP_FINAL ?= $(or $(TSB_TOP_FINAL),build/flow-top3/final)
+SHIFT_TOP_FINAL ?= $(or $(TSB_TOP_FINAL),build/flow-top/final)
 SHIFT_TOP_SOURCES ?= signoff/tsb_top.sources.toml
 SHIFT_THREADS ?= 4
 

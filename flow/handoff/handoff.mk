@@ -10,7 +10,7 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_GROUP_FINAL ?= build/flow-group/final
 HANDOFF_GROUP_RESULTS ?= build/flow-group/layout/results/ihp-sg13g2/link_group/base
 HANDOFF_GROUP_VIEWS ?= build/flow-group/views
-HANDOFF_TOP_FINAL ?= build/flow-top3/final
+HANDOFF_TOP_FINAL ?= build/flow-top/final
 HANDOFF_TOP_TAPS ?= signoff/tsb_top.sources.toml
 
 # Kit

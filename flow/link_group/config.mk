@@ -35,6 +35,9 @@ export SRAM_SPACING = 10.0
 export SRAM_HALO = 5.0 10.0
 export MACRO_PLACE_HALO = $(SRAM_HALO)
 export PRE_FLOORPLAN_TCL = $(GROUP_FLOW)outline.tcl
+
+# Wire and via parasitics: the platform's wires with the technology LEF's via resistance, as sign-off extracts
+export LAYER_PARASITICS_FILE = $(GROUP_FLOW)../common/layer_rc.tcl
 export MAKE_TRACKS = $(GROUP_FLOW)make_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(GROUP_FLOW)macro_place.tcl
 export TAPCELL_TCL = $(GROUP_FLOW)tapcell.tcl

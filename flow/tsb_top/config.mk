@@ -19,11 +19,12 @@ export ADDITIONAL_SLOW_LIBS = $(TSB_SRAM_DIR)/lib/$(TSB_SRAM)_slow_1p08V_125C.li
 export ADDITIONAL_FAST_LIBS = $(TSB_SRAM_DIR)/lib/$(TSB_SRAM)_fast_1p32V_m55C.lib $(TSB_GROUP_VIEWS)/link_group_fast.lib
 export ADDITIONAL_GDS = $(TSB_SRAM_DIR)/gds/$(TSB_SRAM).gds $(TSB_GROUP_GDS)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(TSB_ROOT)/flow/common/layer_rc.tcl
 
-# Floorplan: outline from the group and SRAM abstracts, macros and pins by script
+# Floorplan: the frozen outline, checked against the group and SRAM abstracts; macros and pins by script
 TSB_OUTLINE := $(shell tclsh $(TSB_ROOT)/flow/tsb_top/plan.tcl $(TSB_GROUP_VIEWS)/link_group.lef \
 	$(TSB_SRAM_DIR)/lef/$(TSB_SRAM).lef $(TSB_SRAM))
-$(if $(word 8,$(TSB_OUTLINE)),,$(error no outline from flow/tsb_top/plan.tcl and $(TSB_GROUP_VIEWS)/link_group.lef))
+$(if $(word 8,$(TSB_OUTLINE)),,$(error no outline from flow/tsb_top/plan.tcl for $(TSB_GROUP_VIEWS)/link_group.lef, see its message above))
 export DIE_AREA = $(wordlist 1,4,$(TSB_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TSB_OUTLINE))
 export FOOTPRINT_TCL = $(TSB_FLOW)/floorplan.tcl
@@ -56,13 +57,18 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree: the leaves obey Liberty's fanout limit of 8, and repair waits
-# until the port budgets are read against the built tree
+# until the port budgets are read against the built tree.
+# Double spacing stays on the upper half of the tree. Unasked, the tree builder gave it to all 408 nets
+# above the leaves, because the groups' timing models carry clock tree paths, and those nets took the
+# last free tracks in global routing.
 export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSB_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TSB_FLOW)/cts_repair.tcl
 
-# Hold into the lane SRAMs needs margin at the fast corner
+# Hold into the lane SRAMs needs margin at the fast corner. The ports registered at the top get more
+# from the flow's constraints.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Finish: fill cells only, since the decap cells break Metal1 rules in this kit

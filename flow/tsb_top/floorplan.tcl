@@ -178,6 +178,27 @@ foreach inst $muxes {
     $inst setPlacementStatus FIRM
 }
 
+# Reset bypass mux
+# The mux that passes rst_n in test mode drives the whole reset tree. It sits in the clock muxes' row, just
+# west of them, so that the tree starts at the rst_n pin. Left to placement it went to the middle of its
+# loads in the south of the strip, and rst_n reached the registers of u_group0 2 ns later than from the pin,
+# beyond the one-period bound.
+set reset_muxes {}
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match {sg13g2_mux2_*} [[$inst getMaster] getName]]} {
+        lappend reset_muxes $inst
+    }
+}
+if {[llength $reset_muxes] != 1} {
+    error "expected one mux on rst_n, the reset synchronizer's bypass, found [llength $reset_muxes]"
+}
+set reset_mux [lindex $reset_muxes 0]
+set mux_x [expr {$mux_x - [[$reset_mux getMaster] getWidth] - 2 * $site_width}]
+$reset_mux setOrient $mux_orient
+$reset_mux setLocation [expr {round($mux_x)}] [expr {round($mux_y)}]
+$reset_mux setPlacementStatus FIRM
+
 # Every port must have been placed above
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -11,6 +11,9 @@ foreach lef $::env(TSB_MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(TSB_DEF)
+
+# Parasitics before the constraints, so that the port budgets count from the mean arrival on the real wires
+read_spef $::env(TSB_SPEF)
 set ::clock_tree_built 1
 if {[info exists ::env(TSB_SDC)]} {
     read_sdc $::env(TSB_SDC)
@@ -18,7 +21,6 @@ if {[info exists ::env(TSB_SDC)]} {
     read_sdc [file join [file dirname [info script]] ../../constraints/tsb_top_$mode.sdc]
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(TSB_SPEF)
 
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end

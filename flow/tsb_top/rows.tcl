@@ -33,3 +33,30 @@ foreach lower [lrange $groups 0 end-1] upper [lrange $groups 1 end] {
     }
 }
 puts "cut $cut rows back to the east of the group stack"
+
+# Rows beside the stack start 12 um east of it. The nets between the groups' east pins and the logic at
+# mid-height run north and south along that edge, and with cells up to the 4 um halo the gcells there were
+# the fullest of global routing; a strip without cell pins leaves them Metal2 and Metal4.
+set keep_out [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+set stack_west [[lindex $groups 0] xMin]
+set stack_east [[lindex $groups 0] xMax]
+set stack_low [[lindex $groups 0] yMin]
+set stack_high [[lindex $groups end] yMax]
+set moved 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $stack_low || [$box yMin] >= $stack_high} continue
+    if {[$box xMin] < $stack_west || [$box xMin] >= $stack_east + $keep_out} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set start [expr {[$box xMin] + (($stack_east + $keep_out - [$box xMin] + $step - 1) / $step) * $step}]
+    set sites [expr {([$box xMax] - $start) / $step}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $start [$box yMin] $orient HORIZONTAL $sites $step
+    }
+    incr moved
+}
+puts "moved $moved rows to start 12 um east of the group stack"

@@ -1,6 +1,6 @@
 # Make targets of the tsb_top level: synthesis, then the layout flow from floorplan to GDS
 
-TSB_TOP_BUILD ?= build/flow-top3
+TSB_TOP_BUILD ?= build/flow-top
 TSB_GROUP_VIEWS ?= build/flow-group/views
 TSB_GROUP_GDS ?= build/flow-group/final/link_group.gds
 TSB_TOP_RESULTS = $(TSB_TOP_BUILD)/orfs/results/ihp-sg13g2/tsb_top/base
@@ -23,10 +23,38 @@ TSB_TOP_MODES = func shift capture bist
 
 tsb_top-synth: $(TSB_TOP_BUILD)/synth/tsb_top.v
 
-$(TSB_TOP_BUILD)/synth/tsb_top.v: $(TSB_TOP_RTL) $(TSB_TOP_SDC) $(TSB_TOP_GROUP_VIEWS) tools/tsb_top.mk
+# Content stamps
+# A stamp holds the hashes of its stage's inputs and is rewritten only when they change, so a file that is
+# touched but not changed redoes nothing. The hashes name files relative to the repository, so the stamps
+# belong to one build folder.
+TSB_TOP_STAMPS = $(TSB_TOP_BUILD)/stamps
+TSB_TOP_LAYOUT_INPUTS = $(TSB_TOP_BUILD)/synth/tsb_top.v $(TSB_TOP_GROUP_VIEWS) $(TSB_GROUP_GDS) \
+	$(sort $(wildcard flow/tsb_top/*.tcl)) flow/common/layer_rc.tcl flow/tsb_top/config.mk flow/tsb_top/tsb_top.mk \
+	$(sort $(wildcard constraints/tsb_top_*.sdc)) tools/tsb_top.mk
+
+define tsb_top_stamp
+$(TSB_TOP_STAMPS)/$(1).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); $$(TOOL_VERSIONS); } > $$@.new 2>&1
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "tsb_top $(1): inputs changed"; fi
+endef
+
+$(eval $(call tsb_top_stamp,synth,$(TSB_TOP_RTL) $(TSB_TOP_SDC) $(TSB_TOP_GROUP_VIEWS) tools/tsb_top.mk))
+$(eval $(call tsb_top_stamp,layout,$(TSB_TOP_LAYOUT_INPUTS),$(TSB_TOP_BUILD)/synth/tsb_top.v))
+
+$(TSB_TOP_BUILD)/synth/tsb_top.v: $(TSB_TOP_STAMPS)/synth.sha256
 	@mkdir -p $(@D)
 	$(tsb_top_gatesyn) -o $@.partial $(TSB_TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	mv $@.partial $@
+
+# The whole layout from a clean flow folder, redone when any of its inputs changes
+.PHONY: tsb_top-layout
+tsb_top-layout: $(TSB_TOP_BUILD)/layout.done
+
+$(TSB_TOP_BUILD)/layout.done: $(TSB_TOP_STAMPS)/layout.sha256
+	rm -rf $@ $(TSB_TOP_BUILD)/orfs $(TSB_TOP_FINAL) $(TSB_TOP_BUILD)/timing
+	$(MAKE) --no-print-directory TSB_TOP_BUILD=$(TSB_TOP_BUILD) tsb_top-final tsb_top-timing tsb_top-picture
+	touch $@
 
 # The flow starts from our netlist. Its SDC only sources the committed one, so
 # that the constraints can find their neighbours by their own path.
@@ -59,35 +87,30 @@ tsb_top-cts: tsb_top-place
 # Global routing alone, so that detailed routing starts only from a clean one
 tsb_top-grt: tsb_top-cts
 	$(tsb_top_orfs) grt
-	grep "^summary grt" $(TSB_TOP_LOGS)/5_1_grt.log
-	@# A few edges over the derated capacity are accepted only where real tracks are still free
-	@line=$$(grep "GRT-9010" $(TSB_TOP_LOGS)/5_1_grt.log | tail -1); echo "$$line"; \
-	if [ -n "$$line" ] && ! echo "$$line" | grep -q "all have free tracks"; then \
-	    echo "global routing left overflow"; exit 1; fi
+	$(call tsb_top_grt_clean,$(TSB_TOP_LOGS)/5_1_grt.log)
 
-# The router ends without an error even when spacing violations are left
 tsb_top-route: tsb_top-grt
 	$(tsb_top_orfs) route
-	@line=$$(grep "Number of violations" $(TSB_TOP_LOGS)/5_2_route.log | tail -1); echo "$$line"; \
-	if ! echo "$$line" | grep -q "Number of violations = 0\.$$"; then \
-	    echo "detailed routing left violations (or none were reported)"; exit 1; fi
+	$(call tsb_top_route_clean,$(TSB_TOP_LOGS)/5_2_route.log)
 
-# Final database, parasitics and merged GDS; the hand-off copies go to final/
+# Final database, parasitics and merged GDS; the hand-off copies go to final/, with the parasitics of
+# each corner as sign-off extracts them
 tsb_top-final: tsb_top-route
 	$(tsb_top_orfs) finish
 	mkdir -p $(TSB_TOP_FINAL)
 	for kind in def gds v odb sdc spef; do cp $(TSB_TOP_RESULTS)/6_final.$$kind $(TSB_TOP_FINAL)/tsb_top.$$kind; done
+	$(call tsb_top_parasitics,$(TSB_TOP_FINAL)/tsb_top.def,$(TSB_TOP_FINAL)/parasitics,$(TSB_TOP_FINAL)/parasitics.log)
 
 # Every mode at the slow and the fast corner on the final layout, one corner a session
 tsb_top-timing: tsb_top-final
 	@mkdir -p $(TSB_TOP_BUILD)/timing
 	status=0; for corner in slow fast; do for mode in $(TSB_TOP_MODES); do \
 	    report=$(TSB_TOP_BUILD)/timing/$${mode}_$$corner.rpt; \
-	    TSB_CORNER=$$corner TSB_MODE=$$mode TSB_DEF=$(TSB_TOP_FINAL)/tsb_top.def TSB_SPEF=$(TSB_TOP_FINAL)/tsb_top.spef \
+	    TSB_CORNER=$$corner TSB_MODE=$$mode TSB_DEF=$(TSB_TOP_FINAL)/tsb_top.def TSB_SPEF=$(TSB_TOP_FINAL)/parasitics/tsb_top_$$corner.spef \
 	    TSB_SLOW_LIBS="$(tsb_top_slow_libs)" TSB_FAST_LIBS="$(tsb_top_fast_libs)" TSB_MACRO_LEFS="$(tsb_top_macro_lefs)" \
 	    $(tsb_top_laypnr) flow/tsb_top/report_timing.tcl > $$report 2>&1 || { status=1; echo "$$report: failed"; }; \
 	    grep -H "^summary" $$report || status=1; done; done; exit $$status
-	$(call tsb_top_edges,6_final.odb,$(abspath $(TSB_TOP_FINAL)/tsb_top.spef))
+	$(call tsb_top_edges,6_final.odb,$(abspath $(TSB_TOP_FINAL)/parasitics/tsb_top))
 
 tsb_top-picture: tsb_top-final
 	TSB_DEF=$(TSB_TOP_FINAL)/tsb_top.def TSB_MACRO_LEFS="$(tsb_top_macro_lefs)" TSB_PICTURE=$(TSB_TOP_BUILD)/tsb_top.png \
