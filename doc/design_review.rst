@@ -3,6 +3,7 @@ Analcime-TSB design review
 
 Before design work the plan was reviewed against the requirements by working concrete cases through it, and each fault that could be shown is listed below as R1 to R11.
 A second review of the resynchronization, reset and envelope rules added S1 to S4.
+A review of the first signed-off pass added C1 to C5, each with the run that covers it.
 The plan and the specification were fixed for every finding, and no requirement was eased.
 Runs are the testbench's, named by their plusargs (``test=NAME``).
 
@@ -106,3 +107,33 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - The envelope is stated per epoch, as at most 64 hits on every link and at most 256 cycles by the lane time formula of R3.
      - Envelope run with traffic generated at the per-epoch limit.
      - Passes after the compactor fix of R3.
+   * - C1
+     - Groups 1 to 3 lock at local epoch 1001 and group 0 at 1000, and group 0 sends hits tagged 998 before its start message has arrived. The late check is off until the start message, so the hits are written into the bucket of 998, which the start (F = 999) declares drained. That bucket is never freed, the link's hits of 1006 wait for it, the holding FIFOs fill and closing stops.
+     - serious
+     - A group drops every hit as late until it has taken the start message, at the holding FIFO and at the bucket writer, with the matching rules in the reference model and the message model.
+     - Run ``test=start_race`` (T1 at 1000, 40000 and across the wrap); the message model's safety run with the writer's check and no join wait.
+     - Failed on the frozen RTL at all three epochs (run record *Start race*), passes after the fix; the message model passes.
+   * - C2
+     - The sign-off's functional power averaged the whole workload run, reset and drain included, and read 23% under the window in which all 16 links send at full rate, so the IR drop was judged below its peak.
+     - moderate
+     - The workload run prints the full-load window (``full_load_from_ns``, ``full_load_to_ns``) from its own events, and both levels' ``[power]`` read power over it.
+     - Sign-off ``power`` and ``ir`` of both levels; the hand-off IR reports.
+     - Window 3546 to 23931 ns: partition 40.1 mW and 0.055%, top 184.3 mW and 0.344%, against 0.8% a level.
+   * - C3
+     - The top left global routing with 618 gcell edges over the derated capacity at the east edge, where each lane FIFO did not fit its 80 µm band and spilled past the SRAMs into the 40 µm channel beside the lane pins.
+     - moderate
+     - Lane bands of 160 µm, the stack 60 µm from the west edge, rows 12 µm clear of the stack, double spacing only on the upper half of the clock tree; global routing now fails on any edge over its capacity.
+     - The top's global-route check (``tsb_top-grt``), which failed on the old log.
+     - No edge over the derated capacity and no detailed-route violation (run record *Top level, global-route overflow*).
+   * - C4
+     - Flat timing read +0.006 ns of hold on a BIST output where the abstract read about +0.08 ns. The views and flat timing used the flow's parasitics, whose vias had almost no resistance, so the groups were clocked up to 131 ps after the top's registers; flat, the port budgets count from a group register; and hold repair aimed at 0.1 ns on estimated wires.
+     - moderate
+     - Views and flat timing on parasitics extracted per corner with the LEF's via resistance, both levels' flows on that resistance, and 0.1 ns of extra hold margin on the top's ports in the flow's constraints.
+     - Own flat timing check, which now reports the clock balance and the hold of each class of path; sign-off ``slack``.
+     - Flat hold +0.114 ns across the boundary and +0.024 ns on a downlink input at the fast corner; sign-off hold +0.079 ns (partition) and +0.052 ns (top). The measured differences are in *Analcime-TSB integration notes*.
+   * - C5
+     - The plan sized the partition at 16,000 cells and the block at about 78,000 placed cells; as built the partition has 27,097 synthesized cells and the block about 150,000 placed.
+     - minor
+     - The specification gives the size by unit from synthesis and the cause of each unit's departure from the plan, without padding or cutting the design.
+     - ``flow/checks/unit_sizes.py`` on the synthesized netlists.
+     - The size section of *Analcime-TSB time-slice builder* holds the table.

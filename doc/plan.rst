@@ -333,12 +333,16 @@ One read stage sits at each SRAM's port-B pins, and the packer and the boundary 
 The ``link_`` pins (132) are on the west edge inside the logic band, and the other 202 pins are on the east edge.
 
 Top.
-The groups are stacked at the west edge, ``u_group0`` at the north, with 40 µm channels.
-The stack is centred in the core, which leaves bands of about 130 µm to the north and south for the spreading of the ring taps and for decap.
+The groups are stacked at the west edge, 60 µm from it, ``u_group0`` at the north, with 40 µm channels.
+The 60 µm leave room in front of the link pins for a port buffer and an antenna diode on each of them.
+The stack is centred in the core, which leaves bands of about 80 µm to the north and south for the spreading of the ring taps and for decap.
+Rows beside the stack start 12 µm east of it, so that the nets between the groups' east pins and the logic at mid-height can run north and south there on Metal2 and Metal4 without competing with cell pins.
 The east strip is set by the lane SRAMs and so sets the die width.
-The lane 0 pair sits at the north of the strip with one SRAM in R0 above one in MX, so that both face a shared lane band, and the lane 1 pair is its mirror image at the south.
+The lane 0 pair sits at the north of the strip with one SRAM in R0 above one in MX, so that both face a shared lane band of 160 µm, and the lane 1 pair is its mirror image at the south.
+The band holds the whole lane FIFO (about 38,000 µm²) and the lane's pin column in front of the SRAMs' pins; the 80 µm band of the first passes pushed a quarter of the FIFO past the SRAMs and overflowed global routing at the east edge (run record *Top level, global-route overflow*).
 The SRAMs stay in R0 and MX because only there are their Metal2 pins reached in the preferred routing direction.
-The tracker sits at mid-height, and the crossbar, framer and CRC, the downlink decoder, the top BIST controller, the clock muxes and the reset synchronizer fill the band between the lane pairs.
+The tracker sits at mid-height, and the crossbar, framer and CRC, the downlink decoder, the top BIST controller and the reset synchronizer fill the band between the lane pairs.
+The five shift clock muxes and the reset's test-mode bypass mux are placed beside the clock and reset pins, so that every clock and the reset reach the groups through one balanced tree.
 The ``link_`` pins are on the west edge in front of their group.
 ``lane0_`` pins are on the east edge beside the lane 0 band and ``lane1_`` beside lane 1, with ``dl_``, ``clk``, ``rst_n`` and the test pins at mid-height.
 
