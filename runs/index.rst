@@ -19,7 +19,16 @@ group pass 2          link_group  whole sign-off          +0.43      0       +0.
 top pass 2            tsb_top     whole sign-off          +0.94      0       +0.06      21 edges    3    477,628          antenna cells, Metal5 cap, row halo
 group pass 3          link_group  SIGNOFF PASS            +0.43      0       +0.06      6 tracks    0    635,965          signed off at 52.2%
 top pass 3            tsb_top     SIGNOFF PASS            +0.94      0       +0.04      711 edges   0    482,879          aligned TopMetal1 straps; signed off
+start race bench      both        RTL simulation          --         --      --         --          --   --               start rule in the RTL (start_race.rst)
+top trials            tsb_top     GDS, own timing         +0.64      0       +0.08      0 edges     0    not recorded     lane bands, hold causes (top_global_route.rst,
+                                                                                                                          hierarchy_hold.rst)
+group closure         link_group  SIGNOFF PASS            +0.24      0       +0.08      89 edges    0    643,314          start rule; signed off (closure.rst)
+top closure           tsb_top     SIGNOFF PASS            +0.49      0       +0.05      0 edges     0    485,499          signed off from one clean make signoff
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
+
+The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
+The closure rows are the whole sign-off of both levels from one clean ``make signoff`` on commit 821a34c.
+The partition's overflow rose from 6 tracks to 89 edges with the placement that followed the start rule's two gates; every such edge has free tracks and detailed routing is clean (``group_global_route.rst``).
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.
 Every row from group pass 2 on is on the RTL after the compactor fix.

@@ -1,4 +1,4 @@
-# Picture of the final tsb_top: macros, cells and signal wiring, without the grid and fill
+# Picture of a final layout (either level): macros, cells and signal wiring, without the grid and fill
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach lef $::env(TSB_MACRO_LEFS) {

@@ -6,57 +6,65 @@ It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copie
 
 ![Top level as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS on `link_group` (28 checks) and on `tsb_top` (30 checks, with the partition's own run as its level check), and the project's own checks and final-netlist simulations pass. The open items are listed below.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS on `link_group` (29 checks) and on `tsb_top` (30 checks, with the partition's own run as its level check), and the project's own checks and final-netlist simulations pass. What stays open is listed below.
 
 ## Targets and results
 
-Figures come from commit a2ae28c: the partition's layout (core 2784.00 x 653.94 um, die 2793.6 x 661.5 um) and the top's (die 4778.4 x 2990.0 um) were built from its sources, and the sign-off runs were made on them. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench (`make bench`), or the project's own checks (`make own-checks`, `make gatesim-*`).
+Figures come from the closure run, made on commit 821a34c: `make signoff` on a clean checkout rebuilt both levels to GDS, signed each off and ran the project's own checks (run record `runs/closure.rst`). The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench (`make bench`), the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup met in every mode at the slow corner (1.08 V, 125 C), 120 MHz, 5% OCV, 3% uncertainty | partition +0.432 ns, top +0.937 ns; flat across the hierarchy +1.002 ns | sign-off `slack`; own `flat-timing` |
-| Hold met in every mode at slow and fast corners | partition +0.062 ns, top +0.037 ns; flat +0.006 ns | sign-off `slack`; own `flat-timing` |
+| Setup met in every mode at the slow corner (1.08 V, 125 C), 120 MHz, 5% OCV, 3% uncertainty | partition +0.236 ns, top +0.494 ns; flat across the hierarchy +0.141 ns (+0.458 ns on boundary paths) | sign-off `slack`; own `flat-timing` |
+| Hold met in every mode at slow and fast corners | partition +0.079 ns, top +0.052 ns; flat +0.024 ns (+0.114 ns on boundary paths) | sign-off `slack`; own `flat-timing` |
 | A hit is in its bucket at most 7 cycles after entering | 6 cycles for each of 2,746 hits that were not held | `make latency-hit` |
 | First header word at most 24 cycles after the last closing marker, lane idle | 21 cycles | bench, `FIGURE close_latency_cycles` |
 | 16 hit words a cycle accepted at peak | 16.0 | bench `test=throughput` |
 | 4 words a cycle out sustained | 4.00 | bench `test=throughput` |
-| Shift group edges at least 3 ns apart, hold met on chains that cross groups | 3.690 ns (slow), 4.415 ns (fast); shift hold +0.083 ns | own `shift-edges`; sign-off `slack` |
+| Shift group edges at least 3 ns apart, hold met on chains that cross groups | 3.189 ns (slow), 4.210 ns (fast); shift hold +0.079 ns (partition), +0.088 ns (top) | own `shift-edges`; sign-off `slack` |
 | 40 scan chains, lengths within 10% at each level | partition 8 x 711 flops (0%), top 8 x 590 to 591 (0.2%); every channel shifts through 3,434 or 3,435 flops | own `chain-lengths`; `make gatesim-scan` |
-| Static IR drop, functional workload, 0.8% a level at simulated power | partition 0.029% (31.9 mW), top 0.279% (150.1 mW) at six taps a rail | sign-off `ir` |
-| Static IR drop, shift workload, 0.8% a level at simulated power | partition 0.037% (60.0 mW a copy), top 0.522% (289.5 mW) | own `shift-ir` on the full-toggle simulation |
-| Hold buffers under 10% of cell area | partition 0.34%, top 0.89% | own `hold-buffers` |
+| Static IR drop per rail at 1.25 times simulated power at most 2%, shared 0.8% a level at simulated power | see the table below; worst sum 0.73% (shift, VDD) | sign-off `ir`; own `shift-ir` |
+| Hold buffers under 10% of cell area | partition 0.47%, top 1.56% | own `hold-buffers` |
 | Memory BIST passes in final-netlist simulation | all 20 macros pass in 5,130 cycles; a stuck cell sets its own `bist_fail` bit | `make gatesim-bist` |
-| Partition utilization 53% | 52.2% (cells after tree and repair over core less SRAMs) | own `utilization` |
-| Partition 16,000 cells planned (bar 48,000) | 27,089 synthesized, 32,663 placed | sign-off `size`, `placement` |
-| Top 14,000 cells planned (bar 42,000) | 13,201 synthesized, 21,013 placed; 114,934 logic cells at all levels | sign-off `size`, `levels` |
+| Partition utilization 53% | 52.8% (cells after tree and repair over core less SRAMs) | own `utilization` |
+| Partition outline at most 1,848,000 um² | 1,847,966 um² (2793.6 x 661.5 um, frozen) | sign-off `goals` |
+| Top outline at most 14,288,000 um² | 14,287,320 um² (4778.4 x 2990.0 um, frozen) | sign-off `goals` |
+| Partition cells (bar 48,000) | 27,097 synthesized, 33,845 placed | sign-off `size`, `placement` |
+| Top cells (bar 28,000) | 13,234 synthesized, 21,545 placed; 114,949 logic cells at all levels | sign-off `size`, `levels` |
 | Coverage 90% of lines and branches | top 100% and 99.5%, partition 100% and 99.6% | sign-off `coverage` |
-| Mutants 26 of 30 and 14 of 20 | top 27 and 17, partition 26 and 18 | sign-off `mutants` |
+| Mutants 26 of 30 and 14 of 20 | top 27 and 19, partition 27 and 19 | sign-off `mutants` |
 | DRC and LVS clean | 0 markers and LVS pass at both levels (the kit's extra rules left out at the top, as a release over 10,000 cells does) | sign-off `drc`, `lvs` |
+| Top global routing with no edge over the derated capacity | 0 edges; 0 detailed-route violations | the top's `tsb_top-grt` and route checks |
 
+Static IR drop at simulated power, typical corner, six taps a rail at the top (three north, three south). The functional figures are over the window in which all 16 links send at full rate while both lanes drain (3,546 to 23,931 ns of the workload run); the shift figures are for the full-toggle shift simulation of the final netlists.
+
+| Workload, rail | Partition (power a copy) | Top (power of the block) | Sum x 1.25, against 2% |
+|---|---|---|---|
+| functional peak, VDD | 0.055% (40.1 mW) | 0.344% (184.3 mW) | 0.50% |
+| functional peak, VSS | 0.034% | 0.319% | 0.44% |
+| shift, VDD | 0.039% (62.9 mW) | 0.546% (299.8 mW) | 0.73% |
+| shift, VSS | 0.037% | 0.503% | 0.68% |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit efcb8b3, the last change to `rtl/`; from here on an RTL change needs a reason from a report, a review or a failing test.
-The outline of each level as built is in the table of the specification's floorplan section, and `HOLD_DEPTH` is 4.
+RTL freeze was declared at commit efcb8b3. The one RTL change since is the start rule (commit 94ca347): a group drops every hit as late until it has taken the tracker's start message. Directed case T1 of the protocol models failed on the frozen RTL at all three epochs and passes after the change (`runs/start_race.rst`). The outline of each level is frozen and is now a limit of the specification.
 
-Closed: both levels from RTL to GDS with SIGNOFF PASS, the ten testbench runs with coverage and mutants in CI, the design-review cases R1 to R11 and S1 to S4 (see `doc/design_review.rst`), the final-netlist scan and BIST simulations, and every own check above.
+Closed: both levels from RTL to GDS with SIGNOFF PASS from one clean `make signoff`; the twelve testbench runs, including the protocol models' directed cases T1, T2, T7, T9 and T10, with coverage and mutants in CI; the review cases R1 to R11, S1 to S4 and C1 to C5 (`doc/design_review.rst`); the functional IR drop judged at its peak window; the top's global routing with no overflow (`runs/top_global_route.rst`); hold across the hierarchy, explained and fixed at its causes (`runs/hierarchy_hold.rst`); the planned size corrected by unit in the specification; the hand-off views (`make handoff`).
 
 Open, and why:
 
-- The protocol models point to a likely RTL fault that no bench run has yet reproduced (case T1 in `doc/model_check.rst`): the groups test hits for lateness only once the tracker's start message has arrived, so a link that locks a few cycles after the others, at a lower epoch, can write a hit of an epoch before the tracker's first one. That bucket is then never drained, and the link's later hits of the epoch eight on would wait in its holding FIFO for good. The model's fix is to drop, as late, every hit that reaches a group before its start message; it needs the matching change in the reference model, and is the next RTL change after the freeze, once T1 fails on the RTL.
-- The protocol models found ten cases (T1 to T10 in `doc/model_check.rst`) to become directed testbench cases. Five of them are covered by existing runs (relock into a closed epoch, restart at a large epoch, a credit stall of over eight epochs, a hit queued behind a held hit, a backward jump onto a later bucket); T1, T2, T7, T9 and T10 are not yet written as directed cases. The models run with `make model` outside CI and are scaled down (four buckets, one or two links), as that document states.
-- The sign-off's functional power is the average over the whole `test=workload` run, reset and drain tail included. Over the window in which all 16 links are full it is 23% higher (39.3 mW a partition, 182 mW at the top); a separate run of the sign-off's drop analysis over that window gave 0.34% at the top, under the 0.8% share, but the configurations do not yet set that window.
+- Flat hold on the ports is positive but thin: +0.024 ns on a downlink input at the fast corner, where the top on the partition's abstract reads +0.052 ns. Flat, the port budgets count from a reference register that the groups' registers pull about 30 ps earlier; the difference is stated in `doc/integration.rst`.
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
-- At placement the top misses by 0.85 ns in the at-speed modes, only on scan-data pins of stitched flops (shift paths that the at-speed constraints time at 8.33 ns); the repair after the clock tree closes them, and the worst functional path at placement has +0.83 ns.
-- Flat hold across the hierarchy is positive but thin: +0.006 ns in `bist` at the fast corner, on a downlink input path whose reference register moves into a group when the levels are timed flat.
-- The partition is 27,089 cells against the plan's 16,000 (the sign-off's bar is 48,000): most of the difference is enable multiplexers, since the kit has no flip-flop with an enable, and the per-link read queues that the envelope needed.
-
+- Eight mutants survive across the two draws; each is equivalent or cannot be seen at the block's ports within the specification (`runs/mutant_survivors.rst`), which rests on reasoning and simulation, not on a proof.
+- The message model's mutant runs end with one miss: with the writer's late check in place, clearing the late check at the holding FIFO alone no longer gives a counterexample (`doc/model_check.rst`).
+- The partition leaves global routing with 89 gcell edges over the derated capacity (90 tracks), every one with free tracks, in the middle of its logic band; the pass before the start rule had 6 tracks. Detailed routing is clean and the partition signs off, but the cause is still being read (`runs/group_global_route.rst`).
+- The merged GDS of the top holds the SRAM cell's shapes twice (once from the kit, once inside the partition's GDS); the copies are identical and DRC and LVS pass on it.
+- The block is about 150,000 placed cells against the plan's 78,000 (sizes by unit and their causes in the specification).
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with budgets, floorplan and clocking, and the outline as built.
+- `doc/plan.rst`: the specification, with budgets, floorplan and clocking, sizes by unit, and the outline as built.
 - `doc/interface.rst`: ports, word and packet formats, registers, reset and BIST, enough to verify from.
-- `doc/integration.rst`: what chip integration needs.
+- `doc/integration.rst`: what chip integration needs, with the test protocol.
 - `doc/design_review.rst`: the plan's faults, their fixes and the tests that cover them.
 - `doc/model_check.rst`: the protocol models and what they found.
 - `runs/`: the run table and the records of the runs that decided something.
@@ -70,10 +78,11 @@ The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by CI: the function checks with mutants, the partition's flow through placement with its equivalence proof and floorplan check, the constraint checks of both levels, and the four-state reset check |
-| `make bench` | the ten testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make views-link_group` | the partition from RTL to GDS and its timing views |
-| `make tsb_top-final` | the top from RTL to GDS on the partition's views |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition and then the top, the own checks and the gate-level simulations |
+| `make tsb_top-layout` | the top from RTL to GDS on the partition's views, with timing and a picture |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition and then the top, the own checks, the final-netlist simulations, shift IR, the four-state reset check and hit latency; summary in `build/signoff-run/summary.txt` |
+| `make handoff` | the hand-off views and IR reports of both levels in `build/handoff` |
 | `make own-checks` | flat timing, hold-buffer area, utilization, chain lengths and shift-edge spacing on the final layouts |
 | `make model` | the protocol models, outside CI |
 
