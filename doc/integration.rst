@@ -1,84 +1,183 @@
 Analcime-TSB integration notes
 ==============================
 
-Analcime-TSB is delivered to the chip as one hard block, ``tsb_top``, which contains the four link-group partitions and the 20 SRAMs.
+Analcime-TSB is delivered to the chip as one hard block, ``tsb_top``, which holds the whole data path of the concentrator: four copies of the hardened link-group partition ``link_group``, the top's own logic and 20 two-port SRAMs.
 It runs on one 120 MHz clock, takes the 16 front-end links on its west edge, and sends two 64-bit lanes and takes the downlink on its east edge, beside the serializer.
-The die is a 1.6:1 rectangle of about 3700 x 2310 µm.
-That size is the plan's estimate and will be replaced by the outline derived from the trial synthesis.
 Formats and rules at the ports are given in *Analcime-TSB interface*, and the design itself in *Analcime-TSB time-slice builder*.
+These notes give what the chip needs to place, supply, time and test the block.
+
+Outline and levels
+------------------
+
+The die is 4778.4 x 2990.0 µm (2989.98 µm exactly), with the core 30.24 µm inside it on every side.
+The four partitions, 2793.6 x 661.5 µm each, are stacked on the west side, 60 µm from the west edge, with 40 µm channels and ``u_group0`` at the north.
+The top's logic fills the east strip, with the two SRAMs of lane 0 at its north end and those of lane 1 at its south end.
+Both outlines are frozen, and the die area is a limit of the specification.
+
+==============  ======  ============================================  ============================  ==========================
+Level           Copies  Contents                                      Signal layers                 Supply layers
+==============  ======  ============================================  ============================  ==========================
+``tsb_top``     1       watermark tracker, segment buffers, crossbar  Metal1 to Metal5              ring and straps on TopMetal1
+                        and framers with CRC, two lane FIFOs (4                                     and TopMetal2, Metal5 over
+                        SRAMs), downlink decoder, BIST controller,                                  the lane SRAMs
+                        clock muxes, reset synchronizer
+``link_group``  4       four link pipelines with their SRAMs (16 in   Metal1 to Metal5              Metal5 and TopMetal1
+                        all), compactor, progress minimum,
+                        configuration slave, BIST controller
+==============  ======  ============================================  ============================  ==========================
+
+In the closure run (commit 821a34c) the block holds 156,925 standard cells besides fill, tap and decap cells, 33,845 in each partition and 21,545 at the top, antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
+Its abstract covers the whole outline with obstructions from Metal1 to TopMetal2, so the chip routes nothing across it.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from the final layouts into ``build/handoff``, one folder per level, and lists each file with its checksum and the commit it came from in ``build/handoff/MANIFEST``.
 None of them is kept in the repository.
-The same set is built for ``link_group``, so that the top can be checked with its partitions as hard macros.
 
-===============  ==============================================================================
-View             Contents
-===============  ==============================================================================
-GDS              full layout, with the four partitions and the SRAMs merged in
-LEF              abstract with outline, pins, obstructions and supply pins
-Liberty          timing model, one per corner: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C)
-                 and fast (1.32 V, -40 °C), each written from the extracted layout on its own
-netlist          final netlist with scan chains and clock tree
-SPEF             parasitics per corner, maximum RC with the slow corner, minimum RC with the fast
-SDC              constraints for each mode: ``func``, ``shift``, ``capture`` and ``bist``
-IR drop reports  static drop in the functional peak and in shift, at each level
-===============  ==============================================================================
+===========================  =========================================================================
+File                         Contents
+===========================  =========================================================================
+``tsb_top.gds``              full layout, with the four partitions and the 20 SRAMs merged in
+``tsb_top.lef``              abstract: outline, signal pins, supply pins and obstructions
+``tsb_top_CORNER.lib``       timing model, one per corner, valid in every mode
+``tsb_top_CORNER.spef``      parasitics of the top's own nets, one per corner
+``tsb_top_MODE.sdc``         the block's constraints in each mode, as read after the clock tree
+``tsb_top.v``                final netlist, without fill, decap and antenna cells
+``tsb_top_power.v``          final netlist with supply connections, decap and antenna cells, for LVS
+``ir_WORKLOAD.rpt``          power and static drop in the functional peak and in shift, with drop maps
+``view_check.rpt``           the timing model against flat timing of the layout, by mode and corner
+===========================  =========================================================================
 
-Ports and budgets
------------------
+The same set is built for ``link_group`` and is needed wherever the chip looks inside the block: in flat timing, in LVS and in simulation of the netlists.
 
+==========  ================  ==================  ==========================
+Corner      Standard cells    SRAMs               Parasitics
+==========  ================  ==================  ==========================
+``slow``    1.08 V, 125 °C    1.08 V, 125 °C      capacitance x 1.12
+``typ``     1.20 V, 25 °C     1.20 V, 25 °C       nominal
+``fast``    1.32 V, -40 °C    1.32 V, -55 °C      capacitance x 0.88
+==========  ================  ==================  ==========================
+
+The kit has no fast SRAM view at -40 °C, so the fast corner takes the one at -55 °C.
+
+How the chip reads them:
+
+* Place and route take the LEF and, at the merge, the GDS. The GDS holds no metal fill.
+* A chip timer that treats the block as a macro reads one Liberty file per corner. Each file covers every mode, since it was written with ``clk`` and the five shift clocks defined together and ``test_mode``, ``scan_en`` and ``bist_mode`` left free. The chip sets those three pins by case analysis in each of its own modes, as the block's mode constraints do. No driving cell is built into the model.
+* Flat timing of the chip with the block inside reads ``tsb_top.v`` with ``link_group.v`` for the four partitions, and the SPEF of each level at the same corner, the partition's once for each of ``u_group0`` to ``u_group3``. The slow corner goes with maximum parasitics and the fast corner with minimum ones.
+* The mode constraints (``func``, ``shift``, ``capture``, ``bist``) time the block alone from its netlist and parasitics. Their port delays are the budgets below, and they name the reference register of each budget.
+* LVS at the chip reads ``tsb_top_power.v`` with ``link_group_power.v``, against the GDS. Fill cells are left out of both netlists.
+
+Pins
+----
+
+Every signal pin is on Metal3 at the die edge, 0.8 µm deep and 0.2 µm wide.
+The 528 link pins are on the west edge and the other 199 on the east edge, and the north and south edges have no signal pin.
+
+``link_data`` and ``link_valid`` pins each face the pin of the partition that they feed, so each group's 132 link pins lie in front of that group.
+Their order along the edge follows the partition's own pin order, which interleaves the four links, and neighbouring pins are at least 0.84 µm apart.
+
+=========  ===========  ====================================  ====================
+Group      Links        Pins                                  Band on the west edge
+=========  ===========  ====================================  ====================
+u_group0   0 to 3       ``link_data[127:0]``,                 2221 to 2633 µm
+                        ``link_valid[3:0]``
+u_group1   4 to 7       ``link_data[255:128]``,               1520 to 1932 µm
+                        ``link_valid[7:4]``
+u_group2   8 to 11      ``link_data[383:256]``,               818 to 1231 µm
+                        ``link_valid[11:8]``
+u_group3   12 to 15     ``link_data[511:384]``,               117 to 529 µm
+                        ``link_valid[15:12]``
+=========  ===========  ====================================  ====================
+
+The east edge holds three columns of pins at a 1.68 µm pitch, each in order from south to north.
+Each lane's column is centred on the band between its two SRAMs, and the middle column is centred on the core.
+
+=============  =====================  ====================================================================
+Column         Band on the east edge  Pins, south to north
+=============  =====================  ====================================================================
+lane 1         315 to 425 µm          ``lane1_data[0]`` to ``lane1_data[63]``, ``lane1_valid``,
+                                      ``lane1_ready``, ``lane1_credit``
+middle         1441 to 1549 µm        ``dl_data[0]`` to ``dl_data[15]``, ``dl_valid``, ``clk``, ``rst_n``,
+                                      ``scan_clk_top``, ``scan_clk_g0`` to ``scan_clk_g3``, ``test_mode``,
+                                      ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
+                                      ``scan_out[7]``, ``bist_mode``, ``bist_start``, ``bist_done``,
+                                      ``bist_fail[0]`` to ``bist_fail[19]``
+lane 0         2565 to 2675 µm        ``lane0_data[0]`` to ``lane0_data[63]``, ``lane0_valid``,
+                                      ``lane0_ready``, ``lane0_credit``
+=============  =====================  ====================================================================
+
+Clocks and port budgets
+-----------------------
+
+==================  ========  ===============  ===========  =============================================
+Clock               Period    Rise, fall (ns)  Modes        Drives
+==================  ========  ===============  ===========  =============================================
+``clk``             8.333 ns  0, 4.167         func,        every register of both levels, through the
+                                               capture,     clock muxes
+                                               bist
+``scan_clk_g3``     25 ns     0, 12.5          shift        ``u_group3``
+``scan_clk_g2``     25 ns     5, 17.5          shift        ``u_group2``
+``scan_clk_g1``     25 ns     10, 22.5         shift        ``u_group1``
+``scan_clk_g0``     25 ns     15, 27.5         shift        ``u_group0``
+``scan_clk_top``    25 ns     20, 32.5         shift        the top's own registers
+==================  ========  ===============  ===========  =============================================
+
+The five shift clocks come from the tester, each on its own pin, and are held low outside shift.
+Timing is closed with 5% OCV, 0.25 ns of setup and 0.05 ns of hold uncertainty on ``clk``, and 0.75 ns and 0.05 ns on the shift clocks.
+In every mode each input is driven by ``sg13g2_buf_4`` and each output drives 10 fF.
 Every output is driven by a register, and every link input goes straight into a register with no logic in front of it.
-Budgets count from the mean clock arrival at the block's port registers.
 
-================================  =====  ======  ==========================================================
-Ports                             Dir    Clock   Budget in ``func``
-================================  =====  ======  ==========================================================
-``link_data``, ``link_valid``     in     clk     input delay at most 3.3 ns, at least 0 ns
-``dl_data``, ``dl_valid``         in     clk     input delay at most 4.2 ns
-``laneN_data``, ``laneN_valid``   out    clk     output delay 3.75 ns, so the block drives them by 4.58 ns
-``laneN_credit``                  in     clk     set in the top level's functional constraints
-``laneN_ready``                   out    clk     set in the top level's functional constraints
-``bist_`` ports, ``test_mode``    both   clk     set in the top level's constraints
-``scan_in``, ``scan_out``         both   shift   set in the shift constraints
-================================  =====  ======  ==========================================================
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+The hand-off constraints of each mode name one register near the mean as the reference (``u_lane1_framer.word_q[61]$_DFF_P_``).
+A chip timer that checks these budgets on the Liberty model must add the arrival at that register, early to late, as source latency of its clock.
+``view_check.rpt`` lists it for each mode and corner.
 
-The ``link_`` pins lie on the west edge in front of the group that takes them, links 0 to 3 at the north.
-``lane0_`` pins are on the east edge beside the north lane band and ``lane1_`` beside the south one.
-``dl_``, ``clk``, ``rst_n`` and the test pins are at mid-height of the east edge.
+============================  ===================  ===================
+Clock                         Slow corner (ns)     Fast corner (ns)
+============================  ===================  ===================
+``clk``                       2.675 to 2.956       1.154 to 1.275
+``scan_clk_top``              1.708 to 1.888       0.749 to 0.828
+============================  ===================  ===================
 
-Clocks
-------
+For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.68 to 2.96 ns after it reaches the ``clk`` pin.
+An output budget of 3.75 ns means the block drives the pin by 4.58 ns after that edge.
 
-==================  =========  ===========  ==================================================
-Clock               Period     Modes        Use
-==================  =========  ===========  ==================================================
-``clk``             8.333 ns   func,        core clock, 3% setup and 50 ps hold uncertainty
-                               capture,     assumed
-                               bist
-``scan_clk_top``    25 ns      shift        top's own flops, rising at 20 ns
-``scan_clk_g0``     25 ns      shift        ``u_group0``, rising at 15 ns
-``scan_clk_g1``     25 ns      shift        ``u_group1``, rising at 10 ns
-``scan_clk_g2``     25 ns      shift        ``u_group2``, rising at 5 ns
-``scan_clk_g3``     25 ns      shift        ``u_group3``, rising at 0 ns
-==================  =========  ===========  ==================================================
+Budgets are given as the least and the most delay outside the block, as input or output delays.
+``capture`` and ``bist`` use the ``func`` budgets, and in ``shift`` every port has 5.0 ns on the tester's side.
+The link, downlink and lane data budgets in ``func`` are the specification's, and the others are ours.
 
-The five shift clocks come from the tester, each on its own pin, with the stagger above.
-They must be held low outside shift.
-Clock muxes inside the block select each group's shift clock while ``test_mode`` and ``scan_en`` are both high, so the tester must stop ``clk`` and the shift clocks while ``scan_en`` changes.
+==================================  ===  ===================  =========================================
+Ports                               Dir  func, capture, bist  shift
+==================================  ===  ===================  =========================================
+``link_data``, ``link_valid``       in   0 to 3.3 ns          0 to 5.0 ns after the falling edge of the
+                                                              group's shift clock at the pin
+``dl_data``, ``dl_valid``           in   0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_top``
+``lane0_credit``, ``lane1_credit``  in   0 to 3.75 ns         0 to 5.0 ns, ``scan_clk_top``
+``laneN_data``, ``laneN_valid``     out  0 to 3.75 ns         0 to 5.0 ns, ``scan_clk_top``
+``lane0_ready``, ``lane1_ready``    out  0 to 3.75 ns         0 to 5.0 ns, ``scan_clk_top``
+``bist_start``, ``scan_in``         in   0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_top``
+``bist_done``, ``bist_fail``        out  0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_top``
+``scan_out``                        out  0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_g3`` at the pin
+``rst_n``                           in   at most 8.333 ns     at most 8.333 ns
+==================================  ===  ===================  =========================================
+
+``rst_n`` is bounded from the pin to every reset pin and has no hold check, since it is asserted asynchronously.
+In each mode's constraints ``test_mode``, ``scan_en`` and ``bist_mode`` are constants.
+The Liberty model, which covers every mode, times ``bist_mode`` like ``bist_start`` and times ``test_mode`` and ``scan_en`` from the ``clk`` edge itself, because the tester changes them only while every clock is stopped.
 Apart from the reset, there is no asynchronous crossing inside the block or at its ports.
 
 Reset
 -----
 
 ``rst_n`` is active low and is the block's only reset.
-It may be asserted at any time, and must then stay low for at least 4 cycles with ``clk`` running.
-The block releases it internally through a two-stage synchronizer.
+It may be asserted at any time, and it acts at once, without a clock.
+It must then stay low for at least 4 cycles with ``clk`` running, and the block leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises, through a two-stage synchronizer.
 While it is in reset, the block takes no link word, downlink word or credit, sends no lane word, and holds ``lane0_ready``, ``lane1_ready``, ``bist_done`` and ``bist_fail`` low.
 After reset every link is enabled with offset 0 and unlocked, and both lanes are empty with no credit.
-In ``test_mode`` the synchronizer is bypassed, so the tester drives the internal reset directly.
+
+In ``test_mode`` the synchronizer is bypassed, so ``rst_n`` drives every reset pin directly, and the constraints bound it to reach all of them within one ``clk`` period.
 
 Lanes
 -----
@@ -95,10 +194,15 @@ Port                Dir    Use
 ==================  =====  ==================================================================
 
 The lane holds up to 255 credits, so the serializer must never have more than 255 words granted and not yet received.
-When ``laneN_ready`` rises, the lane holds no credit and the serializer must forget every credit it gave before, then grant its free space afresh.
-For example, a serializer with a 64-word buffer raises ``laneN_credit`` for 64 cycles after ready rises, and then once for every word it passes on.
-The two ready outputs rise together in the first cycle in which the block takes transfers, and a credit given in that cycle counts.
 With a credit in every cycle each lane sends a word in every cycle, 128 bits per cycle for the two lanes together.
+
+Across a reset neither side keeps a credit count.
+When ``rst_n`` falls, both ready outputs fall at once and each lane drops the credits it holds and the words in its FIFO, so a microslice that the reset cuts short is never finished.
+The two ready outputs rise together on the rising edge after the block leaves reset, and the block takes transfers from the first cycle in which they are high.
+The serializer must then forget every credit it gave before and grant its free space afresh.
+A credit given in the first cycle with ready high counts, and one given before it does not.
+For example, a serializer with a 64-word buffer raises ``laneN_credit`` for 64 cycles after ready rises, and then once for every word it passes on.
+The same holds when ready rises after a BIST run and the reset that follows it.
 
 Configuration
 -------------
@@ -112,44 +216,227 @@ Supply
 ------
 
 The block has one core supply, VDD, and its ground, VSS.
-Its core ring is on TopMetal1 and TopMetal2, and TopMetal2 carries power only inside the block.
-The chip's grid must feed each rail at six taps on the ring, three on the north edge and three on the south edge.
-The block's static drop (at most 2% per rail at 1.25 times the simulated power, shared between the top and the partitions) is judged from these taps, so the drop in the chip's grid up to the taps is not part of it.
-The drop is reported for two workloads: the functional peak, with all 16 links full while both lanes drain, and scan shift with every flop toggling.
+A core ring runs 4 µm outside the core, with its north and south sides on TopMetal2 and its east and west sides on TopMetal1.
+Each rail is 10 µm wide and 3 µm from the other, with VDD outside and VSS inside.
+The chip's grid must feed each rail at six taps on TopMetal2, three on the north side of the ring and three on the south side, at a sixth, a half and five sixths of the side's length.
 
-Memory BIST
------------
+=====  ========================================  ============  ============
+Rail   x (µm)                                    y south (µm)  y north (µm)
+=====  ========================================  ============  ============
+VDD    798.560, 2389.200, 3979.840               8.240         2981.740
+VSS    807.227, 2389.200, 3971.173               21.240        2968.740
+=====  ========================================  ============  ============
 
-All 20 SRAMs are tested by March C- in parallel at 120 MHz, with ``test_mode`` low and ``clk`` running.
+===============  ==============================================================================
+Layer            Grid
+===============  ==============================================================================
+TopMetal2        ring, and straps west to east over the whole core (8 µm wide at a 40 µm pitch),
+                 for power alone
+TopMetal1        ring, and straps north to south at the partitions' 50 µm pitch, lined up with
+                 the partitions' TopMetal1 supply pins and joined across the channels and to the
+                 ring
+Metal5           straps over the lane SRAMs (4 µm wide at a 24 µm pitch) onto their Metal4 supply
+                 pins, and inside each partition its own mesh with TopMetal1
+Metal1           standard-cell rails
+===============  ==============================================================================
 
-1. Raise ``bist_mode`` and keep it high. The functional logic is held in reset and both ready outputs fall.
-2. At least 4 cycles later, pulse ``bist_start`` for one cycle.
-3. Wait for ``bist_done``. The run length is set by the controllers, so the tester should wait for the flag and not count cycles.
-4. Read ``bist_fail``. A set bit names the failing macro.
-5. Lower ``bist_mode``, then hold ``rst_n`` low for at least 4 cycles before functional traffic, because the test has overwritten the SRAMs.
+The specification allows a static drop of 2% per rail at 1.25 times the simulated power, which is 1.6% at the simulated power.
+The drops of the two levels add, so the top gets 0.8%, counted from the taps to the partitions' supply pins, and the partition gets the remaining 0.8%, counted from its supply pins.
+The drop in the chip's grid up to the taps is not part of it.
 
-===================  ====================================================
-``bist_fail`` bits   Macro
-===================  ====================================================
-4g to 4g+3           link SRAMs of group g, link 4g+i on bit 4g+i
-16, 17               lane 0 FIFO, low half and high half
-18, 19               lane 1 FIFO, low half and high half
-===================  ====================================================
+The run record *IR reports at hand-off* gives these figures from the closure run (commit 821a34c) at the typical corner (1.20 V) on the hand-off views, for the functional peak (all 16 links full while both lanes drain) and for scan shift with every flop toggling.
+The partition rows give ``u_group0``, the copy that the reports show in full, and the four copies lie within 0.01 mV of each other.
+The top's power includes the four copies.
 
-Scan
+============  ========  ==========================  ================  ================
+Level         Workload  Power                       VDD drop          VSS drop
+============  ========  ==========================  ================  ================
+tsb_top       func      198.29 mW                   0.365% (4.38 mV)  0.340% (4.08 mV)
+tsb_top       shift     298.65 mW                   0.544% (6.53 mV)  0.501% (6.01 mV)
+link_group    func      40.2 to 44.9 mW a copy      0.056% (0.67 mV)  0.035% (0.42 mV)
+link_group    shift     62.69 mW a copy             0.039% (0.47 mV)  0.038% (0.45 mV)
+============  ========  ==========================  ================  ================
+
+The worst rail of the block is VDD in shift, with 0.58% for both levels together against 1.6%.
+The sign-off's own drop analysis of the functional workload gives 184.3 mW and 0.344% at the top and 40.1 mW and 0.055% in the partition.
+It charges each copy of the partition with the partition's own power, 40.1 mW, where the hand-off reports give each copy the activity that it sees in the top, up to 44.9 mW.
+Note that full-toggle shift draws about 1.5 times the functional peak, so the tester's supply must be sized for shift.
+
+Test
 ----
 
-The block has 40 scan chains, which the tester sees as 8 channels.
-Channel i runs from ``scan_in[i]`` through top chain i and then through chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3`` to ``scan_out[i]``.
-Every flop is a scan flop and chains of one level are within 10% of each other in length.
-A channel is as long as the top chain plus four group chains of about 260 flops each, at the plan's estimate.
+The block has four modes, set by three pins.
 
-================  =============  ===========  ===================================================
-Step              ``test_mode``  ``scan_en``  Clocks
-================  =============  ===========  ===================================================
-shift             1              1            the five shift clocks at 40 MHz, staggered
-capture           1              0            ``clk`` at 120 MHz
-================  =============  ===========  ===================================================
+=======  =============  ===========  =============  ==============================================
+Mode     ``test_mode``  ``scan_en``  ``bist_mode``  Clocks running
+=======  =============  ===========  =============  ==============================================
+func     0              0            0              ``clk``, the shift clocks held low
+shift    1              1            0              the five shift clocks, ``clk`` held low
+capture  1              0            0              ``clk``, the shift clocks held low
+bist     0              0            1              ``clk``, the shift clocks held low
+=======  =============  ===========  =============  ==============================================
 
-Clock gates are forced open by ``scan_en`` during shift.
-Each segment of a channel is clocked 5 ns before the segment that feeds it, so it takes its bit before that bit changes, and no lockup latch is needed.
+One clock mux per shift group selects that group's shift clock while ``test_mode`` and ``scan_en`` are both high, and ``clk`` otherwise.
+The muxes are plain multiplexers, so the tester changes ``test_mode`` and ``scan_en`` only while ``clk`` and all five shift clocks are stopped low, and leaves at least one ``clk`` period (8.333 ns) before the next edge of any clock.
+``bist_mode`` is registered on ``clk`` and may change with ``clk`` running.
+``rst_n`` must stay high through shift and capture, because in ``test_mode`` it clears every register directly.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop, and clock gates are held open by ``scan_en`` during shift.
+The 40 chains are seen by the tester as 8 channels.
+Channel i runs from ``scan_in[i]`` through top segment i, then through chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3``, to ``scan_out[i]``.
+No chain inverts the data.
+The SRAMs are not in the chains, but the flops at their read ports are.
+
+=======  ===========  ====================  ======
+Channel  Top segment  Chain in each group   Length
+=======  ===========  ====================  ======
+0        590          711                   3434
+1        590          711                   3434
+2        591          711                   3435
+3        590          711                   3434
+4        590          711                   3434
+5        591          711                   3435
+6        590          711                   3434
+7        591          711                   3435
+=======  ===========  ====================  ======
+
+The lengths are those of the closure run, 4,723 flops at the top and 5,688 in each partition.
+The order of the flops within each segment follows the scan inputs in the hand-off netlists, and no separate scan description is delivered.
+A load of the longest channel takes 3435 shifts, 85.9 µs at 40 MHz, and the shorter channels take one padding bit first.
+
+Shift cycle.
+All five shift clocks run at 25 ns with the waveforms of the clock table, so the edges come in the order ``scan_clk_g3``, ``g2``, ``g1``, ``g0`` and ``scan_clk_top``, 5 ns apart.
+Each segment is clocked 5 ns before the segment that feeds it, so it takes its bit before that bit changes, and no lockup latch is needed.
+
+==========================================  ================================================
+Event, in ns from the rise of scan_clk_g3   Rule
+==========================================  ================================================
+20 to 25                                    strobe ``scan_out``, which is stable from 20 ns
+                                            until after the next rise of ``scan_clk_g3``
+22.5 to 25                                  apply the next ``scan_in`` bit
+during the whole cycle                      ``clk`` low, ``test_mode`` and ``scan_en`` high,
+                                            ``rst_n`` high, ``bist_mode`` low
+==========================================  ================================================
+
+The ``scan_in`` budget counts from the arrival of ``scan_clk_top`` at the reference register, 0.7 to 1.9 ns after its pin, and allows 0 to 5 ns after that, which leaves 22.5 to 25 ns at the pin at every corner.
+A bit applied to ``scan_in[i]`` is read at ``scan_out[i]`` as many strobes later as the channel is long.
+The gate-level runs use 24 ns for both.
+In shift the other inputs may change as well, each group's link pins within 5 ns after the fall of that group's shift clock and the remaining inputs within 5 ns after the rise of ``scan_clk_top``.
+
+In the closure run the shift clocks reach the registers 0.9 to 2.8 ns after their pins at the slow corner and 0.4 to 1.3 ns at the fast corner.
+The edges of neighbouring groups are then at least 3.19 ns apart at the slow corner and 4.21 ns at the fast corner, against 3 ns required.
+
+Capture.
+
+1. After the last shift, stop the five shift clocks low.
+2. Lower ``scan_en``, keeping ``test_mode`` high, and wait at least 8.333 ns.
+3. Change the primary inputs only within the ``func`` budgets against ``clk``.
+4. Pulse ``clk``, once, or twice 8.333 ns apart for a launch and capture at speed. Every group then runs on ``clk``, and the capture constraints time these paths as the functional ones.
+5. Strobe the primary outputs before the next ``clk`` edge, then stop ``clk`` low.
+6. Raise ``scan_en``, wait at least 8.333 ns, and shift the response out while the next pattern goes in.
+
+After scan test, lower ``scan_en`` and ``test_mode`` with every clock stopped, then hold ``rst_n`` low for at least 4 ``clk`` cycles before functional traffic, since the shifted state need not be one that the design can reach.
+
+Memory BIST
+~~~~~~~~~~~
+
+All 20 SRAMs are tested by March C- in parallel at 120 MHz, with ``test_mode`` and ``scan_en`` low and ``clk`` running.
+Each controller runs w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0 over the 512 words, one operation per cycle, which is 10 x 512 = 5120 cycles.
+
+1. Raise ``bist_mode`` and keep it high. The functional logic is held in reset and both ready outputs fall.
+2. At least 4 cycles later, pulse ``bist_start`` for one cycle or more.
+3. Wait for ``bist_done``. It rises 5130 cycles (42.75 µs) after the edge that samples ``bist_start`` when that edge comes 5 or more cycles after the one that samples ``bist_mode``, and one cycle later at the minimum of 4. A tester should wait for the flag with a time-out, for example 5200 cycles.
+4. Read ``bist_fail``. A set bit names a failing macro, and both outputs hold while ``bist_mode`` is high.
+5. Lower ``bist_mode``, which clears ``bist_done`` and ``bist_fail``, then hold ``rst_n`` low for at least 4 cycles before functional traffic, because the test has overwritten the SRAMs. The ready outputs rise again a few cycles after ``bist_mode`` falls, and any credit given before that reset is forgotten with it.
+
+=====================  ========================  =========================================
+``bist_fail`` bit      Macro                     Instance
+=====================  ========================  =========================================
+4g + i (g, i 0 to 3)   SRAM of link 4g + i       ``g_link[i].u_sram.u_macro`` of group g
+16                     lane 0 FIFO, bits 31:0    ``u_lane0_fifo.u_sram_low.u_macro``
+17                     lane 0 FIFO, bits 63:32   ``u_lane0_fifo.u_sram_high.u_macro``
+18                     lane 1 FIFO, bits 31:0    ``u_lane1_fifo.u_sram_low.u_macro``
+19                     lane 1 FIFO, bits 63:32   ``u_lane1_fifo.u_sram_high.u_macro``
+=====================  ========================  =========================================
+
+In each partition the four SRAMs lie in a row along the north edge, link index 0 at the west end and 3 at the east end.
+
+What was run
+------------
+
+The figures in these notes come from the closure run (commit 821a34c), the last ``make signoff`` and ``make handoff`` on the final layouts, unless another run is named.
+
+==================================  ==========================================================  ==================================
+Run                                 What it covers                                              Result in the closure run
+==================================  ==========================================================  ==================================
+sign-off of ``link_group`` and      setup and hold in all four modes at the slow and fast       SIGNOFF PASS at both levels, worst
+``tsb_top``                         corners with extracted parasitics and 5% OCV, port          setup +0.236 ns (partition) and
+                                    budgets, clock tree, slew, capacitance and fanout,          +0.494 ns (top), worst hold
+                                    equivalence, the testbench on RTL and netlists with         +0.079 ns and +0.052 ns
+                                    coverage and mutants, static drop in the functional
+                                    workload, DRC and LVS
+flat timing                         both levels timed as one netlist in every mode and corner   setup +0.141 ns and hold
+                                                                                                +0.024 ns, or +0.458 ns and
+                                                                                                +0.114 ns on paths across the
+                                                                                                boundary (next section)
+shift edges                         edge spacing between groups at the registers                3.19 ns slow, 4.21 ns fast
+chain lengths                       spread of chain lengths at each level                       0% and 0.2%
+scan shift simulation               every channel of the final netlists, and every chain of     8 channels of 3434 and 3435 flops
+                                    the partition alone, with its own pattern on each           and 8 chains of 711 flops pass
+BIST simulation                     March C- on all 20 macros in the final netlists, and a      5130 cycles with ``bist_fail``
+                                    stuck cell in link 9's SRAM                                 zero, and bit 9 alone with the
+                                                                                                stuck cell
+shift drop                          static drop of the full-toggle shift activity               0.546% at the top, 0.039% in a
+                                                                                                partition
+hand-off view check                 the Liberty model against flat timing of the layout, in     within 0.174 ns at every data port
+                                    every mode at the slow and fast corners
+==================================  ==========================================================  ==================================
+
+The closure run does not repeat the stuck-cell case, so that result comes from the same case run afterwards on the closure run's final netlists, identified by their checksums.
+
+The gate-level simulations run the final netlists with the kit's cell models and no delays.
+They show that the chains and the BIST paths are connected and in order, and give the shift activity for the drop analysis, but they say nothing about timing.
+Shift timing, including hold where a chain crosses from one group to the next, rests on static timing in the ``shift`` mode and on the shift-edge check.
+
+Not run:
+
+* simulation with back-annotated delays, at either level
+* test pattern generation, so the fault coverage of the chains is not known, and no capture cycle was simulated at gate level
+* the kit's extra DRC rules and the density check on the top, and metal fill
+* dynamic drop, decoupling and electromigration
+* any check of the block inside the chip, such as the chip's own timing, DRC or LVS
+
+Abstract and flat timing
+------------------------
+
+The block is signed off with its four partitions as hard macros, each timed by its own view, and it is also timed flat, with the partitions' routed netlists in place.
+Both readings take each corner's parasitics as sign-off extracts them.
+The table gives the worst hold slack of each kind of path at the fast corner in ``func``, in ns, from the closure run: the abstract from the top's sign-off and the flat figure from the project's flat timing check.
+The two agree within 30 ps on every path that ends at a register, and differ by about 0.1 ns at the outputs.
+
+===================================  ========  ======  ==========  ============================================================
+Path                                 Abstract  Flat    Difference  Cause
+===================================  ========  ======  ==========  ============================================================
+link input to partition register     +0.139    +0.114  -0.025      flat, the budget counts from a partition register, whose
+                                                                   clock arrives 21 ps before the top's reference register
+top register to partition register   +0.453    +0.432  -0.021      the view makes the top's wire into the pin 43 ps slower and
+                                                                   asks for 22 ps more hold at the pin than the routed netlist
+partition register to top register   +0.305    +0.301  -0.004      the view's clock-to-output time agrees within 1 ps, and flat
+                                                                   the top's clock reaches the capturing register 6 ps later
+partition register to ``scan_out``   +0.671    +0.569  -0.102      sign-off counts an output's hold budget from the early
+                                                                   clock arrival at the reference register, the flat check
+                                                                   from the late one, which 5% OCV puts 0.1 ns later
+downlink input to top register       +0.052    +0.024  -0.028      as for the link inputs
+top register to output               +0.221    +0.136  -0.085      as for ``scan_out``, less 6 ps of common clock path that
+                                                                   the flat check credits
+===================================  ========  ======  ==========  ============================================================
+
+Port budgets count from the mean clock arrival of the registers.
+On the abstract the mean covers the top's 4,727 registers, and flat it also covers the 22,768 inside the partitions, so the register it counts from is then inside a partition (``u_group2/g_link[3].u_link.u_hold.entry_payload[3][0]$_DFFE_PP_``).
+The top's clock tree allows for each partition's insertion delay as its view gives it, which keeps the partitions' registers 9 to 59 ps ahead of the top's at the fast corner.
+At the slow corner they arrive 68 to 230 ps before the top's.
+A chip that times this block flat, or that counts the output budgets from the late clock arrival at the reference register, should therefore expect up to 0.1 ns less hold on the outputs than the block's sign-off reports, and the least output hold flat is +0.136 ns, on ``bist_fail[9]``.
+The views carry the partition's clock latency only if they are written from that corner's parasitics: written from one nominal extraction, they hid 55 ps of it at the fast corner, and the abstract then read the link inputs 55 ps better than they were (run record *Hold across the hierarchy*).

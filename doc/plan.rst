@@ -71,6 +71,7 @@ Latency
 -------
 
 A hit that is not held is written 6 cycles after the edge that samples it at ``link_data``, against the specification's limit of 7.
+The hit-latency bench of the closure run (commit 821a34c) measured 6 cycles for each of the 2,746 hits that were not held.
 
 ==========  =====  =========  =======  ==============  ============  ==================  =====  =====
 Stage       input  transport  decoder  resynchronizer  FIFO (empty)  writer, SRAM write  spare  total
@@ -80,6 +81,7 @@ Cycles      1      1          1        1               1             1          
 
 The close latency runs from the edge that samples the last link's closing marker to the first header word at the lane output, with the lane idle and holding credits.
 The limit is 24 cycles, and the budget keeps 6 of them spare.
+In the closure run (commit 821a34c) the worst close latency was 21 cycles in every testbench run that checks it.
 
 =======================================  ======
 Stage                                    Cycles
@@ -115,6 +117,7 @@ A 64-cycle burst on all 16 links inside one epoch fills each link's bucket of th
 Each lane sends a 64-bit word, two hit words, per cycle, so the two lanes send 4 words per cycle.
 ``FIGURE out_words_per_cycle`` is the lanes' streaming rate at the ports.
 The testbench withholds credits until both lane FIFOs hold 256 words, then returns a credit every cycle and counts 32-bit words over the 256 cycles that start with the first word sent, which must give 4.00.
+In the closure run (commit 821a34c) ``test=throughput`` gave 4.00 and 16.0.
 The window opens with the first word sent because the lane output is registered, and a window that opened with the first credit would hold at most 255 words a lane.
 
 The lanes take alternate epochs, so each lane has 256 cycles for a microslice.
@@ -306,21 +309,21 @@ Both outlines were frozen at the RTL freeze, at the figures in the table below, 
 The floorplan scripts still make the derivation above, but only as a check that the frozen core holds the SRAM row and the partition stack, and the partition's utilization is then judged after placement by our own check against the 53% target.
 
 The plan estimated about 350,000 µm² of cells a partition at ``HOLD_DEPTH`` 8, a 2800 x 460 µm partition and a die of about 3700 x 2310 µm.
-The trial synthesis set ``HOLD_DEPTH`` to 4, the depth nearest 16,000 cells, and the RTL came out larger than planned, so the outline grew.
+The trial synthesis (run record *Trial synthesis and the holding FIFO depth*) set ``HOLD_DEPTH`` to 4, the depth nearest 16,000 cells, and the RTL came out larger than planned, so the outline grew.
 The allowance for the tree and repair is the growth measured from synthesis to the final layout in the first full pass, 1.093.
-The figures below are from the third full pass of both levels, on the sources of commit a2ae28c (run record *Trial synthesis and the holding FIFO depth*).
-*Size by unit* at the end of this section breaks them down by unit and adds the block's totals.
+The As built column below is from the closure run (commit 821a34c), the last full pass of both levels, and its utilization is the project's own check on that layout.
+*Size by unit* at the end of this section breaks the cell counts down by unit and adds the block's totals.
 
 ==================================  ======================================  ======================================
 Item                                Plan estimate                           As built
 ==================================  ======================================  ======================================
 ``HOLD_DEPTH``                      8                                       4
-cells of a partition (synthesis)    16,000                                  27,089 (5,688 registers)
-cell area, scan flops counted       about 350,000 µm²                       585,545 µm² (635,965 µm² final)
+cells of a partition (synthesis)    16,000                                  27,097 (5,688 registers)
+cell area, scan flops counted       about 350,000 µm²                       586,594 µm² (643,314 µm² final)
 partition core                      about 2790 x 451 µm                     2784.00 x 653.94 µm (173 rows)
 partition outline                   about 2800 x 460 µm                     2793.6 x 661.5 µm
-utilization, final layout           53%                                     52.2%
-cells of the top (synthesis)        14,000                                  13,201 (4,723 registers)
+utilization, final layout           53%                                     52.8%
+cells of the top (synthesis)        14,000                                  13,234 (4,723 registers)
 stack of four groups                about 1960 µm                           2766 µm (4 x 661.5 + 3 x 40)
 die                                 about 3700 x 2310 µm                    4778.4 x 2990.0 µm
 ==================================  ======================================  ======================================
@@ -375,7 +378,7 @@ Generate blocks (``g_link[*]``, ``g_buffer[*]``) are not a level of their own, a
 Areas are the Liberty cell areas at the slow corner, before the scan swap.
 The outline script takes the cells' LEF footprints instead, in which ``sg13g2_a22oi_1`` is 0.04 µm² larger, so it counts 250 µm² more in a partition.
 
-The two tables below are generated by ``flow/checks/unit_sizes.py`` from the synthesized netlists of the third full pass (commit a2ae28c), with ``HOLD_DEPTH`` at 4.
+The two tables below are generated by ``flow/checks/unit_sizes.py`` from the synthesized netlists of the closure run (commit 821a34c), with ``HOLD_DEPTH`` at 4.
 They are made without the Makefile by
 
 .. code-block:: text
@@ -385,7 +388,7 @@ They are made without the Makefile by
        --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
        --split 'g_link[*].u_link' --split u_compactor build/flow-group/synth/link_group.v
 
-and for the top by the same line with ``--black-box link_group build/flow-top3/synth/tsb_top.v`` in place of the last three arguments.
+and for the top by the same line with ``--black-box link_group build/flow-top/synth/tsb_top.v`` in place of the last three arguments.
 The script fails on a file that it cannot read or parse, on a cell that no Liberty file holds, and when its rows do not add up to the whole netlist.
 
 Partition, ``link_group``:
@@ -393,62 +396,63 @@ Partition, ``link_group``:
 =======================================  ======  ======  =========  ==========
 Unit                                     Copies   Cells  Registers  Area (µm²)
 =======================================  ======  ======  =========  ==========
-g_link[*].u_link                              4     311         88       6,373
-g_link[*].u_link.u_clock_gate                 4      28          0         385
+g_link[*].u_link                              4     313         88       6,331
+g_link[*].u_link.u_clock_gate                 4      30          0         410
 g_link[*].u_link.u_decoder                    4     522        196      12,850
-g_link[*].u_link.u_hold                       4   5,564        968      88,057
+g_link[*].u_link.u_hold                       4   5,530        968      87,842
 g_link[*].u_link.u_input                      4     268        264      12,969
-g_link[*].u_link.u_resync                     4   1,560        328      27,522
-g_link[*].u_link.u_writer                     4   3,363        968      67,405
+g_link[*].u_link.u_resync                     4   1,548        328      27,398
+g_link[*].u_link.u_writer                     4   3,365        968      67,253
 g_link[*].u_sram                              4     128        128       6,271
-u_bist                                        1     366         46       5,267
+u_bist                                        1     373         46       5,376
 u_bist_clock_gate                             1       3          0          47
-u_compactor                                   1   2,463        435      41,344
-u_compactor.u_clock_gate                      1      19          0         221
-u_compactor.u_packer                          1   8,405      1,659     140,939
-u_compactor.u_reader                          1   1,818        223      27,000
-u_config                                      1      37         24       1,301
-u_progress                                    1   2,176        357      33,173
-u_reset                                       1       7          2         136
-glue                                                 51          2         511
-standard cells                                   27,089      5,688     471,771
+u_compactor                                   1   2,471        435      40,964
+u_compactor.u_clock_gate                      1      18          0         227
+u_compactor.u_packer                          1   8,434      1,659     142,827
+u_compactor.u_reader                          1   1,809        223      26,873
+u_config                                      1      39         24       1,312
+u_progress                                    1   2,192        357      33,248
+u_reset                                       1       6          2         127
+glue                                                 48          2         497
+standard cells                                   27,097      5,688     472,820
 RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
-total                                            27,093      5,688   1,074,372
+total                                            27,101      5,688   1,075,421
 =======================================  ======  ======  =========  ==========
 
-Of the 21,395 renamed cells of the partition, 18,340 feed one unit only, 2,544 feed a unit and its parent, 470 go to the unit that drives them, and 41 stay in ``glue``.
+Of the 21,403 renamed cells of the partition, 18,391 feed one unit only, 2,536 feed a unit and its parent, 438 go to the unit that drives them, and 38 stay in ``glue``.
 
 Top, ``tsb_top``, with the four groups as black boxes:
 
 =======================================  ======  ======  =========  ==========
 Unit                                     Copies   Cells  Registers  Area (µm²)
 =======================================  ======  ======  =========  ==========
-g_buffer[*].u_segment_buffer                  4   4,172      2,352     134,804
+g_buffer[*].u_segment_buffer                  4   4,187      2,352     134,811
 u_bist_gate                                   1       4          0          53
 u_clock_mux_g0                                1       1          0          20
 u_clock_mux_g1                                1       1          0          20
 u_clock_mux_g2                                1       1          0          20
 u_clock_mux_g3                                1       1          0          20
 u_clock_mux_top                               1       1          0          20
-u_downlink_decoder                            1     124         47       2,940
-u_lane0_fifo                                  1   1,040        498      29,689
-u_lane0_framer                                1   2,084        175      29,597
-u_lane1_fifo                                  1   1,039        498      29,671
-u_lane1_framer                                1   2,025        175      29,020
-u_march_bist                                  1     371         46       5,294
+u_downlink_decoder                            1     124         47       2,955
+u_lane0_fifo                                  1   1,039        498      29,666
+u_lane0_framer                                1   2,091        175      29,610
+u_lane1_fifo                                  1   1,039        498      29,667
+u_lane1_framer                                1   2,037        175      29,023
+u_march_bist                                  1     378         46       5,352
 u_reset_sync                                  1       4          2         125
-u_size_report_table                           1     719        544      29,148
-u_watermark_tracker                           1   1,298        120      16,905
-glue                                                316        266      13,479
-standard cells                                   13,201      4,723     320,825
+u_size_report_table                           1     718        544      29,128
+u_watermark_tracker                           1   1,294        120      16,927
+glue                                                314        266      13,443
+standard cells                                   13,234      4,723     320,859
 RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
 link_group (black box)                                4
-total                                            13,209      4,723     923,425
+total                                            13,242      4,723     923,459
 =======================================  ======  ======  =========  ==========
 
-Of the 8,392 renamed cells of the top, 6,567 feed one unit only, 19 feed a unit and its parent, 1,774 go to the unit that drives them, and 32 stay in ``glue``.
+Of the 8,425 renamed cells of the top, 6,577 feed one unit only, 18 feed a unit and its parent, 1,801 go to the unit that drives them, and 29 stay in ``glue``.
 
 The plan gave no figure for a unit, so the tables below set each unit's content in the plan beside what sets its size as built.
+They were written from the netlists of the third full pass (commit a2ae28c), and every flop count in them also holds for the closure run, while the share of the framer's cells taken by the CRC was not measured again.
 Counts are for one copy.
 Most of the combinational cells in the storage units are enable multiplexers (an ``a22oi`` and an inverter for each bit), because the kit has no flop with an enable.
 
@@ -461,7 +465,7 @@ Unit (partition)           Plan                             As built
 ``u_resync``               local and global epoch, window   82 flops (L, E, the hit's rebuilt epoch and payload), with the
                                                             window arithmetic and modulo compares
 ``u_hold``                 ``HOLD_DEPTH`` 8 entries         4 entries of 46 bits and the writer's 47-bit input register,
-                                                            242 flops; about 1,390 cells, mostly the enable multiplexers
+                                                            242 flops; about 1,380 cells, mostly the enable multiplexers
                                                             and the bucket check of the head and of the arriving hit
                                                             against the writer's eight bucket epochs
 ``u_writer``               8-entry fill-pointer table,      200 flops of table (busy bit, epoch, 7-bit count and overflow
@@ -508,30 +512,31 @@ other units                       downlink, BIST, clock muxes,     as planned
 ================================  ===============================  ==========================================================
 
 Synthesis keeps the registers that are constant, or equal to another, from reset on, so that equivalence and the sign-off's RTL check can pair every register with the RTL.
-A synthesis of the same sources without that policy gave 26,604 cells and 5,592 flops, so the policy costs 485 cells and 96 flops a partition.
+In the third full pass (commit a2ae28c), a synthesis of the same sources without that policy gave 26,604 cells and 5,592 flops against 27,089 cells and 5,688 flops with it, so the policy cost 485 cells and 96 flops a partition.
 68 of those flops are the stages of the progress tree over its spare leaves, which are constant.
 Scan adds no cell at synthesis, since each flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, but it adds 20 µm² a flop, 113,500 µm² a partition.
 
 Block totals.
-The block holds 121,557 standard cells after synthesis and 149,993 in the final layouts, against the plan's 78,000.
-That is 1.56 times the estimate at synthesis and 1.92 times placed.
-Counts leave out the 20 SRAMs, the fill cells and the antenna cells that the layout adds (100 in a partition and 1,272 at the top, 1,672 in all).
+In the closure run (commit 821a34c) the block holds 121,622 standard cells after synthesis and 155,284 in the final layouts, against the plan's 78,000.
+That is 1.56 times the estimate at synthesis and 1.99 times placed.
+Counts leave out the 20 SRAMs, the fill, tap and decap cells and the antenna cells that the layout adds (87 in a partition and 1,293 at the top, 1,641 in all).
 
 =====================  ======  ===========  ============  ====================================================
 Level                  Plan    Synthesis    Final layout  Growth from synthesis to the final layout
 =====================  ======  ===========  ============  ====================================================
-one partition          16,000  27,089       32,563        2,605 buffers, 1,242 inverters, 1,543 tie cells,
-                                                          80 delay cells, 4 more gates from timing repair
-four partitions        64,000  108,356      130,252
-top                    14,000  13,201       19,741        3,413 buffers, 1,579 inverters, 1,440 tie cells,
-                                                          108 delay cells
-block                  78,000  121,557      149,993
+one partition          16,000  27,097       33,758        3,608 buffers, 1,370 inverters, 1,561 tie cells,
+                                                          112 delay cells, 10 more gates from timing repair
+four partitions        64,000  108,388      135,032
+top                    14,000  13,234       20,252        2,850 buffers, 2,374 inverters, 1,430 tie cells,
+                                                          364 delay cells
+block                  78,000  121,622      155,284
 =====================  ======  ===========  ============  ====================================================
 
 The buffers are the clock trees and the repair of fan-out and long wires, and at the top the longest wires run about 1 mm from the stack to the tracker.
 The tie cells come from the layout, which splits the few synthesized ties so that each drives only nearby pins, mostly the reset pins of flops without a reset and the SRAMs' unused data and mask pins.
 The delay cells are hold repair.
-The final counts are read by the same script with ``--placed`` from ``build/flow-group/layout/results/ihp-sg13g2/link_group/base/6_final.v`` and ``build/flow-top3/final/tsb_top.v``, and the fill and antenna cells from the DEF files beside them.
+The final counts are read by the same script with ``--placed`` from ``build/flow-group/layout/results/ihp-sg13g2/link_group/base/6_final.v`` and ``build/flow-top/final/tsb_top.v``, and the fill and antenna cells from the DEF files beside them.
+The growth by cell kind compares the cell types of the synthesized and the final netlists.
 
 Power and IR drop
 -----------------
@@ -553,7 +558,7 @@ Scan and BIST
 Every flop becomes ``sg13g2_sdfrbp_1`` by a script after the floorplan, and the chains are stitched by location after global placement.
 There are 40 chains, 8 in each partition instance (ports ``scan_in[7:0]`` and ``scan_out[7:0]``) and 8 in the top, with lengths within 10% of each other at each level.
 Top channel i runs through top chain i and then chain i of groups 0 to 3.
-With 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
+In the closure run (commit 821a34c), with 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``, which gets a buffer tree of its own.
 No chain ends on the first stage of the reset synchronizer.
 
