@@ -409,6 +409,28 @@ Not run:
 * dynamic drop, decoupling and electromigration
 * any check of the block inside the chip, such as the chip's own timing, DRC or LVS
 
+Timing view against the layout
+------------------------------
+
+We timed the top's Liberty model, in a wrapper with the board-side budgets, once in each mode at the slow and fast corners, and compared every data port's worst slack with the same port in timing of the routed top (the partitions by their views, the top's corner parasitics).
+The model's clock source latency is the arrival at the reference register given above.
+The table is the summary of ``view_check.rpt`` from the closure run (commit 821a34c); capture and bist read as func.
+A negative gap means that the model is pessimistic at that port.
+
+=====  ======  ===========  ============  ===========  ==========  ===========  ===========
+Mode   Corner  Setup model  Setup layout  Largest gap  Hold model  Hold layout  Largest gap
+=====  ======  ===========  ============  ===========  ==========  ===========  ===========
+func   slow    0.591        0.602         -0.174       0.228       0.211        -0.170
+shift  slow    7.371        7.457         -0.147       0.331       0.312        +0.113
+func   fast    2.503        2.510         -0.075       0.063       0.050        -0.073
+shift  fast    7.034        7.086         -0.067       0.106       0.093        +0.054
+=====  ======  ===========  ============  ===========  ==========  ===========  ===========
+
+The outputs carry most of the gap: the model reads them up to 0.17 ns pessimistic at the slow corner.
+We take this to be the common clock path, which the layout's timing credits between the reference register and the output register, and which the model, whose clock arrives from a virtual clock, cannot.
+The inputs agree within 0.09 ns for setup and 0.02 ns for hold in every mode and corner, so a chip timer on the model sees at most 0.02 ns more input hold than the layout has.
+In shift the largest hold gap is optimistic, +0.113 ns at the slow corner on ``link_data[304]``, whose hold in shift is above 10 ns either way.
+
 Abstract and flat timing
 ------------------------
 
