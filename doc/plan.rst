@@ -330,8 +330,9 @@ die                                 about 3700 x 2310 µm                    477
 
 Partition.
 The four SRAMs sit in one row along the north edge, in R0, 10 µm apart, with their pins facing south into a logic band of about 424 µm (the core height less the SRAM row and its halo).
-Each link's column lies under its own SRAM.
-The bucket writer sits beside the port-A address pins, because its fill pointer is read, incremented, written back and sent to the SRAM address in one cycle, with eight epochs interleaving on it.
+The plan put each link's logic under its own SRAM, with the bucket writer beside the port-A address pins, because its fill pointer is read, incremented, written back and sent to the SRAM address in one cycle, with eight epochs interleaving on it.
+No placement constraint holds that order, and in the closure run the placer put all four writers between x = 820 and 1520 µm, out of link order, with the address paths still meeting timing.
+The middle of the band, where the SRAMs of links 1 and 2 meet, is crossed by the most nets and holds the partition's only global-routing overflow (run record *Partition, global-route overflow*).
 One read stage sits at each SRAM's port-B pins, and the packer and the boundary registers are at the east end.
 The ``link_`` pins (132) are on the west edge inside the logic band, and the other 202 pins are on the east edge.
 

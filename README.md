@@ -56,7 +56,7 @@ Open, and why:
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
 - Eight mutants survive across the two draws; each is equivalent or cannot be seen at the block's ports within the specification (`runs/mutant_survivors.rst`), which rests on reasoning and simulation, not on a proof.
 - The message model's mutant runs end with one miss: with the writer's late check in place, clearing the late check at the holding FIFO alone no longer gives a counterexample (`doc/model_check.rst`).
-- The partition leaves global routing with 89 gcell edges over the derated capacity (90 tracks), every one with free tracks, in the middle of its logic band; the pass before the start rule had 6 tracks. Detailed routing is clean and the partition signs off, but the cause is still being read (`runs/group_global_route.rst`).
+- The partition leaves global routing with 89 gcell edges over the derated capacity (90 tracks), every one with free tracks, at the seam between the SRAMs of links 1 and 2, where the placer packed link 1's bucket writer and holding FIFO to a density of 0.63. Detailed routing is clean and the partition signs off. A placement density of 0.58 took it to 8 single-track edges in a trial at global route; that change is for the next pass (`runs/group_global_route.rst`).
 - The merged GDS of the top holds the SRAM cell's shapes twice (once from the kit, once inside the partition's GDS); the copies are identical and DRC and LVS pass on it.
 - The block is about 150,000 placed cells against the plan's 78,000 (sizes by unit and their causes in the specification).
 
