@@ -57,7 +57,9 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # Placement
-export PLACE_DENSITY = 0.62
+# 0.58: at 0.62 the placer packed one link's bucket writer and holding FIFO to 0.63 at the seam of SRAMs 1 and 2,
+# the band's most crossed line, and global routing overflowed there (record: runs/group_global_route.rst)
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
