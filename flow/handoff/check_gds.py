@@ -61,10 +61,25 @@ def main():
     ghosts = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
     if ghosts:
         faults.append(f"{len(ghosts)} cells are referenced but missing: {', '.join(ghosts[:10])}")
+    # Each kit cell as drawn in the kit, shape for shape: a merge that reads a cell twice doubles its shapes,
+    # which the rule decks and LVS do not see
     empty_in_references = set()
+    kit_checked = 0
     for path in args.reference:
         reference = read_layout(path)
         empty_in_references.update(cell.name for cell in reference.each_cell() if cell.is_empty())
+        for own in reference.each_cell():
+            cell = layout.cell(own.name)
+            if cell is None or own.is_ghost_cell():
+                continue
+            kit_checked += 1
+            merged_shapes = shape_set(layout, cell)
+            own_shapes = shape_set(reference, own)
+            if merged_shapes != own_shapes:
+                faults.append(f"kit cell {own.name}: {sum(merged_shapes.values())} shapes, "
+                              f"{sum(own_shapes.values())} in {path}")
+    print(f"{args.top}: {kit_checked} kit cells equal to the kit's GDS, shape for shape" if not faults else
+          f"{args.top}: {kit_checked} kit cells compared with the kit's GDS")
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.is_ghost_cell()]
     unexplained = [name for name in empty if name not in empty_in_references]
     if unexplained:

@@ -17,7 +17,9 @@ export ADDITIONAL_LEFS = $(TSB_SRAM_DIR)/lef/$(TSB_SRAM).lef $(TSB_GROUP_VIEWS)/
 export ADDITIONAL_LIBS = $(TSB_SRAM_DIR)/lib/$(TSB_SRAM)_typ_1p20V_25C.lib $(TSB_GROUP_VIEWS)/link_group_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(TSB_SRAM_DIR)/lib/$(TSB_SRAM)_slow_1p08V_125C.lib $(TSB_GROUP_VIEWS)/link_group_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TSB_SRAM_DIR)/lib/$(TSB_SRAM)_fast_1p32V_m55C.lib $(TSB_GROUP_VIEWS)/link_group_fast.lib
-export ADDITIONAL_GDS = $(TSB_SRAM_DIR)/gds/$(TSB_SRAM).gds $(TSB_GROUP_GDS)
+# The partition's GDS joins the merge with the kit's cells left empty (group_gds_for_merge.py, run by
+# tsb_top-final), so that each kit cell is drawn once, from the kit's own GDS
+export ADDITIONAL_GDS = $(TSB_SRAM_DIR)/gds/$(TSB_SRAM).gds $(WORK_HOME)/link_group_merge.gds
 export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(TSB_ROOT)/flow/common/layer_rc.tcl
 

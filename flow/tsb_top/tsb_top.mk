@@ -96,6 +96,8 @@ tsb_top-route: tsb_top-grt
 # Final database, parasitics and merged GDS; the hand-off copies go to final/, with the parasitics of
 # each corner as sign-off extracts them
 tsb_top-final: tsb_top-route
+	$(or $(PYTHON_EXE),python3) flow/tsb_top/group_gds_for_merge.py --gds $(TSB_GROUP_GDS) --out $(TSB_TOP_BUILD)/orfs/link_group_merge.gds \
+	    --kit $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 	$(tsb_top_orfs) finish
 	mkdir -p $(TSB_TOP_FINAL)
 	for kind in def gds v odb sdc spef; do cp $(TSB_TOP_RESULTS)/6_final.$$kind $(TSB_TOP_FINAL)/tsb_top.$$kind; done
