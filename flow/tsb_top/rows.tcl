@@ -34,10 +34,10 @@ foreach lower [lrange $groups 0 end-1] upper [lrange $groups 1 end] {
 }
 puts "cut $cut rows back to the east of the group stack"
 
-# Rows beside the stack start 20 um east of it. The nets between the groups' east pins and the logic at
+# Rows beside the stack start 12 um east of it. The nets between the groups' east pins and the logic at
 # mid-height run north and south along that edge, and with cells up to the 4 um halo the gcells there were
 # the fullest of global routing; a strip without cell pins leaves them Metal2 and Metal4.
-set keep_out [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set keep_out [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
 set stack_west [[lindex $groups 0] xMin]
 set stack_east [[lindex $groups 0] xMax]
 set stack_low [[lindex $groups 0] yMin]
@@ -59,4 +59,4 @@ foreach row [$block getRows] {
     }
     incr moved
 }
-puts "moved $moved rows to start 20 um east of the group stack"
+puts "moved $moved rows to start 12 um east of the group stack"
