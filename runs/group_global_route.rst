@@ -156,3 +156,35 @@ The trials were judged at global route. Their clock trees and detailed routes we
 them was read beyond the router's violation count, and fill, views and sign-off were not run.
 In trial 1 on the older RTL, hold at global route is +0.019 ns, under the 0.1 ns margin that the flow repairs to.
 That netlist is not the one to be signed off, but hold should be read again when the change lands.
+
+What landed
+-----------
+
+The next pass took ``PLACE_DENSITY = 0.58`` (commit 099965d) together with a second change that the new placement
+called for (commit c08d7c3).
+At 0.58 the partition signed off its setup at +0.047 ns only: a path of link 0 from the holding FIFO's count to the
+drop counter ended on a 0.07 pF wire, which the flow read at +0.22 ns and flat timing at -0.085 ns.
+The flow's estimates carried the same wire capacitance at both corners, where sign-off scales the extracted
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, so repair stopped short of what sign-off reads.
+The flow's layer and wire parasitics now carry that spread corner by corner (``flow/common/layer_rc.tcl``).
+
+===================================  ==============  ==============  ==============  ==============
+Partition, same synthesized netlist  signed off       density 0.58    density 0.58,   trial: soft
+                                     (0.62)                           RC by corner    blockage over
+                                                                                      the seam
+===================================  ==============  ==============  ==============  ==============
+overflow, first route (edges)        88              8               8               6
+overflow, end of stage (edges)       89              8               6               7
+setup, sign-off slack run (ns)       +0.236          +0.047          +0.417          not run
+hold, sign-off slack run (ns)        +0.079          not read        +0.061          not run
+flow's own final setup (ns)          not read        +0.22           +0.52           +0.95
+===================================  ==============  ==============  ==============  ==============
+
+Every remaining edge lacks one track of its derated capacity and still has free tracks, and detailed routing ends
+with no violation. Three of the six lie at x 1360 to 1368 um, y 302 to 382 um, west of the same seam (horizontal,
+capacity 19 or 20); the others are single Metal2 edges at x 1094, 1397 and 2246 um.
+A soft placement blockage of 60 x 320 um over the seam (x 1350 to 1410 um, y 100 to 420 um) was tried once in a
+build folder of its own: the seam cleared, and seven single-track edges came up at x 1015 and 2246 um instead. It
+did not land.
+The partition therefore still leaves global routing with six single-track edges over the derated capacity; this
+stays open.

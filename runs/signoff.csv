@@ -5,34 +5,34 @@ link_group,bench_full_load_from_ns,3546
 link_group,bench_full_load_to_ns,23931
 link_group,bench_out_words_per_cycle,4
 link_group,bench_peak_in_words_per_cycle,16
-link_group,cell_area_um2,643314
+link_group,cell_area_um2,640712
 link_group,core_area_um2,1.16811e+06
 link_group,die_area_um2,1.84797e+06
 link_group,excepted_endpoints,0
 link_group,exceptions,12
-link_group,hold_slack_ns,0.078626
+link_group,hold_slack_ns,0.060876
 link_group,period_ns,8.333
-link_group,power_mw,40.0608
-link_group,setup_slack_ns,0.235596
+link_group,power_mw,39.385
+link_group,setup_slack_ns,0.416533
 link_group,synth_cells,27097
 link_group,timed_endpoints,49412
-link_group,wire_length_um,2.52129e+06
+link_group,wire_length_um,2.48376e+06
 tsb_top,bench_close_latency_cycles,21
 tsb_top,bench_full_load_cycles,2446
 tsb_top,bench_full_load_from_ns,3546
 tsb_top,bench_full_load_to_ns,23931
 tsb_top,bench_out_words_per_cycle,4
 tsb_top,bench_peak_in_words_per_cycle,16
-tsb_top,cell_area_um2,485499
+tsb_top,cell_area_um2,488901
 tsb_top,core_area_um2,1.38211e+07
 tsb_top,die_area_um2,1.42873e+07
 tsb_top,excepted_endpoints,1340
 tsb_top,exceptions,18
-tsb_top,hold_slack_ns,0.051527
+tsb_top,hold_slack_ns,0.033553
 tsb_top,max_delays_ns,8.333
 tsb_top,period_ns,8.333
-tsb_top,power_mw,184.304
-tsb_top,setup_slack_ns,0.494188
-tsb_top,synth_cells,13234
+tsb_top,power_mw,182.04
+tsb_top,setup_slack_ns,0.574281
+tsb_top,synth_cells,13246
 tsb_top,timed_endpoints,44722
-tsb_top,wire_length_um,1.99764e+06
+tsb_top,wire_length_um,1.98081e+06
