@@ -44,7 +44,15 @@ signoff_level() {
     local status=$?
     cat "$log"
     { echo "verdict of $level:"; grep -E '^(FAIL|OPEN|N/A)|SIGNOFF ' "$log" | sed 's/^/    /'; } >> "$summary"
-    [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "SIGNOFF PASS" ]
+    [ $status -eq 0 ] && verdict_is_pass "$(tail -n 1 "$log")"
+}
+
+# The verdict line is "SIGNOFF PASS", followed by the level's name and counts in newer versions of the command
+verdict_is_pass() {
+    case "$1" in
+        "SIGNOFF PASS" | "SIGNOFF PASS "*) return 0 ;;
+        *) return 1 ;;
+    esac
 }
 
 # Layouts
