@@ -118,7 +118,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - moderate
      - The workload run prints the full-load window (``full_load_from_ns``, ``full_load_to_ns``) from its own events, and both levels' ``[power]`` read power over it.
      - Sign-off ``power`` and ``ir`` of both levels; the hand-off IR reports.
-     - Window 3546 to 23931 ns: partition 40.1 mW and 0.055%, top 184.3 mW and 0.344%, against 0.8% a level.
+     - Window 3546 to 23931 ns: partition 39.4 mW and 0.032%, top 182.0 mW and 0.364%, against 0.8% a level (release run).
    * - C3
      - The top left global routing with 618 gcell edges over the derated capacity at the east edge, where each lane FIFO did not fit its 80 µm band and spilled past the SRAMs into the 40 µm channel beside the lane pins.
      - moderate
@@ -130,10 +130,22 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - moderate
      - Views and flat timing on parasitics extracted per corner with the LEF's via resistance, both levels' flows on that resistance, and 0.1 ns of extra hold margin on the top's ports in the flow's constraints.
      - Own flat timing check, which now reports the clock balance and the hold of each class of path; sign-off ``slack``.
-     - Flat hold +0.114 ns across the boundary and +0.024 ns on a downlink input at the fast corner; sign-off hold +0.079 ns (partition) and +0.052 ns (top). The measured differences are in *Analcime-TSB integration notes*.
+     - Flat hold +0.112 ns across the boundary and +0.021 ns on a downlink input at the fast corner; sign-off hold +0.061 ns (partition) and +0.034 ns (top) (release run). The measured differences are in *Analcime-TSB integration notes*.
    * - C5
      - The plan sized the partition at 16,000 cells and the block at about 78,000 placed cells; as built the partition has 27,097 synthesized cells and the block about 150,000 placed.
      - minor
      - The specification gives the size by unit from synthesis and the cause of each unit's departure from the plan, without padding or cutting the design.
      - ``flow/checks/unit_sizes.py`` on the synthesized netlists.
      - The size section of *Analcime-TSB time-slice builder* holds the table.
+   * - C6
+     - The partition left global routing with 89 gcell edges over the derated capacity at the seam of SRAMs 1 and 2, where the placer packed one link's bucket writer and holding FIFO to a density of 0.63. At a placement density of 0.58 a path of link 0 then signed off at +0.047 ns and read -0.085 ns flat, because the flow estimated wires with one capacitance for both corners where sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+     - moderate
+     - Placement density 0.58 in the partition, and the flow's layer and wire parasitics scaled by corner as sign-off scales them, at both levels.
+     - The partition's global route log; sign-off ``slack``; own flat timing check.
+     - 6 single-track edges remain at the end of the partition's global routing (open); partition setup +0.417 ns, flat setup +0.205 ns (release run); run record *Partition, global-route overflow*.
+   * - C7
+     - The top's GDS merge read every standard cell and the SRAM twice, once from the kit and once from the partition's GDS, so each kit cell in the hand-off GDS held its shapes twice. DRC and LVS did not see it, and the hand-off check compared shapes as sets.
+     - minor
+     - The partition's GDS joins the top's merge with its kit cells emptied, and the hand-off GDS check compares each kit cell with the kit's GDS shape for shape.
+     - ``make handoff`` (GDS check), which failed with 222 faults on the old merged GDS.
+     - Every kit cell of both levels' GDS equals the kit's (release run).

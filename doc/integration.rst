@@ -26,7 +26,7 @@ Level           Copies  Contents                                      Signal lay
                         configuration slave, BIST controller
 ==============  ======  ============================================  ============================  ==========================
 
-In the closure run (commit 821a34c) the block holds 156,925 standard cells besides fill, tap and decap cells, 33,845 in each partition and 21,545 at the top, antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
+In the release run (commit 2daf893) the block holds 155,188 standard cells besides fill, tap and decap cells, 33,398 in each partition and 21,596 at the top, antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
 Its abstract covers the whole outline with obstructions from Metal1 to TopMetal2, so the chip routes nothing across it.
 
 Views
@@ -130,18 +130,18 @@ In every mode each input is driven by ``sg13g2_buf_4`` and each output drives 10
 Every output is driven by a register, and every link input goes straight into a register with no logic in front of it.
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
-The hand-off constraints of each mode name one register near the mean as the reference (``u_lane1_framer.word_q[61]$_DFF_P_``).
+The hand-off constraints of each mode name one register near the mean as the reference (``g_buffer[2].u_segment_buffer.g_entry[5].word[41]$_DFF_P_``).
 A chip timer that checks these budgets on the Liberty model must add the arrival at that register, early to late, as source latency of its clock.
 ``view_check.rpt`` lists it for each mode and corner.
 
 ============================  ===================  ===================
 Clock                         Slow corner (ns)     Fast corner (ns)
 ============================  ===================  ===================
-``clk``                       2.675 to 2.956       1.154 to 1.275
-``scan_clk_top``              1.708 to 1.888       0.749 to 0.828
+``clk``                       2.661 to 2.941       1.136 to 1.256
+``scan_clk_top``              2.216 to 2.449       0.947 to 1.047
 ============================  ===================  ===================
 
-For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.68 to 2.96 ns after it reaches the ``clk`` pin.
+For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.66 to 2.94 ns after it reaches the ``clk`` pin.
 An output budget of 3.75 ns means the block drives the pin by 4.58 ns after that edge.
 
 Budgets are given as the least and the most delay outside the block, as input or output delays.
@@ -244,22 +244,22 @@ The specification allows a static drop of 2% per rail at 1.25 times the simulate
 The drops of the two levels add, so the top gets 0.8%, counted from the taps to the partitions' supply pins, and the partition gets the remaining 0.8%, counted from its supply pins.
 The drop in the chip's grid up to the taps is not part of it.
 
-The run record *IR reports at hand-off* gives these figures from the closure run (commit 821a34c) at the typical corner (1.20 V) on the hand-off views, for the functional peak (all 16 links full while both lanes drain) and for scan shift with every flop toggling.
+The run record *IR reports at hand-off* gives these figures from the release run (commit 2daf893) at the typical corner (1.20 V) on the hand-off views, for the functional peak (all 16 links full while both lanes drain) and for scan shift with every flop toggling.
 The partition rows give ``u_group0``, the copy that the reports show in full, and the four copies lie within 0.01 mV of each other.
 The top's power includes the four copies.
 
 ============  ========  ==========================  ================  ================
 Level         Workload  Power                       VDD drop          VSS drop
 ============  ========  ==========================  ================  ================
-tsb_top       func      198.29 mW                   0.365% (4.38 mV)  0.340% (4.08 mV)
-tsb_top       shift     298.65 mW                   0.544% (6.53 mV)  0.501% (6.01 mV)
-link_group    func      40.2 to 44.9 mW a copy      0.056% (0.67 mV)  0.035% (0.42 mV)
-link_group    shift     62.69 mW a copy             0.039% (0.47 mV)  0.038% (0.45 mV)
+tsb_top       func      195.95 mW                   0.386% (4.64 mV)  0.335% (4.03 mV)
+tsb_top       shift     296.30 mW                   0.530% (6.36 mV)  0.493% (5.92 mV)
+link_group    func      39.6 to 44.2 mW a copy      0.032% (0.39 mV)  0.028% (0.34 mV)
+link_group    shift     61.95 mW a copy             0.040% (0.49 mV)  0.035% (0.42 mV)
 ============  ========  ==========================  ================  ================
 
-The worst rail of the block is VDD in shift, with 0.58% for both levels together against 1.6%.
-The sign-off's own drop analysis of the functional workload gives 184.3 mW and 0.344% at the top and 40.1 mW and 0.055% in the partition.
-It charges each copy of the partition with the partition's own power, 40.1 mW, where the hand-off reports give each copy the activity that it sees in the top, up to 44.9 mW.
+The worst rail of the block is VDD in shift, with 0.57% for both levels together against 1.6%.
+The sign-off's own drop analysis of the functional workload gives 182.0 mW and 0.364% at the top and 39.4 mW and 0.032% in the partition.
+It charges each copy of the partition with the partition's own power, 39.4 mW, where the hand-off reports give each copy the activity that it sees in the top, up to 44.2 mW.
 Note that full-toggle shift draws about 1.5 times the functional peak, so the tester's supply must be sized for shift.
 
 Test
@@ -303,7 +303,7 @@ Channel  Top segment  Chain in each group   Length
 7        591          711                   3435
 =======  ===========  ====================  ======
 
-The lengths are those of the closure run, 4,723 flops at the top and 5,688 in each partition.
+The lengths are those of the release run, 4,723 flops at the top and 5,688 in each partition.
 The order of the flops within each segment follows the scan inputs in the hand-off netlists, and no separate scan description is delivered.
 A load of the longest channel takes 3435 shifts, 85.9 µs at 40 MHz, and the shorter channels take one padding bit first.
 
@@ -321,13 +321,13 @@ during the whole cycle                      ``clk`` low, ``test_mode`` and ``sca
                                             ``rst_n`` high, ``bist_mode`` low
 ==========================================  ================================================
 
-The ``scan_in`` budget counts from the arrival of ``scan_clk_top`` at the reference register, 0.7 to 1.9 ns after its pin, and allows 0 to 5 ns after that, which leaves 22.5 to 25 ns at the pin at every corner.
+The ``scan_in`` budget counts from the arrival of ``scan_clk_top`` at the reference register, 0.9 to 2.4 ns after its pin, and allows 0 to 5 ns after that, which leaves 22.5 to 25 ns at the pin at every corner.
 A bit applied to ``scan_in[i]`` is read at ``scan_out[i]`` as many strobes later as the channel is long.
 The gate-level runs use 24 ns for both.
 In shift the other inputs may change as well, each group's link pins within 5 ns after the fall of that group's shift clock and the remaining inputs within 5 ns after the rise of ``scan_clk_top``.
 
-In the closure run the shift clocks reach the registers 0.9 to 2.8 ns after their pins at the slow corner and 0.4 to 1.3 ns at the fast corner.
-The edges of neighbouring groups are then at least 3.19 ns apart at the slow corner and 4.21 ns at the fast corner, against 3 ns required.
+In the release run the shift clocks reach the registers 1.5 to 2.8 ns after their pins at the slow corner and 0.6 to 1.2 ns at the fast corner.
+The edges of neighbouring groups are then at least 3.71 ns apart at the slow corner and 4.42 ns at the fast corner, against 3 ns required.
 
 Capture.
 
@@ -367,22 +367,22 @@ In each partition the four SRAMs lie in a row along the north edge, link index 0
 What was run
 ------------
 
-The figures in these notes come from the closure run (commit 821a34c), the last ``make signoff`` and ``make handoff`` on the final layouts, unless another run is named.
+The figures in these notes come from the release run (commit 2daf893), the last ``make signoff`` and ``make handoff`` on the final layouts, unless another run is named.
 
 ==================================  ==========================================================  ==================================
-Run                                 What it covers                                              Result in the closure run
+Run                                 What it covers                                              Result in the release run
 ==================================  ==========================================================  ==================================
 sign-off of ``link_group`` and      setup and hold in all four modes at the slow and fast       SIGNOFF PASS at both levels, worst
-``tsb_top``                         corners with extracted parasitics and 5% OCV, port          setup +0.236 ns (partition) and
-                                    budgets, clock tree, slew, capacitance and fanout,          +0.494 ns (top), worst hold
-                                    equivalence, the testbench on RTL and netlists with         +0.079 ns and +0.052 ns
+``tsb_top``                         corners with extracted parasitics and 5% OCV, port          setup +0.417 ns (partition) and
+                                    budgets, clock tree, slew, capacitance and fanout,          +0.574 ns (top), worst hold
+                                    equivalence, the testbench on RTL and netlists with         +0.061 ns and +0.034 ns
                                     coverage and mutants, static drop in the functional
                                     workload, DRC and LVS
-flat timing                         both levels timed as one netlist in every mode and corner   setup +0.141 ns and hold
-                                                                                                +0.024 ns, or +0.458 ns and
-                                                                                                +0.114 ns on paths across the
+flat timing                         both levels timed as one netlist in every mode and corner   setup +0.205 ns and hold
+                                                                                                +0.021 ns, or +0.205 ns and
+                                                                                                +0.112 ns on paths across the
                                                                                                 boundary (next section)
-shift edges                         edge spacing between groups at the registers                3.19 ns slow, 4.21 ns fast
+shift edges                         edge spacing between groups at the registers                3.71 ns slow, 4.42 ns fast
 chain lengths                       spread of chain lengths at each level                       0% and 0.2%
 scan shift simulation               every channel of the final netlists, and every chain of     8 channels of 3434 and 3435 flops
                                     the partition alone, with its own pattern on each           and 8 chains of 711 flops pass
@@ -390,12 +390,12 @@ BIST simulation                     March C- on all 20 macros in the final netli
                                     stuck cell in link 9's SRAM                                 zero, and bit 9 alone with the
                                                                                                 stuck cell
 shift drop                          static drop of the full-toggle shift activity               0.546% at the top, 0.039% in a
-                                                                                                partition
-hand-off view check                 the Liberty model against flat timing of the layout, in     within 0.174 ns at every data port
+                                                                                                partition, from the closure run
+hand-off view check                 the Liberty model against flat timing of the layout, in     within 0.202 ns at every data port
                                     every mode at the slow and fast corners
 ==================================  ==========================================================  ==================================
 
-The closure run does not repeat the stuck-cell case, so that result comes from the same case run afterwards on the closure run's final netlists, identified by their checksums.
+``make signoff`` does not run the stuck-cell case, so it was run on its own (``make gatesim-bist-bad``) on the final netlists of commit 2daf893, which are the release run's: ``bist_done`` came 5130 cycles after ``bist_start`` with ``bist_fail`` at 0x00200, bit 9 alone.
 
 The gate-level simulations run the final netlists with the kit's cell models and no delays.
 They show that the chains and the BIST paths are connected and in order, and give the shift activity for the drop analysis, but they say nothing about timing.
@@ -414,51 +414,55 @@ Timing view against the layout
 
 We timed the top's Liberty model, in a wrapper with the board-side budgets, once in each mode at the slow and fast corners, and compared every data port's worst slack with the same port in timing of the routed top (the partitions by their views, the top's corner parasitics).
 The model's clock source latency is the arrival at the reference register given above.
-The table is the summary of ``view_check.rpt`` from the closure run (commit 821a34c); capture and bist read as func.
+The table is the summary of ``view_check.rpt`` from the release run (commit 2daf893), and capture and bist read as func.
 A negative gap means that the model is pessimistic at that port.
 
 =====  ======  ===========  ============  ===========  ==========  ===========  ===========
 Mode   Corner  Setup model  Setup layout  Largest gap  Hold model  Hold layout  Largest gap
 =====  ======  ===========  ============  ===========  ==========  ===========  ===========
-func   slow    0.591        0.602         -0.174       0.228       0.211        -0.170
-shift  slow    7.371        7.457         -0.147       0.331       0.312        +0.113
-func   fast    2.503        2.510         -0.075       0.063       0.050        -0.073
-shift  fast    7.034        7.086         -0.067       0.106       0.093        +0.054
+func   slow    0.312        0.320         -0.202       0.235       0.217        -0.198
+shift  slow    6.705        6.727         -0.156       0.282       0.264        -0.152
+func   fast    2.325        2.338         -0.087       0.048       0.035        -0.086
+shift  fast    6.935        6.947         -0.068       0.068       0.055        -0.066
 =====  ======  ===========  ============  ===========  ==========  ===========  ===========
 
-The outputs carry most of the gap: the model reads them up to 0.17 ns pessimistic at the slow corner.
+The outputs carry most of the gap: the model reads them up to 0.20 ns pessimistic at the slow corner.
 We take this to be the common clock path, which the layout's timing credits between the reference register and the output register, and which the model, whose clock arrives from a virtual clock, cannot.
-The inputs agree within 0.09 ns for setup and 0.02 ns for hold in every mode and corner, so a chip timer on the model sees at most 0.02 ns more input hold than the layout has.
-In shift the largest hold gap is optimistic, +0.113 ns at the slow corner on ``link_data[304]``, whose hold in shift is above 10 ns either way.
+The inputs agree within 0.1 ns for setup and 0.02 ns for hold in every mode and corner, so a chip timer on the model sees at most 0.02 ns more input hold than the layout has.
+Every largest gap in the table is pessimistic, and all but one fall on ``bist_fail[12]`` or ``bist_fail[13]``.
+The exception is setup in shift at the fast corner, -0.068 ns on ``link_data[438]``, whose setup in shift is above 7 ns either way.
 
 Abstract and flat timing
 ------------------------
 
 The block is signed off with its four partitions as hard macros, each timed by its own view, and it is also timed flat, with the partitions' routed netlists in place.
 Both readings take each corner's parasitics as sign-off extracts them.
-The table gives the worst hold slack of each kind of path at the fast corner in ``func``, in ns, from the closure run: the abstract from the top's sign-off and the flat figure from the project's flat timing check.
-The two agree within 30 ps on every path that ends at a register, and differ by about 0.1 ns at the outputs.
+The table gives the worst hold slack of each kind of path at the fast corner in ``func``, in ns, from the release run: the abstract from the top's sign-off and the flat figure from the project's flat timing check.
+The two agree within 13 ps on every path that ends at a register, and differ by about 0.1 ns at the outputs.
 
 ===================================  ========  ======  ==========  ============================================================
 Path                                 Abstract  Flat    Difference  Cause
 ===================================  ========  ======  ==========  ============================================================
-link input to partition register     +0.139    +0.114  -0.025      flat, the budget counts from a partition register, whose
-                                                                   clock arrives 21 ps before the top's reference register
-top register to partition register   +0.453    +0.432  -0.021      the view makes the top's wire into the pin 43 ps slower and
-                                                                   asks for 22 ps more hold at the pin than the routed netlist
-partition register to top register   +0.305    +0.301  -0.004      the view's clock-to-output time agrees within 1 ps, and flat
-                                                                   the top's clock reaches the capturing register 6 ps later
-partition register to ``scan_out``   +0.671    +0.569  -0.102      sign-off counts an output's hold budget from the early
+link input to partition register     +0.124    +0.112  -0.012      mostly the budget, which flat counts from a partition
+                                                                   register whose clock arrives 9 ps before the reference
+                                                                   register of the top's sign-off
+top register to partition register   +0.384    +0.380  -0.004      not the same path: a configuration address into
+                                                                   ``u_group1`` on the abstract, and flat the segment credit
+                                                                   into ``u_group2``, which the abstract reads at +0.392
+partition register to top register   +0.307    +0.304  -0.003      the same path, segment data of ``u_group2`` into its
+                                                                   segment buffer, not broken down further
+partition register to ``scan_out``   +0.737    +0.633  -0.104      sign-off counts an output's hold budget from the early
                                                                    clock arrival at the reference register, the flat check
                                                                    from the late one, which 5% OCV puts 0.1 ns later
-downlink input to top register       +0.052    +0.024  -0.028      as for the link inputs
-top register to output               +0.221    +0.136  -0.085      as for ``scan_out``, less 6 ps of common clock path that
-                                                                   the flat check credits
+downlink input to top register       +0.034    +0.021  -0.013      the budget, as for the link inputs (9 ps), and flat the
+                                                                   capturing register's clock arrives 5 ps later
+top register to output               +0.238    +0.145  -0.093      as for ``scan_out``
 ===================================  ========  ======  ==========  ============================================================
 
 Port budgets count from the mean clock arrival of the registers.
-On the abstract the mean covers the top's 4,727 registers, and flat it also covers the 22,768 inside the partitions, so the register it counts from is then inside a partition (``u_group2/g_link[3].u_link.u_hold.entry_payload[3][0]$_DFFE_PP_``).
-The top's clock tree allows for each partition's insertion delay as its view gives it, which keeps the partitions' registers 9 to 59 ps ahead of the top's at the fast corner.
-At the slow corner they arrive 68 to 230 ps before the top's.
-A chip that times this block flat, or that counts the output budgets from the late clock arrival at the reference register, should therefore expect up to 0.1 ns less hold on the outputs than the block's sign-off reports, and the least output hold flat is +0.136 ns, on ``bist_fail[9]``.
+On the abstract the mean covers the top's 4,727 registers, and at the fast corner the top's sign-off counts from ``u_watermark_tracker.first_epoch[10]$_DFF_P_``.
+Flat it also covers the 22,768 registers inside the partitions, so the register it counts from is then inside a partition (``u_group1/u_compactor.kept_drops[2][2]$_DFFE_PP_`` at the fast corner).
+The top's clock tree allows for each partition's insertion delay as its view gives it.
+At the fast corner the mean clock arrival of a partition's registers then lies between 47 ps ahead of the top's (``u_group0``) and 18 ps behind it (``u_group2``), and at the slow corner the partitions' registers arrive 69 to 186 ps before the top's.
+A chip that times this block flat, or that counts the output budgets from the late clock arrival at the reference register, should therefore expect up to 0.1 ns less hold on the outputs than the block's sign-off reports, and the least output hold flat is +0.145 ns, on ``bist_fail[12]``.
 The views carry the partition's clock latency only if they are written from that corner's parasitics: written from one nominal extraction, they hid 55 ps of it at the fast corner, and the abstract then read the link inputs 55 ps better than they were (run record *Hold across the hierarchy*).

@@ -71,7 +71,7 @@ Latency
 -------
 
 A hit that is not held is written 6 cycles after the edge that samples it at ``link_data``, against the specification's limit of 7.
-The hit-latency bench of the closure run (commit 821a34c) measured 6 cycles for each of the 2,746 hits that were not held.
+The hit-latency bench of the release run (commit 2daf893) measured 6 cycles for each of the 2,746 hits that were not held.
 
 ==========  =====  =========  =======  ==============  ============  ==================  =====  =====
 Stage       input  transport  decoder  resynchronizer  FIFO (empty)  writer, SRAM write  spare  total
@@ -81,7 +81,7 @@ Cycles      1      1          1        1               1             1          
 
 The close latency runs from the edge that samples the last link's closing marker to the first header word at the lane output, with the lane idle and holding credits.
 The limit is 24 cycles, and the budget keeps 6 of them spare.
-In the closure run (commit 821a34c) the worst close latency was 21 cycles in every testbench run that checks it.
+In the release run (commit 2daf893) the worst close latency was 21 cycles in every testbench run that checks it.
 
 =======================================  ======
 Stage                                    Cycles
@@ -117,7 +117,7 @@ A 64-cycle burst on all 16 links inside one epoch fills each link's bucket of th
 Each lane sends a 64-bit word, two hit words, per cycle, so the two lanes send 4 words per cycle.
 ``FIGURE out_words_per_cycle`` is the lanes' streaming rate at the ports.
 The testbench withholds credits until both lane FIFOs hold 256 words, then returns a credit every cycle and counts 32-bit words over the 256 cycles that start with the first word sent, which must give 4.00.
-In the closure run (commit 821a34c) ``test=throughput`` gave 4.00 and 16.0.
+In the release run (commit 2daf893) ``test=throughput`` gave 4.00 and 16.0.
 The window opens with the first word sent because the lane output is registered, and a window that opened with the first credit would hold at most 255 words a lane.
 
 The lanes take alternate epochs, so each lane has 256 cycles for a microslice.
@@ -311,7 +311,7 @@ The floorplan scripts still make the derivation above, but only as a check that 
 The plan estimated about 350,000 µm² of cells a partition at ``HOLD_DEPTH`` 8, a 2800 x 460 µm partition and a die of about 3700 x 2310 µm.
 The trial synthesis (run record *Trial synthesis and the holding FIFO depth*) set ``HOLD_DEPTH`` to 4, the depth nearest 16,000 cells, and the RTL came out larger than planned, so the outline grew.
 The allowance for the tree and repair is the growth measured from synthesis to the final layout in the first full pass, 1.093.
-The As built column below is from the closure run (commit 821a34c), the last full pass of both levels, and its utilization is the project's own check on that layout.
+The As built column below is from the release run (commit 2daf893), the last full pass of both levels, and its utilization is the project's own check on that layout.
 *Size by unit* at the end of this section breaks the cell counts down by unit and adds the block's totals.
 
 ==================================  ======================================  ======================================
@@ -319,11 +319,11 @@ Item                                Plan estimate                           As b
 ==================================  ======================================  ======================================
 ``HOLD_DEPTH``                      8                                       4
 cells of a partition (synthesis)    16,000                                  27,097 (5,688 registers)
-cell area, scan flops counted       about 350,000 µm²                       586,594 µm² (643,314 µm² final)
+cell area, scan flops counted       about 350,000 µm²                       586,594 µm² (640,712 µm² final)
 partition core                      about 2790 x 451 µm                     2784.00 x 653.94 µm (173 rows)
 partition outline                   about 2800 x 460 µm                     2793.6 x 661.5 µm
-utilization, final layout           53%                                     52.8%
-cells of the top (synthesis)        14,000                                  13,234 (4,723 registers)
+utilization, final layout           53%                                     52.6%
+cells of the top (synthesis)        14,000                                  13,246 (4,723 registers)
 stack of four groups                about 1960 µm                           2766 µm (4 x 661.5 + 3 x 40)
 die                                 about 3700 x 2310 µm                    4778.4 x 2990.0 µm
 ==================================  ======================================  ======================================
@@ -331,8 +331,10 @@ die                                 about 3700 x 2310 µm                    477
 Partition.
 The four SRAMs sit in one row along the north edge, in R0, 10 µm apart, with their pins facing south into a logic band of about 424 µm (the core height less the SRAM row and its halo).
 The plan put each link's logic under its own SRAM, with the bucket writer beside the port-A address pins, because its fill pointer is read, incremented, written back and sent to the SRAM address in one cycle, with eight epochs interleaving on it.
-No placement constraint holds that order, and in the closure run the placer put all four writers between x = 820 and 1520 µm, out of link order, with the address paths still meeting timing.
-The middle of the band, where the SRAMs of links 1 and 2 meet, is crossed by the most nets and holds the partition's only global-routing overflow (run record *Partition, global-route overflow*).
+No placement constraint holds that order.
+In the release run the middle 80% of each writer's registers lie between x = 210 and 1510 µm, out of link order, and link 1's writer straddles the seam between SRAMs 1 and 2, with the address paths still meeting timing.
+The middle of the band, where the SRAMs of links 1 and 2 meet, is crossed by the most nets.
+At a placement density of 0.58 the partition leaves global routing with six gcell edges one track over the derated capacity, three of them just west of that seam, and detailed routing is clean (run record *Partition, global-route overflow*).
 One read stage sits at each SRAM's port-B pins, and the packer and the boundary registers are at the east end.
 The ``link_`` pins (132) are on the west edge inside the logic band, and the other 202 pins are on the east edge.
 
@@ -379,7 +381,7 @@ Generate blocks (``g_link[*]``, ``g_buffer[*]``) are not a level of their own, a
 Areas are the Liberty cell areas at the slow corner, before the scan swap.
 The outline script takes the cells' LEF footprints instead, in which ``sg13g2_a22oi_1`` is 0.04 µm² larger, so it counts 250 µm² more in a partition.
 
-The two tables below are generated by ``flow/checks/unit_sizes.py`` from the synthesized netlists of the closure run (commit 821a34c), with ``HOLD_DEPTH`` at 4.
+The two tables below are generated by ``flow/checks/unit_sizes.py`` from the synthesized netlists of the release run (commit 2daf893), with ``HOLD_DEPTH`` at 4.
 They are made without the Makefile by
 
 .. code-block:: text
@@ -427,33 +429,33 @@ Top, ``tsb_top``, with the four groups as black boxes:
 =======================================  ======  ======  =========  ==========
 Unit                                     Copies   Cells  Registers  Area (µm²)
 =======================================  ======  ======  =========  ==========
-g_buffer[*].u_segment_buffer                  4   4,187      2,352     134,811
+g_buffer[*].u_segment_buffer                  4   4,201      2,352     134,945
 u_bist_gate                                   1       4          0          53
 u_clock_mux_g0                                1       1          0          20
 u_clock_mux_g1                                1       1          0          20
 u_clock_mux_g2                                1       1          0          20
 u_clock_mux_g3                                1       1          0          20
 u_clock_mux_top                               1       1          0          20
-u_downlink_decoder                            1     124         47       2,955
-u_lane0_fifo                                  1   1,039        498      29,666
-u_lane0_framer                                1   2,091        175      29,610
-u_lane1_fifo                                  1   1,039        498      29,667
-u_lane1_framer                                1   2,037        175      29,023
-u_march_bist                                  1     378         46       5,352
+u_downlink_decoder                            1     124         47       2,942
+u_lane0_fifo                                  1   1,037        498      29,655
+u_lane0_framer                                1   2,094        175      29,647
+u_lane1_fifo                                  1   1,040        498      29,695
+u_lane1_framer                                1   2,037        175      29,085
+u_march_bist                                  1     371         46       5,301
 u_reset_sync                                  1       4          2         125
-u_size_report_table                           1     718        544      29,128
-u_watermark_tracker                           1   1,294        120      16,927
-glue                                                314        266      13,443
-standard cells                                   13,234      4,723     320,859
+u_size_report_table                           1     726        544      29,190
+u_watermark_tracker                           1   1,285        120      16,854
+glue                                                318        266      13,465
+standard cells                                   13,246      4,723     321,056
 RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
 link_group (black box)                                4
-total                                            13,242      4,723     923,459
+total                                            13,254      4,723     923,657
 =======================================  ======  ======  =========  ==========
 
-Of the 8,425 renamed cells of the top, 6,577 feed one unit only, 18 feed a unit and its parent, 1,801 go to the unit that drives them, and 29 stay in ``glue``.
+Of the 8,437 renamed cells of the top, 6,557 feed one unit only, 17 feed a unit and its parent, 1,829 go to the unit that drives them, and 34 stay in ``glue``.
 
 The plan gave no figure for a unit, so the tables below set each unit's content in the plan beside what sets its size as built.
-They were written from the netlists of the third full pass (commit a2ae28c), and every flop count in them also holds for the closure run, while the share of the framer's cells taken by the CRC was not measured again.
+They were written from the netlists of the third full pass (commit a2ae28c), and every flop count in them also holds for the release run, while the share of the framer's cells taken by the CRC was not measured again.
 Counts are for one copy.
 Most of the combinational cells in the storage units are enable multiplexers (an ``a22oi`` and an inverter for each bit), because the kit has no flop with an enable.
 
@@ -518,19 +520,19 @@ In the third full pass (commit a2ae28c), a synthesis of the same sources without
 Scan adds no cell at synthesis, since each flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, but it adds 20 µm² a flop, 113,500 µm² a partition.
 
 Block totals.
-In the closure run (commit 821a34c) the block holds 121,622 standard cells after synthesis and 155,284 in the final layouts, against the plan's 78,000.
-That is 1.56 times the estimate at synthesis and 1.99 times placed.
-Counts leave out the 20 SRAMs, the fill, tap and decap cells and the antenna cells that the layout adds (87 in a partition and 1,293 at the top, 1,641 in all).
+In the release run (commit 2daf893) the block holds 121,634 standard cells after synthesis and 153,474 in the final layouts, against the plan's 78,000.
+That is 1.56 times the estimate at synthesis and 1.97 times placed.
+Counts leave out the 20 SRAMs, the fill, tap and decap cells and the antenna cells that the layout adds (99 in a partition and 1,318 at the top, 1,714 in all).
 
 =====================  ======  ===========  ============  ====================================================
 Level                  Plan    Synthesis    Final layout  Growth from synthesis to the final layout
 =====================  ======  ===========  ============  ====================================================
-one partition          16,000  27,097       33,758        3,608 buffers, 1,370 inverters, 1,561 tie cells,
-                                                          112 delay cells, 10 more gates from timing repair
-four partitions        64,000  108,388      135,032
-top                    14,000  13,234       20,252        2,850 buffers, 2,374 inverters, 1,430 tie cells,
-                                                          364 delay cells
-block                  78,000  121,622      155,284
+one partition          16,000  27,097       33,299        3,006 buffers, 1,411 inverters, 1,567 tie cells,
+                                                          120 delay cells, 98 more gates from timing repair
+four partitions        64,000  108,388      133,196
+top                    14,000  13,246       20,278        3,798 buffers, 1,392 inverters, 1,429 tie cells,
+                                                          413 delay cells
+block                  78,000  121,634      153,474
 =====================  ======  ===========  ============  ====================================================
 
 The buffers are the clock trees and the repair of fan-out and long wires, and at the top the longest wires run about 1 mm from the stack to the tracker.
@@ -559,7 +561,7 @@ Scan and BIST
 Every flop becomes ``sg13g2_sdfrbp_1`` by a script after the floorplan, and the chains are stitched by location after global placement.
 There are 40 chains, 8 in each partition instance (ports ``scan_in[7:0]`` and ``scan_out[7:0]``) and 8 in the top, with lengths within 10% of each other at each level.
 Top channel i runs through top chain i and then chain i of groups 0 to 3.
-In the closure run (commit 821a34c), with 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
+In the release run (commit 2daf893), with 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``, which gets a buffer tree of its own.
 No chain ends on the first stage of the reset synchronizer.
 

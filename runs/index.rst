@@ -22,13 +22,21 @@ top pass 3            tsb_top     SIGNOFF PASS            +0.94      0       +0.
 start race bench      both        RTL simulation          --         --      --         --          --   --               start rule in the RTL (start_race.rst)
 top trials            tsb_top     GDS, own timing         +0.64      0       +0.08      0 edges     0    not recorded     lane bands, hold causes (top_global_route.rst,
                                                                                                                           hierarchy_hold.rst)
-group closure         link_group  SIGNOFF PASS            +0.24      0       +0.08      89 edges    0    643,314          start rule; signed off (closure.rst)
-top closure           tsb_top     SIGNOFF PASS            +0.49      0       +0.05      0 edges     0    485,499          signed off from one clean make signoff
+group closure         link_group  SIGNOFF PASS            +0.24      0       +0.08      89 edges    0    643,314          start rule; signed off
+top closure           tsb_top     SIGNOFF PASS            +0.49      0       +0.05      0 edges     0    485,499          signed off
+group release 1.0     link_group  SIGNOFF PASS, release   +0.42      0       +0.06      6 edges     0    640,712          density 0.58, parasitics by corner
+                                                                                                                          (group_global_route.rst, release_1_0.rst)
+top release 1.0       tsb_top     SIGNOFF PASS, release   +0.57      0       +0.03      0 edges     0    488,901          each kit cell once in the GDS; release 1.0
+                                                                                                                          (release_1_0.rst)
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
-The closure rows are the whole sign-off of both levels from one clean ``make signoff`` on commit 821a34c.
+The closure rows are the whole sign-off of both levels on commit 821a34c, run in the working tree; a clean run of that
+commit was started and cut off before it ended, so it was never recorded.
+The release rows are the clean run of commit 2daf893: ``make signoff``, ``make handoff`` and ``signoff run --release``
+on a fresh checkout with an empty build folder (``release_1_0.rst``).
 The partition's overflow rose from 6 tracks to 89 edges with the placement that followed the start rule's two gates; every such edge has free tracks and detailed routing is clean (``group_global_route.rst``).
+A placement density of 0.58 and the flow's parasitics scaled by corner took it to 6 single-track edges in the release run.
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.
 Every row from group pass 2 on is on the RTL after the compactor fix.

@@ -3,7 +3,7 @@ IR reports at hand-off
 
 ``make handoff`` builds the hand-off views of ``link_group`` and ``tsb_top`` from their signed-off layouts into
 ``build/handoff``, and the IR reports come with them.
-The figures here are those of the closure run (commit 821a34c).
+The figures here are those of the release run (commit 2daf893).
 Each report gives the power and the static drop on VDD and VSS at the typical corner (1.20 V, 25 °C, typical
 parasitics) for two workloads, the functional peak and scan shift.
 The scripts are in ``flow/handoff`` (``ir.tcl`` and ``ir_summary.py``), and the full reports and all eight drop
@@ -40,19 +40,20 @@ The four copies lie within 0.01 mV of each other, in both workloads.
 ==========  ========  ==========  ==============  ==============  ==========================================
 Level       Workload  Power mW    VDD drop        VSS drop        Worst place (um)
 ==========  ========  ==========  ==============  ==============  ==========================================
-tsb_top     func      198.29      0.365% 4.38 mV  0.340% 4.08 mV  VDD at (49.2, 873.2), west of u_group2
-tsb_top     shift     298.65      0.544% 6.53 mV  0.501% 6.01 mV  VDD at (2867.5, 1326.8), east of u_group2
-link_group  func      40.2-44.9   0.056% 0.67 mV  0.035% 0.42 mV  VDD at (1425.6, 166.3) in u_group0
-link_group  shift     62.69       0.039% 0.47 mV  0.038% 0.45 mV  VDD at (1399.2, 415.8) in u_group0
+tsb_top     func      195.95      0.386% 4.64 mV  0.335% 4.03 mV  VDD at (49.2, 1568.7), west of u_group1
+tsb_top     shift     296.30      0.530% 6.36 mV  0.493% 5.92 mV  VDD at (2867.1, 1410.4), east of u_group2
+link_group  func      39.6-44.2   0.032% 0.39 mV  0.028% 0.34 mV  VDD at (609.6, 105.8) in u_group0
+link_group  shift     61.95       0.040% 0.49 mV  0.035% 0.42 mV  VDD at (1461.5, 416.3) in u_group0
 ==========  ========  ==========  ==============  ==============  ==========================================
 
 Both levels stay well inside their share of 0.8% at the simulated power.
-The drops of the two levels add, so the worst rail at the block's ports is VDD in shift with 0.58%, against 1.6% at
+The drops of the two levels add, so the worst rail at the block's ports is VDD in shift with 0.57%, against 1.6% at
 the simulated power (2% at 1.25 times it).
-The top's power includes the four copies (174.78 mW in the functional peak and 250.76 mW in shift).
-In the functional peak ``u_group0`` draws 40.22 mW and the other three copies 44.85 to 44.86 mW.
-The project's own shift check gives 299.80 mW and 0.546% on the flow's parasitics, so the hand-off parasitics move
-the top's shift figures by less than 0.5%.
+The top's power includes the four copies (171.99 mW in the functional peak and 247.79 mW in shift).
+In the functional peak ``u_group0`` draws 39.56 mW and the other three copies 44.13 to 44.15 mW.
+In the closure run (commit 821a34c) the project's own shift check gave 299.80 mW and 0.546% on the flow's
+parasitics, within 0.5% of that run's hand-off figures.
+It has no figure from the release run here.
 
 The group feed is dense, which keeps the partition's drop small.
 The figure relies on the top's grid being at the top's own voltage at every joint, which holds only because the
@@ -64,35 +65,35 @@ Report excerpts
 .. code-block:: text
 
    tsb_top, func, typical corner at 1.2 V
-   activity   3546 ns to 23906 ns, the window of full load that the run prints, 98.4 % of 82090 pins from the dump
-   power      198.29 mW (cells 23.50 mW, link groups 174.78 mW)
+   activity   3546 ns to 23906 ns, the window of full load that the run prints, 98.4 % of 82170 pins from the dump
+   power      195.95 mW (cells 23.96 mW, link groups 171.99 mW)
    fed at     core-ring taps of tsb_top.sources.toml: VDD 6 (3 north, 3 south), VSS 6 (3 north, 3 south)
-   drop       VDD   0.365 %    4.38 mV  at group_diode_u_group2_link_data_49_ (49.2, 873.2)
-   drop       VSS   0.340 %    4.08 mV  at group_diode_u_group1_link_data_55_ (50.6, 1580.0)
+   drop       VDD   0.386 %    4.64 mV  at group_diode_u_group1_link_data_57_ (49.2, 1568.7)
+   drop       VSS   0.335 %    4.03 mV  at group_diode_u_group1_link_data_44_ (50.6, 1557.4)
 
 .. code-block:: text
 
    tsb_top, shift, typical corner at 1.2 V
    activity   shift cycles 10307 to 10386, 257.675 us to 259.675 us, 80 cycles of 25 ns, from the full-toggle
-              shift run, 98.4 % of 82090 pins from the dump
-   power      298.65 mW (cells 47.89 mW, link groups 250.76 mW)
+              shift run, 98.4 % of 82170 pins from the dump
+   power      296.30 mW (cells 48.51 mW, link groups 247.79 mW)
    fed at     core-ring taps of tsb_top.sources.toml: VDD 6 (3 north, 3 south), VSS 6 (3 north, 3 south)
-   drop       VDD   0.544 %    6.53 mV  at FILLER_342_5910 (2867.5, 1326.8)
-   drop       VSS   0.501 %    6.01 mV  at group_diode_u_group1_cfg_data_5_ (2866.3, 1572.5)
+   drop       VDD   0.530 %    6.36 mV  at rebuffer6820 (2867.1, 1410.4)
+   drop       VSS   0.493 %    5.92 mV  at FILLER_225_5907 (2865.8, 884.5)
 
 .. code-block:: text
 
    u_group0, shift, typical corner at 1.2 V
-   power      62.69 mW (cells 62.69 mW, link groups 0.00 mW)
+   power      61.95 mW (cells 61.95 mW, link groups 0.00 mW)
    fed at     the points where the top's grid joins the supply pins: VDD 1045, VSS 1008
-   drop       VDD   0.039 %    0.47 mV  at FILLER_109_2901 (1399.2, 415.8)
-   drop       VSS   0.038 %    0.45 mV  at rebuffer11659 (1286.8, 411.8)
+   drop       VDD   0.040 %    0.49 mV  at g_link\[2\].u_sram.read_data\[2\]$_DFF_P_ (1461.5, 416.3)
+   drop       VSS   0.035 %    0.42 mV  at FILLER_107_2985 (1438.1, 412.0)
 
    copy        power mW   VDD %  VDD mV   VSS %  VSS mV
-   u_group0       62.69   0.039    0.47   0.038    0.45
-   u_group1       62.69   0.039    0.47   0.037    0.45
-   u_group2       62.69   0.039    0.47   0.037    0.45
-   u_group3       62.69   0.039    0.47   0.037    0.45
+   u_group0       61.95   0.040    0.49   0.035    0.42
+   u_group1       61.95   0.040    0.49   0.035    0.42
+   u_group2       61.95   0.040    0.49   0.035    0.42
+   u_group3       61.95   0.040    0.49   0.035    0.41
 
 Drop maps of the top
 --------------------
@@ -106,11 +107,11 @@ link pins' buffers and antenna diodes sit.
 
 .. figure:: ir_tsb_top_func.png
 
-   ``tsb_top``, VDD, functional peak (0 to 4.38 mV)
+   ``tsb_top``, VDD, functional peak (0 to 4.64 mV)
 
 .. figure:: ir_tsb_top_shift.png
 
-   ``tsb_top``, VDD, full-toggle shift (0 to 6.53 mV)
+   ``tsb_top``, VDD, full-toggle shift (0 to 6.36 mV)
 
 Not covered
 -----------
