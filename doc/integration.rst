@@ -389,8 +389,8 @@ scan shift simulation               every channel of the final netlists, and eve
 BIST simulation                     March C- on all 20 macros in the final netlists, and a      5130 cycles with ``bist_fail``
                                     stuck cell in link 9's SRAM                                 zero, and bit 9 alone with the
                                                                                                 stuck cell
-shift drop                          static drop of the full-toggle shift activity               0.546% at the top, 0.039% in a
-                                                                                                partition, from the closure run
+shift drop                          static drop of the full-toggle shift activity               0.531% at the top, 0.040% in a
+                                                                                                partition
 hand-off view check                 the Liberty model against flat timing of the layout, in     within 0.202 ns at every data port
                                     every mode at the slow and fast corners
 ==================================  ==========================================================  ==================================

@@ -51,9 +51,8 @@ The drops of the two levels add, so the worst rail at the block's ports is VDD i
 the simulated power (2% at 1.25 times it).
 The top's power includes the four copies (171.99 mW in the functional peak and 247.79 mW in shift).
 In the functional peak ``u_group0`` draws 39.56 mW and the other three copies 44.13 to 44.15 mW.
-In the closure run (commit 821a34c) the project's own shift check gave 299.80 mW and 0.546% on the flow's
-parasitics, within 0.5% of that run's hand-off figures.
-It has no figure from the release run here.
+In the release run the project's own shift check (``make shift-ir``) gave 297.45 mW and 0.531% on VDD on the flow's
+parasitics, so the hand-off parasitics move the top's shift figures by under 0.5%.
 
 The group feed is dense, which keeps the partition's drop small.
 The figure relies on the top's grid being at the top's own voltage at every joint, which holds only because the
