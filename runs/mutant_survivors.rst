@@ -35,8 +35,8 @@ link      ``hit_decoder.v:18`` ``invalid_word`` never reset      equivalent unde
 group                                                            a reset of 4 cycles or more loads 0
 link      ``link_input_stage.v:15`` ``input_valid`` never reset  equivalent under the specified reset, for the same reason
 group
-link      ``segment_packer.v:259`` bit 6 of ``remaining - first``  equivalent: that bit is 1 only for 64 hits left on a link
-group     stuck at 0                                             that is not first, and link 0 is always first
+link      ``segment_packer.v:259`` bit 6 of                      equivalent: that bit is 1 only for 64 hits left on a link
+group     ``remaining - first`` stuck at 0                       that is not first, and link 0 is always first
 link      ``segment_packer.v:291`` clock enable stuck at 1       a power-saving enable: every register with an enable holds
 group                                                            and the segment data settles to the same idle value
 ========  =====================================================  ==========================================================

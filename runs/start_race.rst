@@ -6,7 +6,7 @@ We wrote that counterexample into the testbench as run ``test=start_race`` (case
 Groups 1 to 3 lock at local epoch 1001, group 0 locks at 1000 and sends hits tagged 998 in the next few cycles, and the run repeats at 40000 and across the wrap at 65535.
 
 Frozen RTL (commit efcb8b3 with the bench of commit c8fa168)
------------------------------------------------------------
+------------------------------------------------------------
 
 The run failed at all three epochs.
 The tracker started at F = 999 as specified, but group 0 wrote its early hits instead of dropping them, so its drop counts were short and its bucket of 998 was never drained.
