@@ -16,7 +16,7 @@ top       ``march_bist.v:117`` next state after EXIT, bit 0      killed by ``tes
 link      ``march_bist.v:86`` ``start_request`` inverted         killed by ``test=bist``: the stuck cell appears only just
 group                                                            before ``bist_start``, so a controller that starts early
                                                                  misses it
-link      ``progress_minimum.v:77`` ``left_valid`` stuck at 1     killed by ``test=stall``: a link runs three epochs ahead
+link      ``progress_minimum.v:77`` ``left_valid`` stuck at 1    killed by ``test=stall``: a link runs three epochs ahead
 group     (node 25)                                              while a hit waits in holding slot 2, and a stale slot
                                                                  would become the group's progress
 top       ``config_slave.v:25`` ``group_number[0]`` stuck at 1   equivalent: the bit is tied to 1 in ``u_group3``
@@ -28,7 +28,7 @@ top       ``functional_reset.v:12`` ``bist_ending`` inverted     not visible wit
 top       ``clock_mux.v:9`` shift clock stuck at 1 at the mux    not reachable by a sign-off bench run, which may not
           (``u_clock_mux_g2``)                                   toggle the shift clocks; the final-netlist scan shift
                                                                  simulation exercises that path
-top       ``segment_compactor.v:76`` ``!rst_n`` stuck at 0        not visible at the ports: the compactor's clock stops in
+top       ``segment_compactor.v:76`` ``!rst_n`` stuck at 0       not visible at the ports: the compactor's clock stops in
           (``u_group3``)                                         reset, which only holds registers that have no reset
                                                                  and are read only with a valid
 link      ``hit_decoder.v:18`` ``invalid_word`` never reset      equivalent under the specified reset: the first edge of
