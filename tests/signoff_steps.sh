@@ -68,6 +68,7 @@ step own-checks           make --no-print-directory own-checks
 step gatesim-scan-group   make --no-print-directory gatesim-scan-group
 step gatesim-scan-top     make --no-print-directory gatesim-scan
 step gatesim-bist         make --no-print-directory gatesim-bist
+step gatesim-bist-stuck   make --no-print-directory gatesim-bist-bad
 step gatesim-shift        make --no-print-directory gatesim-shift-activity
 step shift-ir             make --no-print-directory shift-ir
 step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=build/signoff-run/poppy poppy-reset-x
