@@ -276,6 +276,17 @@ The stagger is deliberate skew, and these crossings are where hold is at risk at
 
 Capture and BIST run every group on ``clk`` at 120 MHz, so their timing is the functional timing.
 
+Clock gating of storage banks.
+The kit has no flop with an enable, so a register that holds its value takes an ``a22oi`` and an inverter a bit (about 16 µm²) to feed its own output back.
+From release 1.1 every storage bank of about 8 bits or more that holds its value on some cycles (a FIFO or queue entry, a table row, a header slot) is clocked through its own ``clock_gate``, whose enable is the bank's load condition, and the multiplexer goes.
+Banks that load every cycle, and banks narrower than about 8 bits, keep their plain form.
+Every gate is an ``sg13g2_slgcp_1`` behind the wrapper, with its test enable on ``scan_en``, so that shift clocks every flop and capture and BIST see the functional gating.
+A bank gate may sit behind the per-link or per-compactor gate of release 1.0, and then takes that gated clock as its input.
+
+The latch of a gate opens while its clock is low and closes at the rising edge, so its enable must arrive before the rising edge at the gate, which comes earlier than at the bank's flops by the gate's share of the tree.
+Enables are therefore registered or one small decode away from a register, and sign-off's gating check judges them at the slow corner.
+The clock tree has to balance the gated sinks against the ungated ones, and the project's scripts report the skew between them and the shift edges with the gates in.
+
 Reset
 -----
 
@@ -305,7 +316,7 @@ The height then follows from 53% utilization.
 The top is sized from the partition.
 The stack height is four partitions and three 40 µm channels, the die width is the partition, one 40 µm channel and the east strip, and the height follows from the 1.6:1 ratio.
 
-Both outlines were frozen at the RTL freeze, at the figures in the table below, and they are now limits of the specification (die area at most 1,848,000 µm² for the partition and 14,288,000 µm² for the top).
+Both outlines were frozen at the RTL freeze, at the figures in the table below, and they are now limits of the specification (die area at most 1,848,000 µm² for the partition, and for the top 14,288,000 µm² in release 1.0 and 11,430,000 µm² from release 1.1 on, see *Release 1.1 outline*).
 The floorplan scripts still make the derivation above, but only as a check that the frozen core holds the SRAM row and the partition stack, and the partition's utilization is then judged after placement by our own check against the 53% target.
 
 The plan estimated about 350,000 µm² of cells a partition at ``HOLD_DEPTH`` 8, a 2800 x 460 µm partition and a die of about 3700 x 2310 µm.
@@ -364,6 +375,65 @@ Level           Signal layers                       Power
 In the partition, Metal5 crosses the SRAMs for signals, and Metal5 straps also cross the SRAMs' Metal4 supply pins.
 At the top, TopMetal1 and TopMetal2 carry only power: a signal on TopMetal1 next to the ring left a spacing fault in the first pass, and Metal5 has room for the top's few long wires. Metal5 straps cross the lane SRAMs' supply pins as in the partition.
 The supply comes from the core ring through six taps per rail, three on the north edge and three on the south edge.
+
+Release 1.1 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 signed off in a die of 4778.4 x 2990.0 µm (14.29 mm²), 1.67 times the plan's estimate.
+The cause is the shape of the floorplan, not the top's logic.
+The stack of four partitions sets the die height, the 1.6:1 ratio then sets the width, and the stack, a channel and the lane strip need only the partition's width plus about 835 µm of it.
+In release 1.0 about 1,090 µm of core width east of the stack held nothing but the top's own cells (488,901 µm² placed), which filled about a tenth of that region.
+Release 1.1 keeps every target of release 1.0 and brings the top's die to at most 11,430,000 µm², 20% less.
+The partition keeps its own limit of 1,848,000 µm².
+
+The partition's area is fixed by its cells at 53% utilization and its four SRAMs, but its shape is free as long as the core holds the SRAM row (2784 µm).
+A wider and shorter partition shortens the stack, and so the die in both directions.
+We derive both outlines on whole rows (3.78 µm) and sites (0.48 µm):
+
+* Partition core: for a chosen number of rows R, the height is R x 3.78 µm and the width is the smallest whole number of sites that gives ``core area = 4 x 150,650 µm² + final cell area / 0.53``, and at least 2784 µm.
+  The partition's die adds 4.8 µm west and east and 3.78 µm south and north.
+* Stack: four partition dies and three 40 µm channels.
+* Top core height: the stack and a band of 80 µm north and south of it, rounded up to whole rows.
+  The die adds the 30.24 µm ring margin on each side.
+* Top die width: 1.6 times the die height, with the core rounded to whole sites.
+* East strip: the core east of the 60 µm link gap and the stack.
+  It must hold the lane strip (three 40 µm channels and one lane SRAM, 805.49 µm in all), and its middle, between the two lane pairs and east of the channel beside the stack, holds the top's own logic.
+
+At release 1.0's final cell area (640,712 µm², release run at commit 2daf893) this gives the table below.
+Each row fewer takes 15.1 µm off the stack and about 0.13 mm² off the die, and 152 rows is the most that meets the top's target.
+The table was computed with the formulas above, and the floorplan scripts make the same derivation on every netlist.
+
+====  ==================  ==============  ==================  =================  ==============
+Rows  Partition die (µm)  Partition area  Top die (µm)        Top die area       East strip
+====  ==================  ==============  ==================  =================  ==============
+173   2793.60 x 661.50    1,847,966 µm²   4778.40 x 2989.98   14,287,320 µm²     1,895 µm
+153   3142.08 x 585.90    1,840,945 µm²   4300.32 x 2687.58   11,557,454 µm²     1,068 µm
+152   3162.72 x 582.12    1,841,083 µm²   4275.84 x 2672.46   11,427,011 µm²     1,023 µm
+150   3204.48 x 574.56    1,841,166 µm²   4227.36 x 2642.22   11,169,615 µm²     933 µm
+148   3247.68 x 567.00    1,841,435 µm²   4179.36 x 2611.98   10,916,405 µm²     841 µm
+====  ==================  ==============  ==================  =================  ==============
+
+The first row is release 1.0 as built, whose die was 4778.40 µm wide rather than the 4784.16 µm that the ratio gives today.
+At 152 rows the logic band under the SRAM row and its 10 µm halo is 344.8 µm tall, and a column of 369 µm runs the full height east of the SRAM row.
+The middle of the east strip, between the lane pairs, is about 983 x 1333 µm.
+The top's own cells of release 1.0 would fill it to 37%, and the rest of the strip and the bands north and south of the stack stay free for the lane FIFOs and the ring taps' spreading.
+
+Logic recovery gives the margin on the top's target.
+Most combinational cells of the storage units are enable multiplexers (*Size by unit*), and a register bank of about 8 bits or more that holds its value on some cycles gets a clock gate in place of them (*Clock gating of storage banks*).
+Every 5% of the partition's cell area removed allows about five rows fewer at the same width, or narrows the partition by about 105 µm.
+The outline of release 1.1 is set from the gated netlist's final cell area at 53%, with the partition about as wide as at 152 rows, and the table in *Release 1.1 as built* gives it.
+
+Floorplan rules for the new outline.
+The wider band makes the compactor's gather of counts and flags from the four links, and its one-cycle count look-up in each writer, the longest paths of the partition.
+A placement trial at the new outline comes before any routing, and it is read for those paths and for the cell density at the seams between the SRAMs.
+The compactor and the packer go where those paths are shortest, and only their boundary registers must sit at the east pins.
+The column east of the SRAM row (about 212,000 µm² at 152 rows) cannot hold the compactor, reader and packer (about 281,000 µm² with scan flops and growth), so it is not their place.
+Whole link columns are never fenced, since the exclusive regions of release 1.0's third global-route trial gave 13,381 overflowed gcell edges and -2.09 ns (run record *Partition, global-route overflow*), and this placer has no soft guide.
+Where a path across the band fails at placement, the fix is a register stage in the RTL on the gather or the look-up, with its reason from the timing report.
+The close latency may then grow from 21 cycles toward the limit of 24, and the hit latency stays at most 7.
+The 132 ``link_`` pins stay on the west edge inside the band, about 111 µm at 0.84 µm pitch.
+At the top the stack stays at the west edge and the lane pairs at the east, and the tracker, crossbar, framers, CRC and segment buffers fill the strip between the lane pairs, facing the groups' east pins.
+Global routing of both levels must end with no gcell edge over the derated capacity.
 
 Size by unit
 ~~~~~~~~~~~~
