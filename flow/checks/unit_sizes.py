@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Cells, registers and cell area by unit of a flat gate-level netlist, as a reStructuredText table."""
+"""Cells, registers, cell area and layout power by unit of a flat gate-level netlist, as a reStructuredText table."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
 
 PHYSICAL_ONLY = re.compile(r"fill|decap|tap", re.IGNORECASE)
 ANTENNA = re.compile(r"antenna", re.IGNORECASE)
+TIE = re.compile(r"tie(hi|lo)", re.IGNORECASE)
 GENERATED_NAME = re.compile(r"^_\d+_$")
 INDEX = re.compile(r"\[\d+\]")
 
@@ -61,7 +63,8 @@ def read_liberty(path, cells):
             argument = match.group("group_args").strip().strip('"')
             stack.append((name, argument))
             if name == "cell" and len(stack) == 2:
-                cell = {"area": None, "register": False, "macro": False, "outputs": set(), "library": path}
+                cell = {"area": None, "register": False, "macro": False, "clock_gate": False,
+                        "outputs": set(), "clock_pins": set(), "library": path}
                 cells[argument] = cell
             elif cell is not None and len(stack) == 3 and name in ("ff", "ff_bank"):
                 cell["register"] = True
@@ -70,7 +73,13 @@ def read_liberty(path, cells):
         elif match.group("simple"):
             name = match.group("simple")
             value = match.group("value").strip().strip('"')
-            if cell is not None and len(stack) == 2 and name == "area":
+            if cell is not None and len(stack) == 2 and name == "clock_gating_integrated_cell":
+                cell["clock_gate"] = True
+            elif cell is not None and len(stack) == 3 and name in ("clock", "clock_gate_clock_pin") and value == "true":
+                group, pin = stack[-1]
+                if group in ("pin", "bus"):
+                    cell["clock_pins"].add(pin)
+            elif cell is not None and len(stack) == 2 and name == "area":
                 try:
                     cell["area"] = float(value)
                 except ValueError:
@@ -381,10 +390,7 @@ def without_ancestors(units):
     return kept
 
 
-def attribute(netlist, cells, black_boxes, splits):
-    # Synthesis names combinational cells afresh (_123_), so we give such a cell to the unit whose registers,
-    # macros or clock gates it feeds. A cell that feeds a unit and its parent goes to the deeper one, and one
-    # that feeds several units goes to the unit that drives it, since it is then that unit's output logic.
+def net_roots(netlist):
     parent = {}
 
     def root(net):
@@ -397,6 +403,14 @@ def attribute(netlist, cells, black_boxes, splits):
     for left, right in netlist.aliases:
         if left is not None and right is not None:
             parent[root(left)] = root(right)
+    return root
+
+
+def attribute(netlist, cells, black_boxes, splits):
+    # Synthesis names combinational cells afresh (_123_), so we give such a cell to the unit whose registers,
+    # macros or clock gates it feeds. A cell that feeds a unit and its parent goes to the deeper one, and one
+    # that feeds several units goes to the unit that drives it, since it is then that unit's output logic.
+    root = net_roots(netlist)
 
     sinks = defaultdict(list)
     drivers = defaultdict(list)
@@ -534,6 +548,241 @@ def unit_report(netlist, cells, black_boxes, splits):
     return rst_table(header, table) + "\n\n" + note
 
 
+# Layout power
+
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+# Cells that the layout adds, by cell first and then by the name that the layout step gives them
+LAYOUT_CELLS = [
+    ("antenna diodes", ANTENNA),
+    ("tie cells", TIE),
+    ("fill, tap and decap cells", PHYSICAL_ONLY),
+]
+LAYOUT_NAMES = [
+    ("clock tree buffers", re.compile(r"^(clkbuf|clkload|clkinv|cts)_")),
+    ("port buffers", re.compile(r"^(input|output)\d+$")),
+    ("scan input buffers", re.compile(r"^scan_in_buffer_\d+$")),
+    ("repair buffers", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|buffer)\d+$")),
+    ("gate clones", re.compile(r"^clone\d+$")),
+    ("logic rebuilt by repair", re.compile(r"^remap\d+$")),
+    ("hold buffers", re.compile(r"^hold\d+$")),
+]
+CLOCK_TREE = LAYOUT_NAMES[0][1]
+BLACK_BOX_CLOCK_PIN = re.compile(r"clk|clock", re.IGNORECASE)
+
+
+def read_power(path):
+    text = read_text(path)
+    if not text.endswith("\n"):
+        raise InputError(f"{path}: file ends inside a line")
+    lines = text[:-1].split("\n")
+    if lines[0].split("\t") != POWER_HEADER:
+        raise InputError(f"{path}:1: header is not {' '.join(POWER_HEADER)}")
+
+    power = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(POWER_HEADER):
+            raise InputError(f"{path}:{number}: {len(fields)} fields, expected {len(POWER_HEADER)}")
+        name, cell_type = fields[:2]
+        try:
+            internal, switching, leakage, total = (float(field) for field in fields[2:])
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot read the power of {name}") from None
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+            raise InputError(f"{path}:{number}: power of {name} is not a number")
+
+        # The timer adds the parts in single precision, so a row may be off by a few parts in 10^8.
+        parts = internal + switching + leakage
+        if abs(total - parts) > 1e-6 * max(abs(internal) + abs(switching) + abs(leakage), abs(total)) + 1e-18:
+            raise InputError(f"{path}:{number}: total {total:.6g} W of {name} is not the sum {parts:.6g} W of its parts")
+        if name in power:
+            raise InputError(f"{path}:{number}: instance {name} is listed twice")
+        power[name] = (cell_type, total)
+    if not power:
+        raise InputError(f"{path}: no instances")
+    return power
+
+
+def clock_drivers(netlist, cells, black_boxes):
+    # Cells that drive a clock pin in the synthesized netlist (clock muxes and clock gates), so that they
+    # count as clock power like the tree that the layout builds behind them
+    root = net_roots(netlist)
+    clock_nets = set()
+    for cell_type, _, pins, _ in netlist.instances:
+        for pin, bits in pins.items():
+            if cell_type in black_boxes:
+                clock = BLACK_BOX_CLOCK_PIN.search(pin)
+            else:
+                clock = pin in cells[cell_type]["clock_pins"]
+            if clock:
+                clock_nets.update(root(bit) for bit in bits if bit is not None)
+
+    drivers = set()
+    for cell_type, name, pins, _ in netlist.instances:
+        if cell_type in black_boxes or cells[cell_type]["macro"]:
+            continue
+        outputs = cells[cell_type]["outputs"]
+        if any(root(bit) in clock_nets for pin, bits in pins.items() if pin in outputs for bit in bits if bit is not None):
+            drivers.add(name)
+    return drivers
+
+
+def power_class(name, cell_type, cells, clock_cells):
+    cell = cells[cell_type]
+    if cell["macro"]:
+        return "macros"
+    if cell["clock_gate"] or name in clock_cells or CLOCK_TREE.match(name):
+        return "clock"
+    if cell["register"]:
+        return "sequential"
+    return "combinational"
+
+
+def black_box_power(path, cells):
+    # A hardened partition counts with the power of its own run, split the same way
+    power = read_power(path)
+    split = defaultdict(float)
+    for name, (cell_type, total) in power.items():
+        if cell_type not in cells:
+            raise InputError(f"{path}: cell {cell_type} of {name} is in no Liberty file")
+        split[power_class(name, cell_type, cells, set())] += total
+    if abs(sum(split.values()) - sum(total for _, total in power.values())) > 1e-9 * max(sum(split.values()), 1e-12):
+        raise InputError(f"{path}: power classes do not add up to the file's power")
+    return split
+
+
+def milliwatts(value):
+    return f"{value * 1e3:,.3f}"
+
+
+def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
+    power = read_power(power_path)
+    unit, _ = attribute(netlist, cells, black_boxes, splits)
+    clock_cells = clock_drivers(netlist, cells, black_boxes)
+    in_netlist = {name: cell_type for cell_type, name, _, _ in netlist.instances}
+
+    # Repair renames nothing that it keeps, so a named instance missing from the layout means a cut file.
+    removed = 0
+    for name in in_netlist:
+        if name not in power:
+            if not GENERATED_NAME.match(name):
+                raise InputError(f"{power_path}: instance {name} of the netlist is not in the layout")
+            removed += 1
+
+    def new_row():
+        return {"cells": 0, "registers": 0, "area": 0.0, "copies": set(), "power": 0.0,
+                "clock": 0.0, "sequential": 0.0}
+
+    rows = defaultdict(new_row)
+    layout = defaultdict(new_row)
+    macros = defaultdict(new_row)
+    boxes = defaultdict(new_row)
+    own = defaultdict(float)
+    inside = defaultdict(float)
+    added = 0
+    for name, (cell_type, total) in power.items():
+        if cell_type in black_boxes:
+            row = boxes[cell_type]
+            row["cells"] += 1
+            row["power"] += total
+            own["black boxes"] += total
+            split = box_power.get(cell_type, {})
+            row["power"] += sum(split.values())
+            row["clock"] += split.get("clock", 0.0)
+            row["sequential"] += split.get("sequential", 0.0)
+            for kind, value in split.items():
+                inside[kind] += value
+            continue
+        if cell_type not in cells:
+            raise InputError(f"{power_path}: cell {cell_type} of {name} is in no Liberty file")
+        cell = cells[cell_type]
+
+        if cell["macro"]:
+            row = macros[cell_type]
+        elif name in in_netlist:
+            row = rows[unit[name]]
+            if not GENERATED_NAME.match(name) and unit[name] != "glue":
+                row["copies"].add(".".join(split_path(name)[:len(split_path(unit[name]))]))
+        else:
+            added += 1
+            kind = next((kind for kind, pattern in LAYOUT_CELLS if pattern.search(cell_type)), None)
+            kind = kind or next((kind for kind, pattern in LAYOUT_NAMES if pattern.match(name)), None)
+            if kind is None:
+                raise InputError(f"{power_path}: {name} ({cell_type}) is neither in the netlist "
+                                 "nor named as a layout step names its cells")
+            row = layout[kind]
+
+        kind = power_class(name, cell_type, cells, clock_cells)
+        own[kind] += total
+        row["cells"] += 1
+        row["registers"] += int(cell["register"])
+        row["area"] += cell["area"]
+        row["power"] += total
+        if kind in ("clock", "sequential"):
+            row[kind] += total
+
+    def line(label, row, copies="", cells_shown=True):
+        counts = [whole(row["cells"]), whole(row["registers"]), f"{row['area']:,.0f}"] if cells_shown else \
+                 [whole(row["cells"]), "", ""]
+        return [label, copies] + counts + [milliwatts(row["power"]), milliwatts(row["clock"]),
+                                          milliwatts(row["sequential"])]
+
+    def add(rows_in):
+        summed = new_row()
+        for row in rows_in:
+            for key in ("cells", "registers", "area", "power", "clock", "sequential"):
+                summed[key] += row[key]
+        return summed
+
+    table = []
+    for name in sorted(rows, key=lambda key: (key == "glue", key)):
+        copies = whole(len(rows[name]["copies"])) if rows[name]["copies"] else ""
+        table.append(line(name, rows[name], copies))
+    kinds = [kind for kind, _ in LAYOUT_NAMES + LAYOUT_CELLS]
+    for kind in sorted(layout, key=kinds.index):
+        table.append(line(f"{kind} (layout)", layout[kind]))
+    standard = add(list(rows.values()) + list(layout.values()))
+    table.append(line("standard cells", standard))
+    for name in sorted(macros):
+        table.append(line(f"{name} (macro)", macros[name]))
+    for name in sorted(boxes):
+        label = f"{name} (black box, own run)" if name in box_power else f"{name} (black box)"
+        table.append(line(label, boxes[name], cells_shown=False))
+    total = add([standard] + list(macros.values()) + list(boxes.values()))
+    table.append(line("total", total))
+
+    # Every instance goes to exactly one row, so the rows must give the file's own sum
+    whole_file = sum(value for _, value in power.values())
+    expected = whole_file + sum(inside.values())
+    if total["cells"] != len(power) or abs(total["power"] - expected) > 1e-9 * max(abs(expected), 1e-12):
+        raise InputError(f"{power_path}: rows add up to {total['cells']} instances and {total['power'] * 1e3:.6f} mW, "
+                         f"the file holds {len(power)} instances and {expected * 1e3:.6f} mW")
+    if abs(sum(own.values()) - whole_file) > 1e-9 * max(abs(whole_file), 1e-12):
+        raise InputError(f"{power_path}: power classes add up to {sum(own.values()) * 1e3:.6f} mW, "
+                         f"the file holds {whole_file * 1e3:.6f} mW")
+
+    header = ["Unit", "Copies", "Cells", "Registers", "Area (µm²)", "Power (mW)", "Clock (mW)", "Sequential (mW)"]
+    note = (f"{len(power) - added - sum(row['cells'] for row in boxes.values()) - sum(row['cells'] for row in macros.values()):,} "
+            f"standard cells of the layout carry a name from the synthesized netlist, and {added:,} were added by "
+            f"the layout. {removed:,} renamed cells of the netlist are no longer in the layout (buffers that repair "
+            f"removed and logic that it rebuilt).")
+
+    classes = [("total", None), ("clock", "clock"), ("sequential", "sequential"), ("macros", "macros"),
+               ("other cells", "combinational")]
+    summary_header = [f"Power of {netlist.module}", "mW"]
+    if boxes:
+        classes.insert(4, ("black boxes", "black boxes"))
+    if inside:
+        summary_header = [f"Power of {netlist.module}", "Own cells (mW)", "With black boxes (mW)"]
+    summary = []
+    for label, kind in classes:
+        value = sum(own.values()) if kind is None else own[kind]
+        with_boxes = value + (sum(inside.values()) if kind is None else inside[kind])
+        summary.append([label, milliwatts(value)] + ([milliwatts(with_boxes)] if inside else []))
+    return (rst_table(header, table) + "\n\n" + note + "\n\n" + rst_table(summary_header, summary))
+
+
 # Placed cells
 
 def read_def_components(path):
@@ -600,7 +849,15 @@ def main():
                         help="unit shown one instance level deeper, as its path with [*] for indices")
     parser.add_argument("--placed", action="store_true",
                         help="count the cells of a placed netlist or DEF by kind instead")
+    parser.add_argument("--power", metavar="INSTANCES.tsv",
+                        help="instance power of the final layout; counts cells, area and power on the layout")
+    parser.add_argument("--black-box-power", action="append", default=[], metavar="MODULE=INSTANCES.tsv",
+                        help="instance power of a black box's own layout, added once for each of its instances")
     arguments = parser.parse_args()
+    if arguments.placed and arguments.power:
+        parser.error("--power needs the synthesized netlist, not --placed")
+    if arguments.black_box_power and not arguments.power:
+        parser.error("--black-box-power needs --power")
 
     try:
         cells = {}
@@ -614,7 +871,16 @@ def main():
             for cell_type, name, _, line in netlist.instances:
                 if cell_type not in cells and cell_type not in black_boxes:
                     raise InputError(f"{netlist.path}:{line}: cell {cell_type} of {name} is in no Liberty file")
-            report = unit_report(netlist, cells, black_boxes, set(arguments.split))
+            if arguments.power:
+                box_power = {}
+                for option in arguments.black_box_power:
+                    module, _, box_path = option.partition("=")
+                    if module not in black_boxes or not box_path:
+                        raise InputError(f"--black-box-power {option}: expected MODULE=FILE with a --black-box MODULE")
+                    box_power[module] = black_box_power(box_path, cells)
+                report = power_report(netlist, cells, black_boxes, set(arguments.split), arguments.power, box_power)
+            else:
+                report = unit_report(netlist, cells, black_boxes, set(arguments.split))
     except InputError as error:
         print(f"unit_sizes: {error}", file=sys.stderr)
         return 1
