@@ -48,7 +48,7 @@ endef
 
 $(eval $(call content_stamp,synth,$(GROUP_RTL) tools/synth_link_group.tcl tools/flow.mk $(GROUP_SDC)))
 $(eval $(call content_stamp,floorplan,$(GROUP_SYNTH)/link_group.v $(GROUP_CONFIG) flow/common/layer_rc.tcl $(addprefix $(GROUP_FLOW)/,outline.tcl make_tracks.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl),$(GROUP_SYNTH)/link_group.v))
-$(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl scan_stitch.tcl place_repair.tcl placed.tcl),$(GROUP)/floorplan.done))
+$(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl writer_fences.tcl scan_stitch.tcl place_repair.tcl placed.tcl),$(GROUP)/floorplan.done))
 $(eval $(call content_stamp,cts,$(GROUP_STAMPS)/place.sha256 $(GROUP_FLOW)/cts_repair.tcl,$(GROUP)/place.done))
 $(eval $(call content_stamp,route,$(GROUP_STAMPS)/cts.sha256 $(GROUP_FLOW)/fastroute.tcl,$(GROUP)/cts.done))
 $(eval $(call content_stamp,final,$(GROUP_STAMPS)/route.sha256,$(GROUP)/route.done))
@@ -137,6 +137,12 @@ CHECK_CONFIG ?= $(GROUP_CONFIG)
 check-link_group: $(GROUP)/place.done
 	GROUP_DEF=$(CHECK_DEF) GROUP_CONFIG=$(CHECK_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
 	    openroad -no_init -exit flow/checks/check_link_group.tcl
+
+# Paths across the band, unit positions and density at the SRAM seams of the placed partition
+.PHONY: trial-link_group
+trial-link_group: $(GROUP)/place.done
+	$(call layout_script,$(GROUP_FLOW)/placement_trial.tcl,$(GROUP_REPORTS)/placement_trial.log)
+	cat $(GROUP_REPORTS)/placement_trial.txt
 
 early-link_group: $(GROUP)/place.done
 	signoff run signoff/link_group.toml --early $(GROUP_RESULTS)/3_place.def

@@ -80,8 +80,9 @@ Cycles      1      1          1        1               1             1          
 ==========  =====  =========  =======  ==============  ============  ==================  =====  =====
 
 The close latency runs from the edge that samples the last link's closing marker to the first header word at the lane output, with the lane idle and holding credits.
-The limit is 24 cycles, and the budget keeps 6 of them spare.
-In the release run (commit 2daf893) the worst close latency was 21 cycles in every testbench run that checks it.
+The limit is 24 cycles.
+The stages below add up to 18 cycles, while the release run (commit 2daf893) measured a worst close latency of 21 cycles in every testbench run that checks it, so the real spare is 3 cycles and not the 6 of the budget.
+A register stage added on the close path (release 1.1, *Release 1.1 outline*) therefore spends this spare, and at most three can be added.
 
 =======================================  ======
 Stage                                    Cycles
@@ -284,7 +285,9 @@ Every gate is an ``sg13g2_slgcp_1`` behind the wrapper, with its test enable on 
 A bank gate may sit behind the per-link or per-compactor gate of release 1.0, and then takes that gated clock as its input.
 
 The latch of a gate opens while its clock is low and closes at the rising edge, so its enable must arrive before the rising edge at the gate, which comes earlier than at the bank's flops by the gate's share of the tree.
-Enables are therefore registered or one small decode away from a register, and sign-off's gating check judges them at the slow corner.
+Sign-off's gating check judges every enable at the slow corner against that earlier edge.
+An enable carries exactly the bank's load condition, or a wider condition with the terms that keep the old value left in the data logic, so that no bank loads in a cycle in which its multiplexer would have held it.
+The bucket writer's fill-pointer rows are the case in point: a row steps only on a port-A write of its bucket, and whether a hit is late, its bucket busy with another epoch or full is decided in that same cycle (*Analcime-TSB design review*, B1).
 The clock tree has to balance the gated sinks against the ungated ones, and the project's scripts report the skew between them and the shift edges with the gates in.
 
 Reset
@@ -398,6 +401,7 @@ We derive both outlines on whole rows (3.78 µm) and sites (0.48 µm):
 * Top die width: 1.6 times the die height, with the core rounded to whole sites.
 * East strip: the core east of the 60 µm link gap and the stack.
   It must hold the lane strip (three 40 µm channels and one lane SRAM, 805.49 µm in all), and its middle, between the two lane pairs and east of the channel beside the stack, holds the top's own logic.
+  This sets a floor on the rows: at the 152-row width (3153.12 µm of core) each row fewer takes 24.2 µm off the strip, and below 144 rows the lane SRAMs no longer fit. The top's floorplan script fails on such an outline.
 
 At release 1.0's final cell area (640,712 µm², release run at commit 2daf893) this gives the table below.
 Each row fewer takes 15.1 µm off the stack and about 0.13 mm² off the die, and 152 rows is the most that meets the top's target.

@@ -22,12 +22,12 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
 
 # Floorplan
-# The core is frozen at the outline of the RTL freeze, 2784.00 x 653.94 um (173 rows). It was derived from that
-# netlist: four SRAMs and their halos set the width, and the standard cells with scan flops counted, grown by the
-# clock tree and repair, fill 53% of the core less the macros. The growth is the final cell area over the
+# Release 1.1 outline: 152 rows, 3153.12 x 574.56 um of core, the widest partition that keeps the top's die under its
+# limit (specification, Release 1.1 outline). The width holds the standard cells with scan flops counted, grown by
+# the clock tree and repair, at 53% of the core less the macros. The growth is the final cell area over the
 # synthesized one with scan counted, 639,752 over 585,545 um2 in the first full pass. outline.tcl repeats the
-# derivation as a check on each netlist and reports the utilization it foresees at the frozen core.
-export GROUP_CORE_SIZE = 2784.00 653.94
+# derivation as a check on each netlist and reports the utilization it foresees at this core.
+export GROUP_CORE_SIZE = 3153.12 574.56
 export GROUP_UTILIZATION = 0.53
 export GROUP_LAYOUT_GROWTH = 1.093
 export GROUP_DIE_MARGIN = 4.8 3.78
@@ -60,6 +60,9 @@ export IO_PLACER_V = Metal2
 # 0.58: at 0.62 the placer packed one link's bucket writer and holding FIFO to 0.63 at the seam of SRAMs 1 and 2,
 # the band's most crossed line, and global routing overflowed there (record: runs/group_global_route.rst)
 export PLACE_DENSITY = 0.58
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GROUP_FLOW)writer_fences.tcl
+# Fence height, gap below the SRAM halo for the read-stage flops, and the writer registers' density in it (um, um, ratio)
+export WRITER_FENCE = 90 25 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

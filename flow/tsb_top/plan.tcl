@@ -14,10 +14,11 @@ namespace eval ::tsb_plan {
     variable site_width 0.48
     variable row_height 3.78
 
-    # The outline is a locked goal (die area at most 14,288,000 um2), so die and core stay at the figures
-    # the first signed-off top was built with, whatever a later netlist or view gives
-    variable die {0.000 0.000 4778.400 2989.980}
-    variable core {30.240 30.240 4748.160 2959.740}
+    # Release 1.1 outline: the stack of four 152-row partitions and an 80 um band north and south set 691
+    # rows of core, and the width follows from 1.6:1 on whole sites. The die area is a locked goal (at most
+    # 11,430,000 um2), so die and core stay at these figures whatever a later netlist or view gives.
+    variable die {0.000 0.000 4275.840 2672.460}
+    variable core {30.240 30.240 4245.600 2642.220}
 }
 
 # Faults of the frozen outline against the group and SRAM outlines, as a list of sentences.
