@@ -33,6 +33,9 @@ set top_inputs [get_ports {rst_n group_id[*] cfg_* close_* seg_credit scan_en te
 set_input_delay {*}$outside -max 4.2 $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
 
+# Outputs are held tighter than inputs because of scan shift. Group 0's shift edge comes 5 ns before the
+# top's, so its functional outputs reach the top's registers in 5 ns, less the uncertainty and setup. The
+# partition keeps 2.7 ns of the period after its registers' clock, which holds each output register at its pin.
 set top_outputs [all_outputs]
-set_output_delay {*}$outside -max 4.2 $top_outputs
+set_output_delay {*}$outside -max 5.6 $top_outputs
 set_output_delay {*}$outside -min 0.0 $top_outputs

@@ -11,6 +11,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_mode]
 
-# The port budgets stay as in the functional modes. The staggered shift clocks put the neighbouring groups'
-# edges 5 ns from this group's, which only adds margin to the scan ports against these figures.
+# The port budgets stay as in the functional modes. The staggered shift clocks give a scan crossing 20 ns of
+# setup, while a functional output of group 0 has 5 ns to the top's edge, which the output budget allows for.
 source [file join [file dirname [info script]] link_group_ports.sdc]

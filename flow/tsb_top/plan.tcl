@@ -58,6 +58,11 @@ proc ::tsb_plan::faults {group_width group_height sram_width sram_height} {
         }
     }
 
+    set ratio [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
+    if {abs($ratio - 1.6) > 0.005} {
+        lappend faults [format "the die's sides are %.4f to 1, not 1.6 to 1" $ratio]
+    }
+
     set stack_height [expr {4 * $group_height + 3 * $channel + 4 * $channel}]
     if {$stack_height > $core_height + 1e-6} {
         lappend faults [format "the group stack with its bands needs %.3f um of core height, the core has %.3f" \
