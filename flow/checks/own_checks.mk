@@ -8,7 +8,7 @@ OWN_GROUP_FINAL ?= $(GROUP)/final
 OWN_GROUP_VIEWS ?= $(GROUP)/views
 OWN_TOP_FINAL ?= $(TSB_TOP_BUILD)/final
 OWN_CHECKS_MODES ?= func shift capture bist
-OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges
+OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges clock-balance
 
 ifndef checks_flat_timing
 include tools/checks.mk
@@ -128,3 +128,38 @@ own-check-shift-edges:
 	@$(call tsb_top_edges,tsb_top.odb,$(abspath $(OWN_TOP_FINAL)/parasitics/tsb_top))
 	@sed -n 's/^spacing worst \([a-z]*\) \([-0-9.]* ns\)/\1 \2/p' $(OWN_CHECKS_BUILD)/shift_edges/shift_edges_*.rpt | \
 	    paste -sd, - | sed 's/,/, /g; s/$$/ worst spacing (limit 3 ns)/' > $(call own_checks_figure,shift-edges)
+
+# Clock arrival at gated and ungated sinks, the partition alone and the top with its own registers, in func
+# at the slow and the fast corner; the figure gives the class means at slow
+own-check-clock-balance:
+	@mkdir -p $(OWN_CHECKS_BUILD)/clock_balance $(OWN_CHECKS_BUILD)/results
+	@rm -f $(call own_checks_figure,clock-balance) $(OWN_CHECKS_BUILD)/clock_balance/*.log
+	@status=0; for level in link_group tsb_top; do for corner in slow fast; do \
+	    log=$(OWN_CHECKS_BUILD)/clock_balance/$${level}_$$corner.log; \
+	    libs="$(own_checks_slow_libs)"; if [ $$corner = fast ]; then libs="$(own_checks_fast_libs)"; fi; \
+	    if [ $$level = link_group ]; then def=$(OWN_GROUP_FINAL)/link_group.def; spef=$(OWN_GROUP_VIEWS)/link_group_$$corner.spef; \
+	        lefs="$(own_checks_lefs)"; \
+	    else def=$(OWN_TOP_FINAL)/tsb_top.def; spef=$(OWN_TOP_FINAL)/parasitics/tsb_top_$$corner.spef; \
+	        lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; libs="$$libs $(OWN_GROUP_VIEWS)/link_group_$$corner.lib"; fi; \
+	    BALANCE_LEVEL=$$level BALANCE_CORNER=$$corner BALANCE_LIBS="$$libs" BALANCE_LEFS="$$lefs" BALANCE_DEF=$$def BALANCE_SPEF=$$spef \
+	        $(own_checks_openroad) flow/checks/clock_balance.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(sinks|class|spread|enables|FAIL|CLOCK BALANCE)" $$log || { echo "$$log: no result"; status=1; }; \
+	done; done; \
+	awk '$$1 == "class" && $$3 == "slow" { depth[$$2, $$4] = ($$6 == "none" ? "none" : $$7 " mean " $$11 (($$4 + 0) ? " (" $$18 ")" : " ns")); \
+	        if ($$4 + 0 > deepest) deepest = $$4 + 0 } \
+	    $$1 == "spread" { spread[$$2, $$3] = $$4 } \
+	    $$1 == "enables" && (($$3 == "slow" && $$4 == "setup") || ($$3 == "fast" && $$4 == "hold")) { \
+	        enable[$$2, $$4] = ($$5 == "none" ? "none" : sprintf("%+.3f ns", $$5)) } \
+	    END { split("link_group tsb_top", levels); split("partition top", labels); \
+	        for (l = 1; l <= 2; l++) { level = levels[l]; \
+	            if (!((level, "0") in depth) || depth[level, "0"] == "none" || !((level, "slow") in spread) || !((level, "fast") in spread) || \
+	                !((level, "setup") in enable) || !((level, "hold") in enable)) { print "unparsed clock balance of " level > "/dev/stderr"; failed = 1; continue } \
+	            line = line (line == "" ? "" : "; ") labels[l] ": ungated " depth[level, "0"] " slow"; \
+	            for (d = 1; d <= (deepest > 2 ? deepest : 2); d++) \
+	                line = line ", " d (d == 1 ? " gate " : " gates ") ((level, d "") in depth ? depth[level, d ""] : "none"); \
+	            line = line "; spread " spread[level, "slow"] " ns slow, " spread[level, "fast"] " ns fast; gate enables setup " \
+	                enable[level, "setup"] " slow, hold " enable[level, "hold"] " fast" } \
+	        if (failed) exit 1; print line }' \
+	    $(OWN_CHECKS_BUILD)/clock_balance/*.log > $(call own_checks_figure,clock-balance) || status=1; \
+	cat $(call own_checks_figure,clock-balance); \
+	exit $$status
