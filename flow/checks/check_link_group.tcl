@@ -41,7 +41,8 @@ set die [$block getDieArea]
 
 set core [core_box $block [dict get $settings GROUP_DIE_MARGIN]]
 
-# Macros: four SRAMs, R0, one row at the north edge, in name order west to east, SRAM_SPACING apart
+# Macros: four SRAMs, R0, one row at the north edge, in name order west to east, SRAM_SPACING apart but for
+# the compactor's column after SRAM_COLUMN_AFTER of them, with the row's last SRAM at the core's east edge
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_name} continue
     list [$inst getName] $inst
@@ -49,6 +50,8 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $srams] != 4} { miss "[llength $srams] SRAMs placed, the target is 4" }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set previous ""
+set column_after [expr {[dict exists $settings SRAM_COLUMN_AFTER] ? [dict get $settings SRAM_COLUMN_AFTER] : 4}]
+set placed 0
 foreach entry $srams {
     set inst [lindex $entry 1]
     set box [$inst getBBox]
@@ -58,10 +61,23 @@ foreach entry $srams {
     }
     if {$previous ne ""} {
         set gap [um [expr {[$box xMin] - [$previous xMax]}]]
-        if {$gap < $sram_spacing || $gap > $sram_spacing + 0.5} { miss "[$inst getName] is [format %.2f $gap] um from its west neighbour" }
+        if {$placed == $column_after} {
+            puts "compactor column [format %.2f [expr {$gap - $sram_spacing}]] um wide after $previous_name"
+            if {$gap < $sram_spacing} { miss "[$inst getName] is [format %.2f $gap] um from its west neighbour" }
+        } elseif {$gap < $sram_spacing || $gap > $sram_spacing + 0.5} {
+            miss "[$inst getName] is [format %.2f $gap] um from its west neighbour"
+        }
         if {[$box yMin] != [$previous yMin]} { miss "[$inst getName] is not in the row of its neighbour" }
     }
     set previous $box
+    set previous_name [$inst getName]
+    incr placed
+}
+if {[llength $srams] == 4} {
+    set east_gap [um [expr {[$core xMax] - [$previous xMax]}]]
+    if {$column_after < 4 && $east_gap > [lindex $sram_halo 0] + 4 * [um [[[lindex [$block getRows] 0] getSite] getWidth]] + 0.01} {
+        miss "the last SRAM ends [format %.2f $east_gap] um short of the core's east edge"
+    }
 }
 
 # Keep-outs: no standard cell inside an SRAM's halo

@@ -22,18 +22,22 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
 
 # Floorplan
-# Release 1.1 outline: 152 rows, 3153.12 x 574.56 um of core, the widest partition that keeps the top's die under its
-# limit (specification, Release 1.1 outline). The width holds the standard cells with scan flops counted, grown by
-# the clock tree and repair, at 53% of the core less the macros. The growth is the final cell area over the
-# synthesized one with scan counted, 639,752 over 585,545 um2 in the first full pass. outline.tcl repeats the
+# Release 1.1 outline: 152 rows of core, the most that keeps the top's die under its limit (specification, Release
+# 1.1 outline). The width holds the gated netlist's standard cells, 520,571 um2 with scan flops counted, grown by
+# the clock tree and repair, at 53% of the core less the macros. The growth, 1.093, is release 1.0's final cell
+# area over its synthesized one; the gated layout grew by 1.121 and ends at 54.3%. outline.tcl repeats the
 # derivation as a check on each netlist and reports the utilization it foresees at this core.
-export GROUP_CORE_SIZE = 3153.12 574.56
+export GROUP_CORE_SIZE = 2917.44 574.56
 export GROUP_UTILIZATION = 0.53
 export GROUP_LAYOUT_GROWTH = 1.093
 export GROUP_DIE_MARGIN = 4.8 3.78
 export SRAM_SPACING = 10.0
 export SRAM_HALO = 5.0 10.0
 export MACRO_PLACE_HALO = $(SRAM_HALO)
+# The width beyond the SRAM row is a full-height column between SRAMs 1 and 2, where the compactor sits between
+# the four read stages. Along the east edge it left the band's east half to the compactor, packer and two
+# links, and global routing overflowed there (runs/release_1_1_trial.rst).
+export SRAM_COLUMN_AFTER = 2
 export PRE_FLOORPLAN_TCL = $(GROUP_FLOW)outline.tcl
 
 # Wire and via parasitics: the platform's wires with the technology LEF's via resistance, as sign-off extracts
@@ -60,9 +64,6 @@ export IO_PLACER_V = Metal2
 # 0.58: at 0.62 the placer packed one link's bucket writer and holding FIFO to 0.63 at the seam of SRAMs 1 and 2,
 # the band's most crossed line, and global routing overflowed there (record: runs/group_global_route.rst)
 export PLACE_DENSITY = 0.58
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GROUP_FLOW)writer_fences.tcl
-# Fence height, gap below the SRAM halo for the read-stage flops, and the writer registers' density in it (um, um, ratio)
-export WRITER_FENCE = 90 25 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -19,7 +19,21 @@ lassign $::env(SRAM_HALO) halo_x halo_y
 set spacing [expr {round($::env(SRAM_SPACING) * $dbu)}]
 set x [expr {[$core xMin] + round($halo_x * $dbu)}]
 
+# The core width beyond the SRAM row becomes a full-height column after SRAM_COLUMN_AFTER SRAMs, where the
+# compactor sits between the four read stages
+set row_width 0
 foreach entry $srams {
+    set row_width [expr {$row_width + [[[lindex $entry 1] getMaster] getWidth]}]
+}
+set row_width [expr {$row_width + 3 * $spacing + 2 * round($halo_x * $dbu)}]
+set column [expr {max(0, [$core dx] - $row_width - 4 * $site_width)}]
+set placed 0
+
+foreach entry $srams {
+    if {$placed == $::env(SRAM_COLUMN_AFTER)} {
+        set x [expr {$x + $column}]
+    }
+    incr placed
     set inst [lindex $entry 1]
     set master [$inst getMaster]
     set x [expr {int(ceil(double($x - [$core xMin]) / $site_width)) * $site_width + [$core xMin]}]

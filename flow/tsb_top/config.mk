@@ -69,6 +69,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TSB_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TSB_FLOW)/cts_repair.tcl
 
+# Shift edges: the top's own shift clock is delayed ahead of its mux (shift_delay.tcl)
+export PRE_CTS_TCL = $(TSB_FLOW)/shift_delay.tcl
+export SHIFT_TOP_DELAY_CELL = sg13g2_dlygate4sd3_1
+export SHIFT_TOP_DELAY_CELLS = 1
+
 # Hold into the lane SRAMs needs margin at the fast corner. The ports registered at the top get more
 # from the flow's constraints.
 export HOLD_SLACK_MARGIN = 0.1
