@@ -275,6 +275,12 @@ We hold the five trees' insertion delays within 2 ns of each other, which gives 
 A project script measures the insertion delays at both corners.
 The stagger is deliberate skew, and these crossings are where hold is at risk at the fast corner while a full-toggle shift loads the grid, so the delays are measured on the final layout and not taken from the tree builder's report.
 
+Functional paths between the levels cross the stagger too, although no shift uses them.
+Group 0's outputs reach the top's registers 5 ns after group 0's edge, and the top's outputs reach group 3 5 ns after the top's edge, less the uncertainty and setup.
+The partition therefore keeps only 2.7 ns of the period for an output after its registers' clock (output budget 5.6 ns), which holds each output register at its pin.
+In release 1.1 the gated banks deepened the partition's tree by about 0.35 ns, and the top clocks its lane SRAMs about 0.8 ns before its flops, so group 0's last edge came 2.95 ns before the top's first at the slow corner.
+One delay cell (``sg13g2_dlygate4sd3_1``) on the ``scan_clk_top`` input ahead of the top's clock mux moves only the top's shift edges, since the functional clock enters the mux on its other input.
+
 Capture and BIST run every group on ``clk`` at 120 MHz, so their timing is the functional timing.
 
 Clock gating of storage banks.
@@ -343,13 +349,14 @@ die                                 about 3700 x 2310 µm                    477
 ==================================  ======================================  ======================================
 
 Partition.
-The four SRAMs sit in one row along the north edge, in R0, 10 µm apart, with their pins facing south into a logic band of about 424 µm (the core height less the SRAM row and its halo).
+The four SRAMs sit along the north edge in R0, with their pins facing south into a logic band of 345 µm (the core height less the SRAM row and its halo).
+SRAMs 0 and 1 start at the west edge and SRAMs 2 and 3 end at the east edge, 10 µm apart within each pair, and the core width beyond the SRAM row (about 181 µm) is a full-height column between SRAMs 1 and 2.
+The compactor, its reader and the packer sit in the middle of the band and spread into that column, so that the read buses of all four SRAMs converge on them from both sides.
+Release 1.0 had no such column, and at the wider release 1.1 outline a column at the east edge left the east half of the band to the compactor, reader, packer and two links, where global routing overflowed (run record *Release 1.1, placement trial at the new outline*).
 The plan put each link's logic under its own SRAM, with the bucket writer beside the port-A address pins, because its fill pointer is read, incremented, written back and sent to the SRAM address in one cycle, with eight epochs interleaving on it.
 No placement constraint holds that order.
-In the release run the middle 80% of each writer's registers lie between x = 210 and 1510 µm, out of link order, and link 1's writer straddles the seam between SRAMs 1 and 2, with the address paths still meeting timing.
-The middle of the band, where the SRAMs of links 1 and 2 meet, is crossed by the most nets.
-At a placement density of 0.58 the partition leaves global routing with six gcell edges one track over the derated capacity, three of them just west of that seam, and detailed routing is clean (run record *Partition, global-route overflow*).
-One read stage sits at each SRAM's port-B pins, and the packer and the boundary registers are at the east end.
+Small fences that held each writer under its SRAM were tried at the new outline and cost more overflow than they saved, so the writers of links 2 and 3 lie under SRAM 1 and the column, with the address paths still meeting timing.
+One read stage sits at each SRAM's port-B pins, and every output register sits at its east pin, which the partition's output budget asks for (*Clocks and modes*).
 The ``link_`` pins (132) are on the west edge inside the logic band, and the other 202 pins are on the east edge.
 
 Top.
@@ -376,6 +383,8 @@ Level           Signal layers                       Power
 ==============  ==================================  ===================================================
 
 In the partition, Metal5 crosses the SRAMs for signals, and Metal5 straps also cross the SRAMs' Metal4 supply pins.
+Over the logic band the Metal5 straps stand 60.48 µm apart, and each via stack from a Metal1 rail up to a TopMetal1 strap is two cuts wide.
+Full-width stacks under the 4 µm TopMetal1 straps closed about eight Metal2 tracks at every strap, and in release 1.1 the last gcell edges over capacity in global routing all stood there, while the partition's drop stays a few hundredths of a percent.
 At the top, TopMetal1 and TopMetal2 carry only power: a signal on TopMetal1 next to the ring left a spacing fault in the first pass, and Metal5 has room for the top's few long wires. Metal5 straps cross the lane SRAMs' supply pins as in the partition.
 The supply comes from the core ring through six taps per rail, three on the north edge and three on the south edge.
 

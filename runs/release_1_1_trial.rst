@@ -28,7 +28,7 @@ Second trial, writer fences
 ---------------------------
 
 The plan allows a small fence for each writer's registers at its SRAM's port-A pins, and nothing larger (*Analcime-TSB design review*, A2).
-``flow/link_group/writer_fences.tcl`` puts each link's writer registers in a region of 90 µm by 341 µm centred under its SRAM's ``A_ADDR`` pins, 25 µm below the halo so that the read-stage flops keep the row in front of ``DOUT``.
+A hook before global placement (``writer_fences.tcl`` of commit 4a4b8bb, since removed) put each link's writer registers in a region of 90 µm by 341 µm centred under its SRAM's ``A_ADDR`` pins, 25 µm below the halo so that the read-stage flops keep the row in front of ``DOUT``.
 The fences hold 18,391 µm² of cells each, 4.3% of the band in all.
 
 =======================================  ===============  ===============
@@ -48,10 +48,47 @@ detailed-route violations                0                0
 
 With the fences every link's writer, holding FIFO and input path sit under its own SRAM in link order, and the middle of the band is no longer crossed by every bus.
 The 54 edges that remain lie along the east edges of the fences of links 2 and 3 and in the packer at x 2,500 to 2,800 µm, where the nets named in the congestion report are mostly the writers' table epochs and the holding FIFOs' entries.
-Fences stay in the flow, and the gated netlist is judged on them next.
+
+The gated netlist
+-----------------
+
+The gated netlist (commit 710a32c) has 520,571 µm² of cells with scan flops counted against 586,594 µm², so at 152 rows and 53% the core narrows to 2917.44 µm, and the column east of the SRAM row to 133 µm.
+Its trials changed one thing at a time, on that netlist and outline, and every one of them met setup at global route and routed with no detailed-route violation.
+
+==========================================  ============  ============  =========  ============
+Partition, gated netlist, 152 rows          Overflow,     Overflow,     Setup at   Wire length
+                                            first route   end of stage  global     (µm)
+                                                                        route (ns)
+==========================================  ============  ============  =========  ============
+writer fences 90 µm tall, column east       221           156           +0.260     3,148,572
+writer fences 50 µm tall                    128           113           +0.534     3,074,106
+the same at placement density 0.56          198           154           +0.651     3,114,152
+fences of writer and holding FIFO           1,116         152           +0.537     3,225,770
+column between SRAMs 1 and 2, fences 50     66            25            +0.583     2,954,533
+the same, fences at density 0.5             62            37            +0.627     2,951,742
+column between SRAMs 1 and 2, no fences     20            11            +0.562     2,737,296
+the same at placement density 0.62          34            14            +0.633     2,709,096
+the same with an SRAM halo of 15 µm         14            11            +0.648     2,750,047
+the same with a 2964.96 µm core (53.0%)     19            13            +0.659     2,791,832
+==========================================  ============  ============  =========  ============
+
+With the gated netlist the fences no longer helped.
+Its congestion sat at the west edges of the fences of links 2 and 3, where the holding FIFOs, pulled west by the link words and the progress minimum, met the writers' tables, and a fence of writer and FIFO together only moved it to the bottom of the band.
+In every layout with the column at the east edge, the east half of the band held the compactor, the reader, the packer and two links, and the overflow was there.
+With the width beyond the SRAM row as a full-height column between SRAMs 1 and 2, the packer and compactor sit in the middle of the band and spread into the column, the read buses from all four SRAMs converge on it from both sides, and the wire length falls by 11%.
+Fences then cost more than they gave (25 edges against 11), and they are left out, so the writers are placed out of link order again.
+
+The layout that went on has the column and no fences.
+Its 11 remaining edges lack one track each (two lack two), and they lie apart from each other: at the seam of SRAMs 0 and 1 at the bottom of the band, in front of SRAM 1's pins, at SRAM 1's corner on the column, and three single vertical edges.
+
+The wider outline also moved two figures that only the top sees.
+Group 0's functional outputs reach the top's registers 5 ns after group 0's shift edge, and at the 3153 µm outline one of them (``size_count[7]``) missed that by 0.29 ns at the slow corner, because its register sat by the compactor, 1,000 µm from the pin.
+The partition's output budget is now 5.6 ns rather than 4.2 ns, which holds every output register by its pin (the timing view's ``size_count[7]`` arc fell from 3.65 to 3.23 ns).
+The gated banks also deepen the partition's clock tree (its view's latest clock path went from 1.82 to 2.17 ns), and the smaller top clocks its lane SRAMs about 0.8 ns before its flops, so group 0's latest shift edge came 2.95 ns before the top's earliest.
+A delay cell (``sg13g2_dlygate4sd3_1``) on the ``scan_clk_top`` input ahead of the top's clock mux moves only the top's shift edges, and the spacing went to 3.49 ns at the slow corner and 4.33 ns at the fast one.
 
 Not run
 -------
 
-Neither trial was taken through fill, views or sign-off, and hold was not read.
-The density at the seams was read only as the 50 µm column figures, all within 45 to 59% in both trials.
+No trial was taken through fill, views or sign-off, and hold was not read.
+The density at the seams was read only as the 50 µm column figures of ``make trial-link_group``, within 45 to 59% in every trial.

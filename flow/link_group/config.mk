@@ -24,12 +24,13 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
 # Floorplan
 # Release 1.1 outline: 152 rows of core, the most that keeps the top's die under its limit (specification, Release
 # 1.1 outline). The width holds the gated netlist's standard cells, 520,571 um2 with scan flops counted, grown by
-# the clock tree and repair, at 53% of the core less the macros. The growth, 1.093, is release 1.0's final cell
-# area over its synthesized one; the gated layout grew by 1.121 and ends at 54.3%. outline.tcl repeats the
-# derivation as a check on each netlist and reports the utilization it foresees at this core.
-export GROUP_CORE_SIZE = 2917.44 574.56
+# the clock tree and repair, at 53% of the core less the macros. The growth is the final cell area over the
+# synthesized one with scan counted, 583,400 over 520,571 um2 in the first layout of the gated netlist (release
+# 1.0 grew by 1.093). outline.tcl repeats the derivation as a check on each netlist and reports the utilization
+# it foresees at this core.
+export GROUP_CORE_SIZE = 2964.96 574.56
 export GROUP_UTILIZATION = 0.53
-export GROUP_LAYOUT_GROWTH = 1.093
+export GROUP_LAYOUT_GROWTH = 1.121
 export GROUP_DIE_MARGIN = 4.8 3.78
 export SRAM_SPACING = 10.0
 export SRAM_HALO = 5.0 10.0

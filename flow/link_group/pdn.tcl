@@ -13,11 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps are the partition's supply pins, where the top's TopMetal2 grid lands. The Metal1 rails
 # and the Metal5 straps both run west to east, so the rails take via stacks up to TopMetal1 where its
 # straps cross them, and the Metal5 straps join TopMetal1 as a mesh.
+# The via stacks are two cuts wide and the Metal5 straps 60.48 um apart. Full-width stacks closed about eight
+# Metal2 tracks under every TopMetal1 strap, and the last overflowed gcell edges of global routing all stood
+# there. The drop is a few hundredths of a percent either way.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.67
+add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 60.48 -offset 5.67
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0 -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM grid
