@@ -155,19 +155,19 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - The compactor is placed where its gather and look-up paths are shortest, with only its boundary registers at the east pins.
      - Placement trial at the new outline (``make trial-link_group``), with its longest paths and its density by column.
-     - Placement trial on release 1.0's netlist at 152 rows: the compactor at x 1,381 to 2,424 µm and the packer spread from 2,527 µm into the column, every path across the band at +1.5 ns or better (run record *Release 1.1, placement trial at the new outline*).
+     - The compactor and its reader sit around a full-height column between SRAMs 1 and 2, and the packer east of them. In the placed partition every path across the band has +1.40 ns or more (count look-up +4.17 ns, gather +2.44 ns), and no register stage was needed (run record *Release 1.1, placement trial at the new outline*).
    * - A2
      - Whole link columns fenced, as in release 1.0's third global-route trial, gave 13,381 overflowed gcell edges, a 130% fullest gcell and -2.09 ns placed, on the paths that gather counts from all four links. A thinner band and a compactor far from link 0 would make it worse.
      - serious
      - No fences of whole columns. At most a small fence for each writer's registers at its SRAM's port-A pins, judged at placement, and a register stage in the RTL where a path across the band fails, with its reason from the timing report and the close latency at most 24.
      - Placement trial's timing report; the partition's global route with no overflowed edge.
-     - No column fences. Writer fences of 90 x 341 µm brought the links back into order and cut the overflow at the end of global routing from 438 to 54 edges on release 1.0's netlist (same run record). Open until the release 1.1 run.
+     - No column fences. Writer fences were tried on both netlists and left out, since with the column they raised the overflow from 11 to 25 edges. Global routing ends with one edge over its derated capacity by one track, which stays open (same run record).
    * - A3
      - The plan's 3170 x 583 µm partition is 152.2 rows of core. At 153 rows the die is 11.557 mm², over the target, and at 152 rows 11.43 mm², under it, and the plan's partition outlines were 1,100 to 1,250 µm² over the partition's own area limit.
      - serious
      - The outline is derived on whole rows and sites, 152 rows is named as the most that meets the target, and logic recovery gives the margin.
      - The outline derivation in the specification, checked by the floorplan scripts on each netlist; sign-off's die-area goals at both levels.
-     - The specification's outline table is on whole rows and sites; open until the release 1.1 run.
+     - Partition of 152 rows, 2974.56 x 582.12 µm (1,731,551 µm²), and a top of 4275.84 x 2672.46 µm (11,427,011 µm²), both under their limits in sign-off's goals.
    * - A4
      - The plan's logic band subtracted the SRAM halo twice (345 µm at 152 rows, not 335), the bands north and south of the stack are 80 µm and not 40, and the top's own cells fill about a tenth of the region east of the stack, not a sixth.
      - minor
@@ -179,16 +179,16 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - A gate's enable carries exactly the bank's load condition, or a wider one with the terms that hold the old value kept in the data logic. The writer's rows keep the same-cycle late, busy and overflow decisions.
      - The testbench's relock and close runs with the gated writer, and the RTL assertion that a fill pointer steps only on a port-A write of its bucket.
-     - Open until the gated writer passes the testbench.
+     - The writer's row gates take exactly the store condition, since a wider enable would let a late hit step a busy row. Every gate enable meets setup at the slow corner against its own clock by +0.75 ns or more (own clock-balance check), and the testbench passes its 20 runs on the gated RTL.
    * - B2
      - The outline rule had no floor on the rows. At the plan's own estimate of the recovery (about 9.9% of the cell area) it gives 142 rows at the 152-row width and an east strip of 782 µm, too narrow for the 805.49 µm lane strip.
      - minor
      - The rows are chosen from all the limits together, and the east strip must hold the lane strip.
      - The top's floorplan script, which fails when the stack and the lane strip do not fit the core.
-     - Floor of 144 rows stated in *Release 1.1 outline*.
+     - Floor of 144 rows stated in *Release 1.1 outline*; the top's outline check failed on release 1.0's 173-row partition abstract against the release 1.1 core.
    * - B3
      - The close-latency budget adds up to 18 cycles plus 6 spare, while 21 were measured, so the real spare is 3 and the rule allowing register stages on the close path had no cap.
      - minor
      - The specification states the real spare, and at most three stages may be added.
      - The close-latency checks of the testbench runs, at most 24 cycles.
-     - Corrected in the specification's *Latency*; open until the release 1.1 run measures the close latency.
+     - Corrected in the specification's *Latency*. Release 1.1 adds no register stage, and the close latency stays at 21 cycles.

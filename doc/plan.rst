@@ -351,7 +351,7 @@ die                                 about 3700 x 2310 µm                    477
 Partition.
 The four SRAMs sit along the north edge in R0, with their pins facing south into a logic band of 345 µm (the core height less the SRAM row and its halo).
 SRAMs 0 and 1 start at the west edge and SRAMs 2 and 3 end at the east edge, 10 µm apart within each pair, and the core width beyond the SRAM row (about 181 µm) is a full-height column between SRAMs 1 and 2.
-The compactor, its reader and the packer sit in the middle of the band and spread into that column, so that the read buses of all four SRAMs converge on them from both sides.
+The compactor and its reader sit in the middle of the band around that column, and the packer east of them under SRAMs 2 and 3, so that the read buses of all four SRAMs converge on the middle from both sides, and the packer's output stays near the east pins.
 Release 1.0 had no such column, and at the wider release 1.1 outline a column at the east edge left the east half of the band to the compactor, reader, packer and two links, where global routing overflowed (run record *Release 1.1, placement trial at the new outline*).
 The plan put each link's logic under its own SRAM, with the bucket writer beside the port-A address pins, because its fill pointer is read, incremented, written back and sent to the SRAM address in one cycle, with eight epochs interleaving on it.
 No placement constraint holds that order.

@@ -75,11 +75,42 @@ the same with a 2964.96 µm core (53.0%)     19            13            +0.659 
 With the gated netlist the fences no longer helped.
 Its congestion sat at the west edges of the fences of links 2 and 3, where the holding FIFOs, pulled west by the link words and the progress minimum, met the writers' tables, and a fence of writer and FIFO together only moved it to the bottom of the band.
 In every layout with the column at the east edge, the east half of the band held the compactor, the reader, the packer and two links, and the overflow was there.
-With the width beyond the SRAM row as a full-height column between SRAMs 1 and 2, the packer and compactor sit in the middle of the band and spread into the column, the read buses from all four SRAMs converge on it from both sides, and the wire length falls by 11%.
+With the width beyond the SRAM row as a full-height column between SRAMs 1 and 2, the compactor and its reader sit around the column in the middle of the band (x 1,370 to 2,034 µm), the packer east of them (2,019 to 2,817 µm), the read buses from all four SRAMs converge on the middle from both sides, and the wire length falls by 11%.
 Fences then cost more than they gave (25 edges against 11), and they are left out, so the writers are placed out of link order again.
 
 The layout that went on has the column and no fences.
-Its 11 remaining edges lack one track each (two lack two), and they lie apart from each other: at the seam of SRAMs 0 and 1 at the bottom of the band, in front of SRAM 1's pins, at SRAM 1's corner on the column, and three single vertical edges.
+Its 11 remaining edges lacked one track each (two lacked two), apart from each other, and none of placement density, an SRAM halo of 15 µm, cell padding of one site (12 edges) or the placer's routability target of 0.9 (15 edges) removed them.
+
+The grid
+--------
+
+With the column, 9 of the 11 edges were vertical Metal2 edges, and every one of them stood at the x of a TopMetal1 strap.
+The partition's rails reach TopMetal1 through a via stack at every crossing, and each stack was as wide as the 4 µm strap, so its landing pads closed about eight Metal2 tracks in every row under every strap.
+The partition's drop was 0.03% in release 1.0, far inside its 0.8%, so the grid could give tracks back.
+
+==========================================  ============  ============  =========
+Column layout, one change at a time         Overflow,     Overflow,     Setup at
+                                            first route   end of stage  global
+                                                                        route (ns)
+==========================================  ============  ============  =========
+grid of release 1.0                         20            11            +0.562
+Metal5 straps 60.48 µm apart (not 30.24)    11            8             +0.168
+via stacks two cuts wide                    12            4             +0.489
+both                                        4             1             +0.420
+both, core 2964.96 µm wide (53.0%)          4             1             +0.508
+both, SRAM halo 10 µm on the sides          7             1             +0.672
+both, SRAM halo of 15 µm below              1             1             +0.535
+both, placement density 0.60                4             1             +0.621
+both, no double-spaced clock nets           2             1             +0.341
+both, 100 congestion iterations             4             1             +0.420
+both, writer fences                         18            5             +0.645
+both, TopMetal1 straps 100 µm apart         1             1             +0.259
+==========================================  ============  ============  =========
+
+Two-cut stacks with sparser Metal5 straps took the overflow from 11 edges to 1, and every later change left exactly one edge lacking one track, in a different place each time: under SRAM 1's south-east corner, under SRAM 1 a little west, or in the compactor's area.
+That is the layout that went on, with the core widened to 2964.96 µm so that the cells fill 53% of it after the tree and repair, as the outline rule asks (the first gated layout grew by 1.121 from synthesis, against release 1.0's 1.093).
+Its last edge lies under SRAM 1's south-east corner (x 1382 to 1390 µm, y 338 to 346 µm), capacity 14 and demand 15, where link 1's port-A and read buses turn east into the column; it keeps free tracks, and detailed routing ends with no violation.
+The partition therefore still leaves global routing one edge over its derated capacity, and this stays open.
 
 The wider outline also moved two figures that only the top sees.
 Group 0's functional outputs reach the top's registers 5 ns after group 0's shift edge, and at the 3153 µm outline one of them (``size_count[7]``) missed that by 0.29 ns at the slow corner, because its register sat by the compactor, 1,000 µm from the pin.
