@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Cells, registers, cell area and layout power by unit of a flat gate-level netlist, as a reStructuredText table."""
+"""Cells, registers, cell area and layout power by unit of a flat gate-level netlist, or of two releases side by side,
+as a reStructuredText table."""
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -478,6 +480,20 @@ def attribute(netlist, cells, black_boxes, splits):
 
 # Tables
 
+# Row order of every table, and the key by which a before-and-after table pairs its rows
+SECTIONS = ["unit", "layout", "standard cells", "macro", "own cells", "black box", "total"]
+
+
+def row_key(section, name=""):
+    return SECTIONS.index(section), name
+
+
+def table_row(key, label, cells, registers=None, area=None, copies=0,
+              power=None, clock=None, sequential=None):
+    return {"key": key, "label": label, "copies": copies, "cells": cells, "registers": registers, "area": area,
+            "power": power, "clock": clock, "sequential": sequential}
+
+
 def rst_table(header, rows):
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -493,7 +509,25 @@ def whole(value):
     return f"{value:,}"
 
 
-def unit_report(netlist, cells, black_boxes, splits):
+def square_microns(value):
+    return f"{value:,.0f}"
+
+
+def milliwatts(value):
+    return f"{value * 1e3:,.3f}"
+
+
+def size_columns(row):
+    return [row["label"], whole(row["copies"]) if row["copies"] else "", whole(row["cells"]),
+            "" if row["registers"] is None else whole(row["registers"]),
+            "" if row["area"] is None else square_microns(row["area"])]
+
+
+def power_columns(row):
+    return size_columns(row) + [milliwatts(row[key]) for key in ("power", "clock", "sequential")]
+
+
+def unit_summary(netlist, cells, black_boxes, splits):
     unit, counts = attribute(netlist, cells, black_boxes, splits)
     rows = defaultdict(lambda: {"cells": 0, "registers": 0, "area": 0.0, "copies": set()})
     macros = defaultdict(lambda: {"cells": 0, "area": 0.0})
@@ -520,16 +554,17 @@ def unit_report(netlist, cells, black_boxes, splits):
     table = []
     for name in sorted(rows, key=lambda key: (key == "glue", key)):
         row = rows[name]
-        copies = whole(len(row["copies"])) if row["copies"] else ""
-        table.append([name, copies, whole(row["cells"]), whole(row["registers"]), f"{row['area']:,.0f}"])
+        table.append(table_row(row_key("unit", (name == "glue", name)), name, row["cells"], row["registers"],
+                               row["area"], len(row["copies"])))
 
     standard = {key: sum(row[key] for row in rows.values()) for key in ("cells", "registers", "area")}
-    table.append(["standard cells", "", whole(standard["cells"]), whole(standard["registers"]),
-                  f"{standard['area']:,.0f}"])
+    table.append(table_row(row_key("standard cells"), "standard cells", standard["cells"], standard["registers"],
+                           standard["area"]))
     for name in sorted(macros):
-        table.append([f"{name} (macro)", "", whole(macros[name]["cells"]), "", f"{macros[name]['area']:,.0f}"])
+        table.append(table_row(row_key("macro", name), f"{name} (macro)", macros[name]["cells"],
+                               area=macros[name]["area"]))
     for name in sorted(boxes):
-        table.append([f"{name} (black box)", "", whole(boxes[name]), "", ""])
+        table.append(table_row(row_key("black box", name), f"{name} (black box)", boxes[name]))
 
     total_cells = standard["cells"] + sum(row["cells"] for row in macros.values()) + sum(boxes.values())
     total_area = standard["area"] + sum(row["area"] for row in macros.values())
@@ -537,16 +572,20 @@ def unit_report(netlist, cells, black_boxes, splits):
     if total_cells != len(netlist.instances) or abs(total_area - whole_area) > 1e-6 * max(whole_area, 1.0):
         raise InputError(f"{netlist.path}: rows add up to {total_cells} cells and {total_area:.3f} µm², "
                          f"the netlist holds {len(netlist.instances)} cells and {whole_area:.3f} µm²")
-    table.append(["total", "", whole(total_cells), whole(standard["registers"]), f"{total_area:,.0f}"])
+    table.append(table_row(row_key("total"), "total", total_cells, standard["registers"], total_area))
 
-    header = ["Unit", "Copies", "Cells", "Registers", "Area (µm²)"]
     renamed = sum(counts.values())
     note = (f"{renamed:,} of {standard['cells']:,} standard cells carry no unit in their name. "
             f"Of these, {counts['fan-out']:,} feed one unit only, {counts['deeper unit']:,} feed a unit and its "
             f"parent and go to the deeper one, {counts['fan-in']:,} go to the unit that drives them, "
             f"and {counts['shared']:,} stay in glue.")
-    return rst_table(header, table) + "\n\n" + note
+    return table, note
 
+
+def unit_report(netlist, cells, black_boxes, splits):
+    table, note = unit_summary(netlist, cells, black_boxes, splits)
+    header = ["Unit", "Copies", "Cells", "Registers", "Area (µm²)"]
+    return rst_table(header, [size_columns(row) for row in table]) + "\n\n" + note
 
 # Layout power
 
@@ -560,6 +599,7 @@ LAYOUT_CELLS = [
 ]
 LAYOUT_NAMES = [
     ("clock tree buffers", re.compile(r"^(clkbuf|clkload|clkinv|cts)_")),
+    ("shift clock delay cells", re.compile(r"^shift_top_delay\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan input buffers", re.compile(r"^scan_in_buffer_\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|buffer)\d+$")),
@@ -652,11 +692,7 @@ def black_box_power(path, cells):
     return split
 
 
-def milliwatts(value):
-    return f"{value * 1e3:,.3f}"
-
-
-def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
+def power_summary(netlist, cells, black_boxes, splits, power_path, box_power):
     power = read_power(power_path)
     unit, _ = attribute(netlist, cells, black_boxes, splits)
     clock_cells = clock_drivers(netlist, cells, black_boxes)
@@ -722,11 +758,12 @@ def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
         if kind in ("clock", "sequential"):
             row[kind] += total
 
-    def line(label, row, copies="", cells_shown=True):
-        counts = [whole(row["cells"]), whole(row["registers"]), f"{row['area']:,.0f}"] if cells_shown else \
-                 [whole(row["cells"]), "", ""]
-        return [label, copies] + counts + [milliwatts(row["power"]), milliwatts(row["clock"]),
-                                          milliwatts(row["sequential"])]
+    def line(key, label, row, copies=0, cells_shown=True):
+        if not cells_shown:
+            return table_row(key, label, row["cells"], copies=copies, power=row["power"], clock=row["clock"],
+                             sequential=row["sequential"])
+        return table_row(key, label, row["cells"], row["registers"], row["area"], copies, row["power"],
+                         row["clock"], row["sequential"])
 
     def add(rows_in):
         summed = new_row()
@@ -737,20 +774,19 @@ def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
 
     table = []
     for name in sorted(rows, key=lambda key: (key == "glue", key)):
-        copies = whole(len(rows[name]["copies"])) if rows[name]["copies"] else ""
-        table.append(line(name, rows[name], copies))
+        table.append(line(row_key("unit", (name == "glue", name)), name, rows[name], len(rows[name]["copies"])))
     kinds = [kind for kind, _ in LAYOUT_NAMES + LAYOUT_CELLS]
     for kind in sorted(layout, key=kinds.index):
-        table.append(line(f"{kind} (layout)", layout[kind]))
+        table.append(line(row_key("layout", kinds.index(kind)), f"{kind} (layout)", layout[kind]))
     standard = add(list(rows.values()) + list(layout.values()))
-    table.append(line("standard cells", standard))
+    table.append(line(row_key("standard cells"), "standard cells", standard))
     for name in sorted(macros):
-        table.append(line(f"{name} (macro)", macros[name]))
+        table.append(line(row_key("macro", name), f"{name} (macro)", macros[name]))
     for name in sorted(boxes):
         label = f"{name} (black box, own run)" if name in box_power else f"{name} (black box)"
-        table.append(line(label, boxes[name], cells_shown=False))
+        table.append(line(row_key("black box", name), label, boxes[name], cells_shown=False))
     total = add([standard] + list(macros.values()) + list(boxes.values()))
-    table.append(line("total", total))
+    table.append(line(row_key("total"), "total", total))
 
     # Every instance goes to exactly one row, so the rows must give the file's own sum
     whole_file = sum(value for _, value in power.values())
@@ -762,7 +798,6 @@ def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
         raise InputError(f"{power_path}: power classes add up to {sum(own.values()) * 1e3:.6f} mW, "
                          f"the file holds {whole_file * 1e3:.6f} mW")
 
-    header = ["Unit", "Copies", "Cells", "Registers", "Area (µm²)", "Power (mW)", "Clock (mW)", "Sequential (mW)"]
     note = (f"{len(power) - added - sum(row['cells'] for row in boxes.values()) - sum(row['cells'] for row in macros.values()):,} "
             f"standard cells of the layout carry a name from the synthesized netlist, and {added:,} were added by "
             f"the layout. {removed:,} renamed cells of the netlist are no longer in the layout (buffers that repair "
@@ -780,7 +815,83 @@ def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
         value = sum(own.values()) if kind is None else own[kind]
         with_boxes = value + (sum(inside.values()) if kind is None else inside[kind])
         summary.append([label, milliwatts(value)] + ([milliwatts(with_boxes)] if inside else []))
-    return (rst_table(header, table) + "\n\n" + note + "\n\n" + rst_table(summary_header, summary))
+    return table, note, rst_table(summary_header, summary)
+
+
+def power_report(netlist, cells, black_boxes, splits, power_path, box_power):
+    table, note, summary = power_summary(netlist, cells, black_boxes, splits, power_path, box_power)
+    header = ["Unit", "Copies", "Cells", "Registers", "Area (µm²)", "Power (mW)", "Clock (mW)", "Sequential (mW)"]
+    return rst_table(header, [power_columns(row) for row in table]) + "\n\n" + note + "\n\n" + summary
+
+
+# Before and after
+
+def with_own_cells(table):
+    # A level with black boxes also gets the sum of its own cells, so that it can be set beside the other release
+    if not any(row["key"][0] == SECTIONS.index("black box") for row in table):
+        return table
+    parts = [row for row in table if row["key"][0] in (SECTIONS.index("standard cells"), SECTIONS.index("macro"))]
+    with_power = parts[0]["power"] is not None
+    own = table_row(row_key("own cells"), "own cells", sum(row["cells"] for row in parts),
+                    area=sum(row["area"] for row in parts))
+    if with_power:
+        for key in ("power", "clock", "sequential"):
+            own[key] = sum(row[key] for row in parts)
+    return table + [own]
+
+
+def check_sides(tables, paths):
+    # Each side's rows below the standard cells must still give its total once they are paired
+    counted = [SECTIONS.index(section) for section in ("unit", "layout", "macro", "black box")]
+    for table, path in zip(tables, paths):
+        total = next(row for row in table if row["key"] == row_key("total"))
+        for field in ("cells", "area", "power"):
+            if total[field] is None:
+                continue
+            summed = sum(row[field] or 0 for row in table if row["key"][0] in counted)
+            if abs(summed - total[field]) > 1e-6 * max(abs(total[field]), 1e-9):
+                raise InputError(f"{path}: {field} of the rows add up to {summed:,.6g}, "
+                                 f"its total is {total[field]:,.6g}")
+
+
+def compare_report(before, after, caption, paths):
+    before_table, before_note = before
+    after_table, after_note = after
+    check_sides((before_table, after_table), paths)
+    before_table = with_own_cells(before_table)
+    after_table = with_own_cells(after_table)
+
+    pairs = defaultdict(lambda: [None, None])
+    for side, table in enumerate((before_table, after_table)):
+        for row in table:
+            pairs[row["key"]][side] = row
+    with_power = after_table[0]["power"] is not None
+
+    def value(row, field, form):
+        if row is None:
+            return "--"
+        return "" if row[field] is None else form(row[field])
+
+    lines = []
+    for key in sorted(pairs):
+        earlier, later = pairs[key]
+        copies = {row["copies"] for row in (earlier, later) if row is not None}
+        if len(copies) == 1:
+            shown = copies.pop()
+            copies_text = whole(shown) if shown else ""
+        else:
+            copies_text = f"{whole(earlier['copies'])}/{whole(later['copies'])}"
+        line = [(later or earlier)["label"], copies_text, value(earlier, "cells", whole), value(later, "cells", whole),
+                value(earlier, "area", square_microns), value(later, "area", square_microns)]
+        if with_power:
+            line += [value(earlier, "power", milliwatts), value(later, "power", milliwatts),
+                     value(later, "clock", milliwatts), value(later, "sequential", milliwatts)]
+        lines.append(line)
+
+    header = ["Unit", "Copies", "Cells before", "Cells after", "Area before (µm²)", "Area after (µm²)"]
+    if with_power:
+        header += ["Power before (mW)", "Power after (mW)", "Clock after (mW)", "Sequential after (mW)"]
+    return caption + "\n\n" + rst_table(header, lines) + "\n\nBefore: " + before_note + "\n\nAfter: " + after_note
 
 
 # Placed cells
@@ -840,6 +951,36 @@ def placed_report(path, cells, black_boxes):
     return rst_table(["Cells", "Count", "Area (µm²)"], table)
 
 
+def load_netlist(path, cells, black_boxes):
+    netlist = read_netlist(path)
+    for cell_type, name, _, line in netlist.instances:
+        if cell_type not in cells and cell_type not in black_boxes:
+            raise InputError(f"{netlist.path}:{line}: cell {cell_type} of {name} is in no Liberty file")
+    return netlist
+
+
+def box_powers(options, option_name, cells, black_boxes):
+    powers = {}
+    for option in options:
+        module, _, box_path = option.partition("=")
+        if module not in black_boxes or not box_path:
+            raise InputError(f"{option_name} {option}: expected MODULE=FILE with a --black-box MODULE")
+        powers[module] = black_box_power(box_path, cells)
+    return powers
+
+
+def inputs_named(netlist_path, power_path, box_options):
+    # File names only, since the table goes into the documents
+    sources = []
+    if power_path:
+        sources.append(f"power {os.path.basename(power_path)}")
+    for option in box_options:
+        module, _, box_path = option.partition("=")
+        sources.append(f"{module} power {os.path.basename(box_path)}")
+    name = os.path.basename(netlist_path)
+    return f"{name} ({', '.join(sources)})" if sources else name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flat Verilog netlist of one module, or with --placed also a DEF")
@@ -853,34 +994,70 @@ def main():
                         help="instance power of the final layout; counts cells, area and power on the layout")
     parser.add_argument("--black-box-power", action="append", default=[], metavar="MODULE=INSTANCES.tsv",
                         help="instance power of a black box's own layout, added once for each of its instances")
+    parser.add_argument("--before", metavar="NETLIST",
+                        help="synthesized netlist of an earlier release, set beside NETLIST in one table")
+    parser.add_argument("--before-power", metavar="INSTANCES.tsv", help="instance power of the earlier layout")
+    parser.add_argument("--before-black-box-power", action="append", default=[], metavar="MODULE=INSTANCES.tsv",
+                        help="instance power of a black box's own layout in the earlier release")
     arguments = parser.parse_args()
     if arguments.placed and arguments.power:
         parser.error("--power needs the synthesized netlist, not --placed")
     if arguments.black_box_power and not arguments.power:
         parser.error("--black-box-power needs --power")
+    if arguments.before_black_box_power and not arguments.before_power:
+        parser.error("--before-black-box-power needs --before-power")
+    if arguments.before_power and not arguments.before:
+        parser.error("--before-power needs --before")
+    if arguments.before:
+        if arguments.placed:
+            parser.error("--before compares synthesized netlists, not --placed")
+        if bool(arguments.power) != bool(arguments.before_power):
+            parser.error("--before takes --power and --before-power together or neither")
+
+        # A black box with power on one side only would show its whole power as a change
+        modules = sorted(option.partition("=")[0] for option in arguments.black_box_power)
+        before_modules = sorted(option.partition("=")[0] for option in arguments.before_black_box_power)
+        if modules != before_modules:
+            parser.error("--black-box-power and --before-black-box-power must name the same modules")
 
     try:
         cells = {}
         for path in arguments.liberty:
             read_liberty(path, cells)
         black_boxes = set(arguments.black_box)
+        splits = set(arguments.split)
         if arguments.placed:
             report = placed_report(arguments.netlist, cells, black_boxes)
+        elif arguments.before:
+            sides = []
+            modules = []
+            for netlist_path, power_path, box_options, option_name in (
+                    (arguments.before, arguments.before_power, arguments.before_black_box_power,
+                     "--before-black-box-power"),
+                    (arguments.netlist, arguments.power, arguments.black_box_power, "--black-box-power")):
+                netlist = load_netlist(netlist_path, cells, black_boxes)
+                modules.append(netlist.module)
+                if power_path:
+                    box_power = box_powers(box_options, option_name, cells, black_boxes)
+                    table, note, _ = power_summary(netlist, cells, black_boxes, splits, power_path, box_power)
+                else:
+                    table, note = unit_summary(netlist, cells, black_boxes, splits)
+                sides.append((table, note))
+            if modules[0] != modules[1]:
+                raise InputError(f"{arguments.before} holds module {modules[0]}, "
+                                 f"{arguments.netlist} holds {modules[1]}")
+            caption = (f"Size by unit of {modules[1]}, before from "
+                       f"{inputs_named(arguments.before, arguments.before_power, arguments.before_black_box_power)}"
+                       f" and after from "
+                       f"{inputs_named(arguments.netlist, arguments.power, arguments.black_box_power)}.")
+            report = compare_report(sides[0], sides[1], caption, (arguments.before, arguments.netlist))
         else:
-            netlist = read_netlist(arguments.netlist)
-            for cell_type, name, _, line in netlist.instances:
-                if cell_type not in cells and cell_type not in black_boxes:
-                    raise InputError(f"{netlist.path}:{line}: cell {cell_type} of {name} is in no Liberty file")
+            netlist = load_netlist(arguments.netlist, cells, black_boxes)
             if arguments.power:
-                box_power = {}
-                for option in arguments.black_box_power:
-                    module, _, box_path = option.partition("=")
-                    if module not in black_boxes or not box_path:
-                        raise InputError(f"--black-box-power {option}: expected MODULE=FILE with a --black-box MODULE")
-                    box_power[module] = black_box_power(box_path, cells)
-                report = power_report(netlist, cells, black_boxes, set(arguments.split), arguments.power, box_power)
+                box_power = box_powers(arguments.black_box_power, "--black-box-power", cells, black_boxes)
+                report = power_report(netlist, cells, black_boxes, splits, arguments.power, box_power)
             else:
-                report = unit_report(netlist, cells, black_boxes, set(arguments.split))
+                report = unit_report(netlist, cells, black_boxes, splits)
     except InputError as error:
         print(f"unit_sizes: {error}", file=sys.stderr)
         return 1
