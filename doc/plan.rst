@@ -330,23 +330,28 @@ The floorplan scripts still make the derivation above, but only as a check that 
 
 The plan estimated about 350,000 µm² of cells a partition at ``HOLD_DEPTH`` 8, a 2800 x 460 µm partition and a die of about 3700 x 2310 µm.
 The trial synthesis (run record *Trial synthesis and the holding FIFO depth*) set ``HOLD_DEPTH`` to 4, the depth nearest 16,000 cells, and the RTL came out larger than planned, so the outline grew.
-The allowance for the tree and repair is the growth measured from synthesis to the final layout in the first full pass, 1.093.
-The As built column below is from the release run (commit 2daf893), the last full pass of both levels, and its utilization is the project's own check on that layout.
+The allowance for the tree and repair is the growth measured from synthesis to the final layout in the first full pass, 1.093, and 1.121 for the gated netlist of release 1.1.
+The release 1.0 column below is from that release's run (commit 2daf893), and the release 1.1 column from the release 1.1 run (commit 93a122d), the last full pass of both levels. Utilization is the project's own check on each layout.
 *Size by unit* at the end of this section breaks the cell counts down by unit and adds the block's totals.
 
-==================================  ======================================  ======================================
-Item                                Plan estimate                           As built
-==================================  ======================================  ======================================
-``HOLD_DEPTH``                      8                                       4
-cells of a partition (synthesis)    16,000                                  27,097 (5,688 registers)
-cell area, scan flops counted       about 350,000 µm²                       586,594 µm² (640,712 µm² final)
-partition core                      about 2790 x 451 µm                     2784.00 x 653.94 µm (173 rows)
-partition outline                   about 2800 x 460 µm                     2793.6 x 661.5 µm
-utilization, final layout           53%                                     52.6%
-cells of the top (synthesis)        14,000                                  13,246 (4,723 registers)
-stack of four groups                about 1960 µm                           2766 µm (4 x 661.5 + 3 x 40)
-die                                 about 3700 x 2310 µm                    4778.4 x 2990.0 µm
-==================================  ======================================  ======================================
+==================================  ======================  ============================  ============================
+Item                                Plan estimate           Release 1.0                   Release 1.1
+==================================  ======================  ============================  ============================
+``HOLD_DEPTH``                      8                       4                             4
+cells of a partition (synthesis)    16,000                  27,097 (5,688 registers)      18,870 (5,688 registers,
+                                                                                          130 clock gates)
+cell area, scan flops counted       about 350,000 µm²       586,594 µm² (640,712 µm²      520,571 µm² (582,148 µm²
+                                                            final)                        final)
+partition core                      about 2790 x 451 µm     2784.00 x 653.94 µm           2964.96 x 574.56 µm
+                                                            (173 rows)                    (152 rows)
+partition outline                   about 2800 x 460 µm     2793.6 x 661.5 µm             2974.56 x 582.12 µm
+utilization, final layout           53%                     52.6%                         52.9%
+cells of the top (synthesis)        14,000                  13,246 (4,723 registers)      12,961 (4,723 registers)
+stack of four groups                about 1960 µm           2766 µm (4 x 661.5 + 3 x 40)  2448.5 µm (4 x 582.12 +
+                                                                                          3 x 40)
+die                                 about 3700 x 2310 µm    4778.4 x 2990.0 µm            4275.84 x 2672.46 µm
+die area                            8.55 mm²                14.29 mm²                     11.43 mm² (11,427,011 µm²)
+==================================  ======================  ============================  ============================
 
 Partition.
 The four SRAMs sit along the north edge in R0, with their pins facing south into a logic band of 345 µm (the core height less the SRAM row and its halo).
@@ -434,7 +439,7 @@ The top's own cells of release 1.0 would fill it to 37%, and the rest of the str
 Logic recovery gives the margin on the top's target.
 Most combinational cells of the storage units are enable multiplexers (*Size by unit*), and a register bank of about 8 bits or more that holds its value on some cycles gets a clock gate in place of them (*Clock gating of storage banks*).
 Every 5% of the partition's cell area removed allows about five rows fewer at the same width, or narrows the partition by about 105 µm.
-The outline of release 1.1 is set from the gated netlist's final cell area at 53%, with the partition about as wide as at 152 rows, and the table in *Release 1.1 as built* gives it.
+The outline of release 1.1 is set from the gated netlist's final cell area at 53% on 152 rows, and *Release 1.1 as built* gives it.
 
 Floorplan rules for the new outline.
 The wider band makes the compactor's gather of counts and flags from the four links, and its one-cycle count look-up in each writer, the longest paths of the partition.
@@ -447,6 +452,29 @@ The close latency may then grow from 21 cycles toward the limit of 24, and the h
 The 132 ``link_`` pins stay on the west edge inside the band, about 111 µm at 0.84 µm pitch.
 At the top the stack stays at the west edge and the lane pairs at the east, and the tracker, crossbar, framers, CRC and segment buffers fill the strip between the lane pairs, facing the groups' east pins.
 Global routing of both levels must end with no gcell edge over the derated capacity.
+
+Release 1.1 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The gated netlist has 520,571 µm² of cells with scan flops counted, 11% less than release 1.0's 586,594 µm², and its first layout grew by 1.121 to the final cell area.
+At 152 rows and 53% that gives a core of 2964.96 x 574.56 µm, 181 µm wider than the SRAM row, and the extra width is the compactor's column between SRAMs 1 and 2 (*Partition* above).
+The final layout fills 52.9% of the core less the SRAMs.
+
+===============================  ======================  ======================
+Release 1.1, run of 93a122d      ``link_group``          ``tsb_top``
+===============================  ======================  ======================
+core (µm)                        2964.96 x 574.56        4215.36 x 2611.98
+die (µm)                         2974.56 x 582.12        4275.84 x 2672.46
+die area (µm²)                   1,731,551               11,427,011
+limit (µm²)                      1,848,000               11,430,000
+logic band                       344.8 µm                --
+east strip beside the stack      --                      1,211 µm
+===============================  ======================  ======================
+
+The top keeps the derivation of *Release 1.1 outline*, since its die follows from the partition's rows alone.
+Its east strip is wider than at the 3153 µm partition of the table there, because the gated partition is narrower, and the top's own cells fill its middle.
+No register stage was added, so the close latency stays at 21 cycles and the hit latency at 6.
+The partition's global routing ends with one gcell edge over the derated capacity by one track, which stays open (run record *Release 1.1, placement trial at the new outline*), and the top's ends with none.
 
 Size by unit
 ~~~~~~~~~~~~
@@ -464,78 +492,199 @@ Generate blocks (``g_link[*]``, ``g_buffer[*]``) are not a level of their own, a
 Areas are the Liberty cell areas at the slow corner, before the scan swap.
 The outline script takes the cells' LEF footprints instead, in which ``sg13g2_a22oi_1`` is 0.04 µm² larger, so it counts 250 µm² more in a partition.
 
-The two tables below are generated by ``flow/checks/unit_sizes.py`` from the synthesized netlists of the release run (commit 2daf893), with ``HOLD_DEPTH`` at 4.
-They are made without the Makefile by
+The tables below are generated by ``flow/checks/unit_sizes.py`` and set release 1.0 (run of commit 2daf893) beside release 1.1 (run of commit 93a122d), both with ``HOLD_DEPTH`` at 4.
+The first two count the synthesized netlists, and they are made without the Makefile by
 
 .. code-block:: text
 
    python3 flow/checks/unit_sizes.py \
        --liberty $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
        --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-       --split 'g_link[*].u_link' --split u_compactor build/flow-group/synth/link_group.v
+       --split 'g_link[*].u_link' --split u_compactor --split u_compactor.u_packer \
+       --before RELEASE_1_0/flow-group/synth/link_group.v build/flow-group/synth/link_group.v
 
-and for the top by the same line with ``--black-box link_group build/flow-top/synth/tsb_top.v`` in place of the last three arguments.
-The script fails on a file that it cannot read or parse, on a cell that no Liberty file holds, and when its rows do not add up to the whole netlist.
+where ``RELEASE_1_0`` is the build folder of a checkout of commit 2daf893, and for the top by the same line with ``--black-box link_group`` and the two ``tsb_top.v`` netlists.
+The last two count the final layouts, with the power of every instance that sign-off writes for the functional workload (``power/instances.tsv`` of each level, typical corner), given by ``--before-power`` and ``--power``, and at the top the partition's file once for each copy (``--before-black-box-power`` and ``--black-box-power``).
+Clock power there is the clock-tree buffers, the clock gates and the clock muxes, and sequential power the flops' own, as sign-off splits them.
+The script fails on a file that it cannot read or parse, on a cell that no Liberty file holds, on a layout instance that it cannot place in a row, and when the rows of either side do not add up to the whole.
+In release 1.1 the packer's queues are generate blocks with a gate each (``g_entry[*]``, ``g_row[*]``), so its rows do not pair one to one with release 1.0's.
 
-Partition, ``link_group``:
+Partition, ``link_group``, synthesis:
 
-=======================================  ======  ======  =========  ==========
-Unit                                     Copies   Cells  Registers  Area (µm²)
-=======================================  ======  ======  =========  ==========
-g_link[*].u_link                              4     313         88       6,331
-g_link[*].u_link.u_clock_gate                 4      30          0         410
-g_link[*].u_link.u_decoder                    4     522        196      12,850
-g_link[*].u_link.u_hold                       4   5,530        968      87,842
-g_link[*].u_link.u_input                      4     268        264      12,969
-g_link[*].u_link.u_resync                     4   1,548        328      27,398
-g_link[*].u_link.u_writer                     4   3,365        968      67,253
-g_link[*].u_sram                              4     128        128       6,271
-u_bist                                        1     373         46       5,376
-u_bist_clock_gate                             1       3          0          47
-u_compactor                                   1   2,471        435      40,964
-u_compactor.u_clock_gate                      1      18          0         227
-u_compactor.u_packer                          1   8,434      1,659     142,827
-u_compactor.u_reader                          1   1,809        223      26,873
-u_config                                      1      39         24       1,312
-u_progress                                    1   2,192        357      33,248
-u_reset                                       1       6          2         127
-glue                                                 48          2         497
-standard cells                                   27,097      5,688     472,820
-RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
-total                                            27,101      5,688   1,075,421
-=======================================  ======  ======  =========  ==========
+================================================  ======  ============  ===========  =================  ================
+Unit                                              Copies  Cells before  Cells after  Area before (µm²)  Area after (µm²)
+================================================  ======  ============  ===========  =================  ================
+g_link[*].u_link                                       4           313          177              6,331             5,176
+g_link[*].u_link.u_clock_gate                          4            30           28                410               363
+g_link[*].u_link.u_config_gate                         4            --            4                 --               123
+g_link[*].u_link.u_decoder                             4           522          520             12,850            12,853
+g_link[*].u_link.u_hold                                4         5,530        3,885             87,842            75,339
+g_link[*].u_link.u_input                               4           268          268             12,969            12,969
+g_link[*].u_link.u_resync                              4         1,548        1,224             27,398            25,074
+g_link[*].u_link.u_writer                              4         3,365        1,806             67,253            55,750
+g_link[*].u_sram                                       4           128          128              6,271             6,271
+u_bist                                                 1           373          373              5,376             5,334
+u_bist_clock_gate                                      1             3            3                 47                47
+u_compactor                                            1         2,471        1,172             40,964            16,920
+u_compactor.g_kept[*]                                  8            --          549                 --            17,527
+u_compactor.g_kept[*].u_close_gate                     8            --           22                 --               365
+u_compactor.g_kept[*].u_size_gate                      8            --           24                 --               367
+u_compactor.u_clock_gate                               1            18           16                227               191
+u_compactor.u_closed_gate                              1            --            1                 --                31
+u_compactor.u_count_gate                               1            --            1                 --                31
+u_compactor.u_packer                                   1         6,055        2,920             94,772            33,760
+u_compactor.u_packer.g_link[*]                         4         2,379          163             48,055             3,013
+u_compactor.u_packer.g_link[*].g_entry[*]             20            --          640                 --            31,353
+u_compactor.u_packer.g_link[*].g_entry[*].u_gate      20            --           71                 --             1,014
+u_compactor.u_packer.g_row[*]                         13            --          948                 --            41,838
+u_compactor.u_packer.g_row[*].u_gate0                 13            --           40                 --               621
+u_compactor.u_packer.g_row[*].u_gate1                 13            --           40                 --               621
+u_compactor.u_reader                                   1         1,830        1,575             27,053            24,930
+u_compactor.u_report_gate                              1            --            1                 --                31
+u_config                                               1            39           34              1,312             1,270
+u_progress                                             1         2,192        2,196             33,248            33,240
+u_reset                                                1             6            7                127               132
+glue                                                                27           34                318               356
+standard cells                                                  27,097       18,870            472,820           406,908
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)                              4            4            602,601           602,601
+total                                                           27,101       18,874          1,075,421         1,009,509
+================================================  ======  ============  ===========  =================  ================
 
-Of the 21,403 renamed cells of the partition, 18,391 feed one unit only, 2,536 feed a unit and its parent, 438 go to the unit that drives them, and 38 stay in ``glue``.
+Before: 21,403 of 27,097 standard cells carry no unit in their name. Of these, 18,344 feed one unit only, 2,583 feed a unit and its parent and go to the deeper one, 459 go to the unit that drives them, and 17 stay in glue.
 
-Top, ``tsb_top``, with the four groups as black boxes:
+After: 13,052 of 18,870 standard cells carry no unit in their name. Of these, 9,761 feed one unit only, 2,793 feed a unit and its parent and go to the deeper one, 474 go to the unit that drives them, and 24 stay in glue.
 
-=======================================  ======  ======  =========  ==========
-Unit                                     Copies   Cells  Registers  Area (µm²)
-=======================================  ======  ======  =========  ==========
-g_buffer[*].u_segment_buffer                  4   4,201      2,352     134,945
-u_bist_gate                                   1       4          0          53
-u_clock_mux_g0                                1       1          0          20
-u_clock_mux_g1                                1       1          0          20
-u_clock_mux_g2                                1       1          0          20
-u_clock_mux_g3                                1       1          0          20
-u_clock_mux_top                               1       1          0          20
-u_downlink_decoder                            1     124         47       2,942
-u_lane0_fifo                                  1   1,037        498      29,655
-u_lane0_framer                                1   2,094        175      29,647
-u_lane1_fifo                                  1   1,040        498      29,695
-u_lane1_framer                                1   2,037        175      29,085
-u_march_bist                                  1     371         46       5,301
-u_reset_sync                                  1       4          2         125
-u_size_report_table                           1     726        544      29,190
-u_watermark_tracker                           1   1,285        120      16,854
-glue                                                318        266      13,465
-standard cells                                   13,246      4,723     321,056
-RM_IHPSG13_2P_512x32_c2_bm_bist (macro)               4                602,601
-link_group (black box)                                4
-total                                            13,254      4,723     923,657
-=======================================  ======  ======  =========  ==========
+Top, ``tsb_top``, synthesis, with the four groups as black boxes:
 
-Of the 8,437 renamed cells of the top, 6,557 feed one unit only, 17 feed a unit and its parent, 1,829 go to the unit that drives them, and 34 stay in ``glue``.
+=======================================  ======  ============  ===========  =================  ================
+Unit                                     Copies  Cells before  Cells after  Area before (µm²)  Area after (µm²)
+=======================================  ======  ============  ===========  =================  ================
+g_buffer[*].u_segment_buffer                  4         4,201        4,198            134,945           135,170
+u_bist_gate                                   1             4            4                 53                53
+u_clock_mux_g0                                1             1            1                 20                20
+u_clock_mux_g1                                1             1            1                 20                20
+u_clock_mux_g2                                1             1            1                 20                20
+u_clock_mux_g3                                1             1            1                 20                20
+u_clock_mux_top                               1             1            1                 20                20
+u_downlink_decoder                            1           124           76              2,942             2,571
+u_lane0_fifo                                  1         1,037        1,038             29,655            29,658
+u_lane0_framer                                1         2,094        1,982             29,647            28,731
+u_lane1_fifo                                  1         1,040        1,039             29,695            29,684
+u_lane1_framer                                1         2,037        1,971             29,085            28,552
+u_march_bist                                  1           371          363              5,301             5,200
+u_reset_sync                                  1             4            4                125               125
+u_size_report_table                           1           726          724             29,190            29,201
+u_watermark_tracker                           1         1,285        1,246             16,854            16,271
+glue                                                      318          311             13,465            13,425
+standard cells                                         13,246       12,961            321,056           318,740
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)                     4            4            602,601           602,601
+own cells                                              13,250       12,965            923,657           921,340
+link_group (black box)                                      4            4
+total                                                  13,254       12,969            923,657           921,340
+=======================================  ======  ============  ===========  =================  ================
+
+Before: 8,437 of 13,246 standard cells carry no unit in their name. Of these, 6,557 feed one unit only, 17 feed a unit and its parent and go to the deeper one, 1,829 go to the unit that drives them, and 34 stay in glue.
+
+After: 8,146 of 12,961 standard cells carry no unit in their name. Of these, 6,282 feed one unit only, 23 feed a unit and its parent and go to the deeper one, 1,814 go to the unit that drives them, and 27 stay in glue.
+
+Partition, ``link_group``, final layout with power (mW):
+
+================================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+Unit                                              Copies  Cells before  Cells after  Area before (µm²)  Area after (µm²)  Power before (mW)  Power after (mW)  Clock after (mW)  Sequential after (mW)
+================================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+g_link[*].u_link                                       4           300          176              7,984             6,960              0.464             0.117             0.000                  0.115
+g_link[*].u_link.u_clock_gate                          4            20           25                298               327              0.022             0.023             0.022                  0.000
+g_link[*].u_link.u_config_gate                         4            --            4                 --               123                 --             0.007             0.007                  0.000
+g_link[*].u_link.u_decoder                             4           521          520             16,752            16,765              1.567             1.523             0.000                  1.476
+g_link[*].u_link.u_hold                                4         5,146        3,606            104,318            92,752              5.514             2.610             0.038                  2.385
+g_link[*].u_link.u_input                               4           268          268             18,238            18,238              2.026             1.993             0.000                  1.993
+g_link[*].u_link.u_resync                              4         1,476        1,216             33,351            31,559              2.210             2.139             0.023                  2.014
+g_link[*].u_link.u_writer                              4         3,165        1,797             85,286            75,042              5.277             2.150             0.066                  1.997
+g_link[*].u_sram                                       4           128          128              8,869             8,865              0.778             0.748             0.000                  0.748
+u_bist                                                 1           358          359              6,167             6,141              0.007             0.006             0.000                  0.002
+u_bist_clock_gate                                      1             3            3                 47                47              0.002             0.002             0.002                  0.000
+u_compactor                                            1         2,178          966             47,231            17,497              1.165             0.168             0.000                  0.165
+u_compactor.g_kept[*]                                  8            --          549                 --            23,759                 --             0.019             0.000                  0.016
+u_compactor.g_kept[*].u_close_gate                     8            --           21                 --               363                 --             0.008             0.008                  0.000
+u_compactor.g_kept[*].u_size_gate                      8            --           23                 --               361                 --             0.008             0.008                  0.000
+u_compactor.u_clock_gate                               1            15           14                194               171              0.006             0.006             0.005                  0.000
+u_compactor.u_closed_gate                              1            --            1                 --                31                 --             0.001             0.001                  0.000
+u_compactor.u_count_gate                               1            --            1                 --                31                 --             0.001             0.001                  0.000
+u_compactor.u_packer                                   1         5,325        2,583            107,521            33,878              2.451             0.833             0.000                  0.624
+u_compactor.u_packer.g_link[*]                         4         2,163          148             59,304             3,607              1.498             0.121             0.000                  0.112
+u_compactor.u_packer.g_link[*].g_entry[*]             20            --          640                 --            44,126                 --             0.426             0.000                  0.426
+u_compactor.u_packer.g_link[*].g_entry[*].u_gate      20            --           70                 --             1,009                 --             0.038             0.027                  0.000
+u_compactor.u_packer.g_row[*]                         13            --          936                 --            58,331                 --             0.466             0.000                  0.453
+u_compactor.u_packer.g_row[*].u_gate0                 13            --           40                 --               621                 --             0.016             0.014                  0.000
+u_compactor.u_packer.g_row[*].u_gate1                 13            --           40                 --               628                 --             0.016             0.014                  0.000
+u_compactor.u_reader                                   1         1,638        1,415             29,885            28,042              0.750             0.558             0.003                  0.515
+u_compactor.u_report_gate                              1            --            1                 --                31                 --             0.001             0.001                  0.000
+u_config                                               1            36           34              1,767             1,755              0.127             0.130             0.000                  0.130
+u_progress                                             1         2,050        2,041             39,333            39,477              1.771             1.771             0.000                  1.767
+u_reset                                                1             4            4                158               154              0.011             0.011             0.000                  0.011
+glue                                                                16           20                279               307              0.019             0.020             0.000                  0.010
+clock tree buffers (layout)                                        950        1,166             16,890            22,787             10.375             6.180             6.180                  0.000
+port buffers (layout)                                              312          284              2,417             2,163              0.156             0.204             0.000                  0.000
+repair buffers (layout)                                          5,066        3,915             36,370            28,648              1.058             0.635             0.000                  0.000
+logic rebuilt by repair (layout)                                   353          155              3,276             1,546              0.033             0.007             0.000                  0.000
+hold buffers (layout)                                              231          388              2,542             3,968              0.076             0.100             0.000                  0.000
+antenna diodes (layout)                                             99          101                539               550              0.000             0.000             0.000                  0.000
+tie cells (layout)                                               1,577        1,564             11,445            11,351              0.000             0.000             0.000                  0.000
+fill, tap and decap cells (layout)                              54,247       46,173            527,399           468,941              0.000             0.000             0.000                  0.000
+standard cells                                                  87,645       71,395          1,167,861         1,050,949             37.365            23.064             6.421                 14.961
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)                              4            4            602,601           602,601              2.020             2.021             0.000                  0.000
+total                                                           87,649       71,399          1,770,461         1,653,549             39.385            25.085             6.421                 14.961
+================================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+
+Before: 24,810 standard cells of the layout carry a name from the synthesized netlist, and 62,835 were added by the layout. 2,287 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt).
+
+After: 17,649 standard cells of the layout carry a name from the synthesized netlist, and 53,746 were added by the layout. 1,221 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt).
+
+Top, ``tsb_top``, final layout with power (mW), the groups at their own runs' power:
+
+=======================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+Unit                                     Copies  Cells before  Cells after  Area before (µm²)  Area after (µm²)  Power before (mW)  Power after (mW)  Clock after (mW)  Sequential after (mW)
+=======================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+g_buffer[*].u_segment_buffer                  4         3,895        3,906            179,171           179,371              5.055             5.041             0.075                  4.741
+u_bist_gate                                   1             4            4                 53                53              0.002             0.002             0.002                  0.000
+u_clock_mux_g0                                1             1            1                 20                20              0.005             0.005             0.005                  0.000
+u_clock_mux_g1                                1             1            1                 20                20              0.005             0.004             0.004                  0.000
+u_clock_mux_g2                                1             1            1                 20                20              0.007             0.005             0.005                  0.000
+u_clock_mux_g3                                1             1            1                 20                20              0.005             0.006             0.006                  0.000
+u_clock_mux_top                               1             1            1                 20                20              0.007             0.008             0.008                  0.000
+u_downlink_decoder                            1           117           76              3,837             3,545              0.440             0.381             0.002                  0.379
+u_lane0_fifo                                  1           974          975             39,102            39,097              2.242             2.238             0.021                  2.039
+u_lane0_framer                                1         1,937        1,864             31,860            31,280              1.914             1.856             0.012                  1.041
+u_lane1_fifo                                  1           974          974             39,101            39,088              2.370             2.352             0.022                  2.145
+u_lane1_framer                                1         1,897        1,845             31,405            30,949              2.084             1.983             0.012                  1.126
+u_march_bist                                  1           358          352              6,114             6,023              0.000             0.002             0.000                  0.002
+u_reset_sync                                  1             4            4                165               165              0.010             0.010             0.000                  0.010
+u_size_report_table                           1           719          721             40,008            40,055              0.253             0.251             0.058                  0.192
+u_watermark_tracker                           1         1,217        1,194             18,670            18,265              0.559             0.271             0.002                  0.267
+glue                                                      307          304             18,708            18,748              1.255             1.249             0.000                  1.248
+clock tree buffers (layout)                               993          914             19,438            20,559              5.241             5.002             5.002                  0.000
+shift clock delay cells (layout)                           --            1                 --                16                 --             0.000             0.000                  0.000
+port buffers (layout)                                     703          712              5,391             5,675              0.882             1.180             0.000                  0.000
+scan input buffers (layout)                                 8            8                 73                73              0.000             0.000             0.000                  0.000
+repair buffers (layout)                                 4,043        3,554             29,636            25,913              1.896             1.820             0.000                  0.000
+logic rebuilt by repair (layout)                            4           --                 36                --              0.000                --                --                     --
+hold buffers (layout)                                     688          822              8,373            10,416              0.267             0.239             0.000                  0.000
+antenna diodes (layout)                                 1,318        1,265              7,174             6,886              0.000             0.000             0.000                  0.000
+tie cells (layout)                                      1,431        1,447             10,386            10,502              0.000             0.000             0.000                  0.000
+fill, tap and decap cells (layout)                    349,121      185,220          4,877,749         2,515,969              0.000             0.000             0.000                  0.000
+standard cells                                        370,717      206,167          5,366,550         3,002,747             24.499            23.904             5.234                 13.192
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)                     4            4            602,601           602,601              0.001             0.001             0.000                  0.000
+own cells                                             370,721      206,171          5,969,151         3,605,348             24.500            23.905             5.234                 13.192
+link_group (black box, own run)                             4            4                                                 157.540           100.340            25.684                 59.843
+total                                                 370,725      206,175          5,969,151         3,605,348            182.040           124.246            30.918                 73.035
+=======================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+
+Before: 12,408 standard cells of the layout carry a name from the synthesized netlist, and 358,309 were added by the layout. 838 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt).
+
+After: 12,224 standard cells of the layout carry a name from the synthesized netlist, and 193,943 were added by the layout. 737 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt).
+
+The gates took 8,227 cells and 65,912 µm² out of the partition's synthesis, 14% of its standard-cell area, most of them from the packer, the holding FIFOs and the writers, and its functional power fell from 39.4 to 25.1 mW, of which clock power from 10.4 to 6.4 mW.
+The top's own logic changed little, since its largest stores were gated in release 1.0, and its power with the four groups fell from 182.0 to 124.2 mW.
 
 The plan gave no figure for a unit, so the tables below set each unit's content in the plan beside what sets its size as built.
 They were written from the netlists of the third full pass (commit a2ae28c), and every flop count in them also holds for the release run, while the share of the framer's cells taken by the CRC was not measured again.

@@ -59,7 +59,7 @@ Release 1.1, gated banks
 The clock gates of release 1.1 moved lines in seven RTL files, and the draw, which follows each expression's text, moved with them.
 The testbench and the reference model are locked for this release, so a new survivor gets no new test here, and each is listed with its cause.
 Both draws still pass their bars.
-Figures from the sign-off runs of both levels on commit 402e6bd in the working tree.
+Figures from the sign-off runs of both levels on commit e609048 in the working tree, whose RTL is the release's.
 
 ==========  ==========================  ==========================
 Level       Release 1.0 (all, control)  Release 1.1 (all, control)
@@ -72,15 +72,15 @@ link_group  27 of 30, 19 of 20          26 of 30, 19 of 20
 Level     Mutant                                                 Outcome
 ========  =====================================================  ==========================================================
 top,      ``segment_compactor.v:210`` a header slot's link-0     new, not killed: no testbench run overflows link 0's
-link      overflow flag stuck at 0 (slot 6 at the top,          bucket in an epoch of that slot (epoch 6 or 2 modulo 8);
-group     slot 2 in the partition)                               the flag's other slots are caught
+link      overflow flag stuck at 0 (slot 6 at the top, slot 2    bucket in an epoch of that slot (6 or 2 modulo 8), while
+group     in the partition)                                      the flag's other slots are caught
 top       ``holding_fifo.v:130`` a gate enable's                 new, not killed: with the term stuck, the entry under the
           ``in_valid && !full`` stuck at 1 (``u_group2``         write pointer loads every cycle, which changes an output
           link 3, entry 3)                                       only once that FIFO is full with its head in entry 3,
                                                                  and no run fills link 11's FIFO that far
-link      ``segment_packer.v:333`` ``have_segment ||             new, not killed: the packer's activity term with a
-group     in_segment`` stuck at 1 in the packer's clock enable   segment pending is a power-saving enable like the one of
-                                                                 release 1.0 at line 291; the packer's registers hold
+link      ``segment_packer.v:333`` the segment terms of the      new, not killed: the packer's activity term with a
+group     packer's clock enable stuck at 1                       segment pending is a power-saving enable like the one of
+                                                                 release 1.0 at line 291, and the packer's registers hold
                                                                  their value when it is forced on
 link      ``segment_packer.v:301`` bit 6 of                      as in release 1.0 (line 259 there): equivalent, that bit
 group     ``remaining - first`` stuck at 0                       is 1 only for 64 hits left on a link that is not first

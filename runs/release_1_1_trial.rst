@@ -31,20 +31,20 @@ The plan allows a small fence for each writer's registers at its SRAM's port-A p
 A hook before global placement (``writer_fences.tcl`` of commit 4a4b8bb, since removed) put each link's writer registers in a region of 90 µm by 341 µm centred under its SRAM's ``A_ADDR`` pins, 25 µm below the halo so that the read-stage flops keep the row in front of ``DOUT``.
 The fences hold 18,391 µm² of cells each, 4.3% of the band in all.
 
-=======================================  ===============  ===============
-Partition, release 1.0 netlist, 152 rows  no fences        writer fences
-=======================================  ===============  ===============
-placed setup WNS (ns)                    +0.440           +0.528
-count look-up, worst slack (ns)          +3.413           +3.729
-gather, worst slack (ns)                 +2.159           +2.006
-writers' median x, links 0 to 3 (µm)     1252 1067 771    372 1066 1756
-                                         851              2455
-overflowed edges, first global route     417              103
-overflowed edges, end of global routing  438              54
-global-route wire length (µm)            3,500,137        3,349,814
-setup at global route (ns)               +0.416           +0.474
-detailed-route violations                0                0
-=======================================  ===============  ===============
+==========================================  ===============  ===============
+Partition, release 1.0 netlist, 152 rows    no fences        writer fences
+==========================================  ===============  ===============
+placed setup WNS (ns)                       +0.440           +0.528
+count look-up, worst slack (ns)             +3.413           +3.729
+gather, worst slack (ns)                    +2.159           +2.006
+writers' median x, links 0 to 3 (µm)        1252 1067 771    372 1066 1756
+                                            851              2455
+overflowed edges, first global route        417              103
+overflowed edges, end of global routing     438              54
+global-route wire length (µm)               3,500,137        3,349,814
+setup at global route (ns)                  +0.416           +0.474
+detailed-route violations                   0                0
+==========================================  ===============  ===============
 
 With the fences every link's writer, holding FIFO and input path sit under its own SRAM in link order, and the middle of the band is no longer crossed by every bus.
 The 54 edges that remain lie along the east edges of the fences of links 2 and 3 and in the packer at x 2,500 to 2,800 µm, where the nets named in the congestion report are mostly the writers' table epochs and the holding FIFOs' entries.
@@ -55,22 +55,22 @@ The gated netlist
 The gated netlist (commit 710a32c) has 520,571 µm² of cells with scan flops counted against 586,594 µm², so at 152 rows and 53% the core narrows to 2917.44 µm, and the column east of the SRAM row to 133 µm.
 Its trials changed one thing at a time, on that netlist and outline, and every one of them met setup at global route and routed with no detailed-route violation.
 
-==========================================  ============  ============  =========  ============
-Partition, gated netlist, 152 rows          Overflow,     Overflow,     Setup at   Wire length
-                                            first route   end of stage  global     (µm)
+==========================================  ============  ============  ==========  ============
+Partition, gated netlist, 152 rows          Overflow,     Overflow,     Setup at    Wire length
+                                            first route   end of stage  global      (µm)
                                                                         route (ns)
-==========================================  ============  ============  =========  ============
-writer fences 90 µm tall, column east       221           156           +0.260     3,148,572
-writer fences 50 µm tall                    128           113           +0.534     3,074,106
-the same at placement density 0.56          198           154           +0.651     3,114,152
-fences of writer and holding FIFO           1,116         152           +0.537     3,225,770
-column between SRAMs 1 and 2, fences 50     66            25            +0.583     2,954,533
-the same, fences at density 0.5             62            37            +0.627     2,951,742
-column between SRAMs 1 and 2, no fences     20            11            +0.562     2,737,296
-the same at placement density 0.62          34            14            +0.633     2,709,096
-the same with an SRAM halo of 15 µm         14            11            +0.648     2,750,047
-the same with a 2964.96 µm core (53.0%)     19            13            +0.659     2,791,832
-==========================================  ============  ============  =========  ============
+==========================================  ============  ============  ==========  ============
+writer fences 90 µm tall, column east       221           156           +0.260      3,148,572
+writer fences 50 µm tall                    128           113           +0.534      3,074,106
+the same at placement density 0.56          198           154           +0.651      3,114,152
+fences of writer and holding FIFO           1,116         152           +0.537      3,225,770
+column between SRAMs 1 and 2, fences 50     66            25            +0.583      2,954,533
+the same, fences at density 0.5             62            37            +0.627      2,951,742
+column between SRAMs 1 and 2, no fences     20            11            +0.562      2,737,296
+the same at placement density 0.62          34            14            +0.633      2,709,096
+the same with an SRAM halo of 15 µm         14            11            +0.648      2,750,047
+the same with a 2964.96 µm core (53.0%)     19            13            +0.659      2,791,832
+==========================================  ============  ============  ==========  ============
 
 With the gated netlist the fences no longer helped.
 Its congestion sat at the west edges of the fences of links 2 and 3, where the holding FIFOs, pulled west by the link words and the progress minimum, met the writers' tables, and a fence of writer and FIFO together only moved it to the bottom of the band.
@@ -88,11 +88,11 @@ With the column, 9 of the 11 edges were vertical Metal2 edges, and every one of 
 The partition's rails reach TopMetal1 through a via stack at every crossing, and each stack was as wide as the 4 µm strap, so its landing pads closed about eight Metal2 tracks in every row under every strap.
 The partition's drop was 0.03% in release 1.0, far inside its 0.8%, so the grid could give tracks back.
 
-==========================================  ============  ============  =========
+==========================================  ============  ============  ==========
 Column layout, one change at a time         Overflow,     Overflow,     Setup at
                                             first route   end of stage  global
                                                                         route (ns)
-==========================================  ============  ============  =========
+==========================================  ============  ============  ==========
 grid of release 1.0                         20            11            +0.562
 Metal5 straps 60.48 µm apart (not 30.24)    11            8             +0.168
 via stacks two cuts wide                    12            4             +0.489
@@ -105,7 +105,7 @@ both, no double-spaced clock nets           2             1             +0.341
 both, 100 congestion iterations             4             1             +0.420
 both, writer fences                         18            5             +0.645
 both, TopMetal1 straps 100 µm apart         1             1             +0.259
-==========================================  ============  ============  =========
+==========================================  ============  ============  ==========
 
 Two-cut stacks with sparser Metal5 straps took the overflow from 11 edges to 1, and every later change left exactly one edge lacking one track, in a different place each time: under SRAM 1's south-east corner, under SRAM 1 a little west, or in the compactor's area.
 That is the layout that went on, with the core widened to 2964.96 µm so that the cells fill 53% of it after the tree and repair, as the outline rule asks (the first gated layout grew by 1.121 from synthesis, against release 1.0's 1.093).
