@@ -103,7 +103,7 @@ A bucket is free, or busy with one epoch; it becomes busy with G when the first 
 A hit whose bucket is free, or busy with its own epoch, is written at the next fill pointer of that bucket, and the pointer is incremented.
 A hit whose bucket is still busy with an earlier epoch waits in the link's holding FIFO (``HOLD_DEPTH`` entries) until the bucket is free.
 The FIFO keeps arrival order: while it holds a hit, every later hit of the link goes in behind it.
-Hits that are not held are written 6 cycles after the edge that samples them at ``link_data`` (the limit is 7), as the hit-latency bench of the release run (commit 2daf893) measured for each of its 2,746 hits that were not held.
+Hits that are not held are written 6 cycles after the edge that samples them at ``link_data`` (the limit is 7), as the hit-latency bench of the release 1.1 run (commit 93a122d) measured for each of its 2,746 hits that were not held.
 
 The stored word replaces the two kind bits with the link's index within its group (0 to 3) and keeps bits 29 to 0.
 
@@ -201,7 +201,7 @@ The CRC uses the polynomial 0x04C11DB7, starts at 0xFFFFFFFF, takes each 64-bit 
 Each lane sends its microslices in epoch order.
 Both lanes work at once: while lane 0 sends epoch e, lane 1 may already send e+1.
 The first header word of epoch e leaves at most 24 cycles after the edge that samples the last closing marker (the marker that brings the last joined link's progress past e+2), when lane e mod 2 is idle and holds credits.
-In the testbench runs of the release run (commit 2daf893) it left 21 cycles after that edge at worst.
+In the testbench runs of the release 1.1 run (commit 93a122d) it left 21 cycles after that edge at worst.
 
 Lanes
 -----

@@ -71,7 +71,7 @@ Latency
 -------
 
 A hit that is not held is written 6 cycles after the edge that samples it at ``link_data``, against the specification's limit of 7.
-The hit-latency bench of the release run (commit 2daf893) measured 6 cycles for each of the 2,746 hits that were not held.
+The hit-latency bench of the release 1.1 run (commit 93a122d) measured 6 cycles for each of the 2,746 hits that were not held.
 
 ==========  =====  =========  =======  ==============  ============  ==================  =====  =====
 Stage       input  transport  decoder  resynchronizer  FIFO (empty)  writer, SRAM write  spare  total
@@ -81,7 +81,7 @@ Cycles      1      1          1        1               1             1          
 
 The close latency runs from the edge that samples the last link's closing marker to the first header word at the lane output, with the lane idle and holding credits.
 The limit is 24 cycles.
-The stages below add up to 18 cycles, while the release run (commit 2daf893) measured a worst close latency of 21 cycles in every testbench run that checks it, so the real spare is 3 cycles and not the 6 of the budget.
+The stages below add up to 18 cycles, while the release runs of 1.0 (commit 2daf893) and 1.1 (commit 93a122d) measured a worst close latency of 21 cycles in every testbench run that checks it, so the real spare is 3 cycles and not the 6 of the budget.
 A register stage added on the close path (release 1.1, *Release 1.1 outline*) therefore spends this spare, and at most three can be added.
 
 =======================================  ======
@@ -118,7 +118,7 @@ A 64-cycle burst on all 16 links inside one epoch fills each link's bucket of th
 Each lane sends a 64-bit word, two hit words, per cycle, so the two lanes send 4 words per cycle.
 ``FIGURE out_words_per_cycle`` is the lanes' streaming rate at the ports.
 The testbench withholds credits until both lane FIFOs hold 256 words, then returns a credit every cycle and counts 32-bit words over the 256 cycles that start with the first word sent, which must give 4.00.
-In the release run (commit 2daf893) ``test=throughput`` gave 4.00 and 16.0.
+In the release 1.1 run (commit 93a122d) ``test=throughput`` gave 4.00 and 16.0, as in release 1.0.
 The window opens with the first word sent because the lane output is registered, and a window that opened with the first credit would hold at most 255 words a lane.
 
 The lanes take alternate epochs, so each lane has 256 cycles for a microslice.
@@ -752,19 +752,19 @@ In the third full pass (commit a2ae28c), a synthesis of the same sources without
 Scan adds no cell at synthesis, since each flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, but it adds 20 µm² a flop, 113,500 µm² a partition.
 
 Block totals.
-In the release run (commit 2daf893) the block holds 121,634 standard cells after synthesis and 153,474 in the final layouts, against the plan's 78,000.
-That is 1.56 times the estimate at synthesis and 1.97 times placed.
-Counts leave out the 20 SRAMs, the fill, tap and decap cells and the antenna cells that the layout adds (99 in a partition and 1,318 at the top, 1,714 in all).
+In the release 1.1 run (commit 93a122d) the block holds 88,441 standard cells after synthesis and 120,166 in the final layouts, against the plan's 78,000 and release 1.0's 121,634 and 153,474.
+That is 1.13 times the estimate at synthesis and 1.54 times placed.
+Counts leave out the 20 SRAMs, the fill, tap and decap cells and the antenna cells that the layout adds (101 in a partition and 1,265 at the top, 1,669 in all).
 
 =====================  ======  ===========  ============  ====================================================
 Level                  Plan    Synthesis    Final layout  Growth from synthesis to the final layout
 =====================  ======  ===========  ============  ====================================================
-one partition          16,000  27,097       33,299        3,006 buffers, 1,411 inverters, 1,567 tie cells,
-                                                          120 delay cells, 98 more gates from timing repair
-four partitions        64,000  108,388      133,196
-top                    14,000  13,246       20,278        3,798 buffers, 1,392 inverters, 1,429 tie cells,
-                                                          413 delay cells
-block                  78,000  121,634      153,474
+one partition          16,000  18,870       25,121        3,245 buffers, 1,303 inverters, 1,554 tie cells,
+                                                          145 delay cells, 4 more gates from timing repair
+four partitions        64,000  75,480       100,484
+top                    14,000  12,961       19,682        3,350 buffers, 1,349 inverters, 1,445 tie cells,
+                                                          577 delay cells
+block                  78,000  88,441       120,166
 =====================  ======  ===========  ============  ====================================================
 
 The buffers are the clock trees and the repair of fan-out and long wires, and at the top the longest wires run about 1 mm from the stack to the tracker.
@@ -793,7 +793,7 @@ Scan and BIST
 Every flop becomes ``sg13g2_sdfrbp_1`` by a script after the floorplan, and the chains are stitched by location after global placement.
 There are 40 chains, 8 in each partition instance (ports ``scan_in[7:0]`` and ``scan_out[7:0]``) and 8 in the top, with lengths within 10% of each other at each level.
 Top channel i runs through top chain i and then chain i of groups 0 to 3.
-In the release run (commit 2daf893), with 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
+In the release runs of 1.0 (commit 2daf893) and 1.1 (commit 93a122d), with 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``, which gets a buffer tree of its own.
 No chain ends on the first stage of the reset synchronizer.
 

@@ -28,6 +28,12 @@ group release 1.0     link_group  SIGNOFF PASS, release   +0.42      0       +0.
                                                                                                                           (group_global_route.rst, release_1_0.rst)
 top release 1.0       tsb_top     SIGNOFF PASS, release   +0.57      0       +0.03      0 edges     0    488,901          each kit cell once in the GDS; release 1.0
                                                                                                                           (release_1_0.rst)
+group 1.1 trials      link_group  global route, 31 runs   +0.17 to   0       --         1 to 1,116  0    554,000 to       compactor column, grid via stacks
+                                                          +0.67                         edges            624,000          (release_1_1_trial.rst)
+group release 1.1     link_group  SIGNOFF PASS, release   +0.45      0       +0.05      1 edge      0    582,148          gated banks, 152 rows; release 1.1
+                                                                                                                          (release_1_1.rst)
+top release 1.1       tsb_top     SIGNOFF PASS, release   +0.57      0       +0.07      0 edges     0    486,874          11.43 mm² die, shift clock delay;
+                                                                                                                          release 1.1 (release_1_1.rst)
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
@@ -37,6 +43,8 @@ The release rows are the clean run of commit 2daf893: ``make signoff``, ``make h
 on a fresh checkout with an empty build folder (``release_1_0.rst``).
 The partition's overflow rose from 6 tracks to 89 edges with the placement that followed the start rule's two gates; every such edge has free tracks and detailed routing is clean (``group_global_route.rst``).
 A placement density of 0.58 and the flow's parasitics scaled by corner took it to 6 single-track edges in the release run.
+The release 1.1 trials are the partition's placement and global-route trials at the new outline, on release 1.0's netlist and on the gated one, each with one change, judged at global route; their setup is the flow's own at global route and their cell area is at placement.
+The release 1.1 rows are the clean run of commit 93a122d (``release_1_1.rst``).
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.
 Every row from group pass 2 on is on the RTL after the compactor fix.
