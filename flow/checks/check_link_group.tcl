@@ -140,6 +140,8 @@ foreach name {VDD VSS} {
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia]} continue
+            # Two-cut via stacks leave small metal patches on the layers between Metal1 and TopMetal1
+            if {max([$shape getDX], [$shape getDY]) < 2 * $dbu} continue
             if {[[$shape getTechLayer] getName] ni $supply_layers} { miss "$name has a strap on [[$shape getTechLayer] getName]"; break }
         }
     }
