@@ -4,62 +4,60 @@ Analcime-TSB is the time-slice builder of a 16-link detector front-end concentra
 It takes 32-bit words from 16 links, sorts every self-triggered hit by its global epoch into a bucket of its link's SRAM, closes an epoch once all 16 links have passed it, and sends each closed epoch as one microslice with a CRC-32 trailer on one of two 64-bit output lanes.
 It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
 
-![Top level as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
+![Top level of release 1.1 as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-**Release 1.0** is commit 2daf893. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks, with the partition's own run as its level check), `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels with nothing open (run record `runs/release_1_0.rst`). The project's own checks and final-netlist simulations pass in the same run. What stays open is listed below.
+**Release 1.1** is commit 93a122d. It recovers area: the storage banks' clocks are gated in place of their enable multiplexers, and the partition is wider and shorter, so that the die is 20% smaller than release 1.0's (11.43 mm² against 14.29 mm²) with every figure that release 1.0 met still met. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks), with every own check and final-netlist simulation passing, `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_1.rst`). One target of the specification that the sign-off command does not judge is missed: the partition's global routing ends with one gcell edge over its derated capacity by one track (listed in `signoff/pending`). Release 1.1 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
+
+**Release 1.0** is commit 2daf893, signed off in a die of 4778.4 x 2990.0 µm (run record `runs/release_1_0.rst`). It is rebuilt from a checkout of that commit with `make signoff`.
 
 ## Targets and results
 
-Figures come from the release run of commit 2daf893. Later commits change only documents and records. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench (`make bench`), the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`).
+Figures come from the release 1.1 run of commit 93a122d, and release 1.0's from its own release run; later commits change only documents and records. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_1.rst`.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Setup met in every mode at the slow corner (1.08 V, 125 C), 120 MHz, 5% OCV, 3% uncertainty | partition +0.417 ns, top +0.574 ns; flat across the hierarchy +0.205 ns (+0.205 ns on boundary paths) | sign-off `slack`; own `flat-timing` |
-| Hold met in every mode at slow and fast corners | partition +0.061 ns, top +0.034 ns; flat +0.021 ns (+0.112 ns on boundary paths) | sign-off `slack`; own `flat-timing` |
-| A hit is in its bucket at most 7 cycles after entering | 6 cycles for each of 2,746 hits that were not held | `make latency-hit` |
-| First header word at most 24 cycles after the last closing marker, lane idle | 21 cycles | bench, `FIGURE close_latency_cycles` |
-| 16 hit words a cycle accepted at peak | 16.0 | bench `test=throughput` |
-| 4 words a cycle out sustained | 4.00 | bench `test=throughput` |
-| Shift group edges at least 3 ns apart, hold met on chains that cross groups | 3.712 ns (slow), 4.422 ns (fast); shift hold +0.061 ns (partition), +0.053 ns (top) | own `shift-edges`; sign-off `slack` |
-| 40 scan chains, lengths within 10% at each level | partition 8 x 711 flops (0%), top 8 x 590 to 591 (0.2%); every channel shifts through 3,434 or 3,435 flops | own `chain-lengths`; `make gatesim-scan` |
-| Static IR drop per rail at 1.25 times simulated power at most 2%, shared 0.8% a level at simulated power | see the table below; worst sum 0.71% (shift, VDD) | sign-off `ir`; own `shift-ir` |
-| Hold buffers under 10% of cell area | partition 0.40%, top 1.72% | own `hold-buffers` |
-| Memory BIST passes in final-netlist simulation | all 20 macros pass in 5,130 cycles; a stuck cell sets its own `bist_fail` bit | `make gatesim-bist` |
-| Partition utilization 53% | 52.6% (cells after tree and repair over core less SRAMs) | own `utilization` |
-| Partition outline at most 1,848,000 um² | 1,847,966 um² (2793.6 x 661.5 um, frozen) | sign-off `goals` |
-| Top outline at most 14,288,000 um² | 14,287,320 um² (4778.4 x 2990.0 um, frozen) | sign-off `goals` |
-| Partition cells (bar 48,000) | 27,097 synthesized, 33,398 placed | sign-off `size`, `placement` |
-| Top cells (bar 28,000) | 13,246 synthesized, 21,596 placed; 114,955 logic cells at all levels | sign-off `size`, `levels` |
-| Coverage 90% of lines and branches | top 100% and 99.5%, partition 100% and 99.6% | sign-off `coverage` |
-| Mutants 26 of 30 and 14 of 20 | top 27 and 19, partition 27 and 19 | sign-off `mutants` |
-| DRC and LVS clean | 0 markers and LVS pass at both levels (the kit's extra rules left out at the top, as a release over 10,000 cells does) | sign-off `drc`, `lvs` |
-| Top global routing with no edge over the derated capacity | 0 edges at every step; 0 detailed-route violations | the top's `tsb_top-grt` and route checks |
+| Target (specification) | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|
+| Top die area at most 11,430,000 µm² (release 1.0: 14,288,000), 1.6:1 | 11,427,011 µm² (4275.84 x 2672.46 µm) | 14,287,320 µm² | sign-off `goals`; top outline check |
+| Partition die area at most 1,848,000 µm² | 1,731,551 µm² (2974.56 x 582.12 µm, 152 rows) | 1,847,966 µm² | sign-off `goals` |
+| Partition utilization 53% (51 to 55%) | 52.9% | 52.6% | own `utilization` |
+| Setup met in every mode at the slow corner (1.08 V, 125 C), 120 MHz, 5% OCV, 3% uncertainty | partition +0.453 ns, top +0.571 ns; flat +0.514 ns | +0.417, +0.574; flat +0.205 ns | sign-off `slack`; own `flat-timing` |
+| Hold met in every mode at slow and fast corners | partition +0.053 ns, top +0.073 ns; flat +0.053 ns (+0.131 ns on port paths, +0.134 ns across the boundary) | +0.061, +0.034; flat +0.021 ns | sign-off `slack`; own `flat-timing` |
+| Clock gate enables met against each gate's own clock | +0.748 ns (partition), +2.600 ns (top) at slow; hold +0.331 and +0.344 ns at fast | no bank gates | own `clock-balance`; sign-off `slack` (gating) |
+| A hit is in its bucket at most 7 cycles after entering | 6 cycles for each of 2,746 hits that were not held | 6 | `make latency-hit` |
+| First header word at most 24 cycles after the last closing marker, lane idle | 21 cycles | 21 | bench, `FIGURE close_latency_cycles` |
+| 16 hit words a cycle accepted at peak, 4 words a cycle out sustained | 16.0 and 4.00 | 16.0 and 4.00 | bench `test=throughput` |
+| Shift group edges at least 3 ns apart | 3.636 ns (slow), 4.420 ns (fast) | 3.712, 4.422 ns | own `shift-edges` |
+| 40 scan chains, lengths within 10% at each level | partition 8 x 711 (0%), top 8 x 590 to 591 (0.2%) | same | own `chain-lengths`; `make gatesim-scan` |
+| Static IR drop per rail at 1.25 times simulated power at most 2%, 0.8% a level at simulated power | see the table below; worst sum 0.76% (shift, VDD) | 0.71% | sign-off `ir`; own `shift-ir` |
+| Hold buffers under 10% of cell area | partition 0.68%, top 2.15% | 0.40%, 1.72% | own `hold-buffers` |
+| Scan shift and memory BIST on the final netlists | every chain shifts; all 20 macros pass in 5,130 cycles; a stuck cell sets `bist_fail` bit 9 alone | same (stuck cell run on its own) | `make gatesim-scan`, `gatesim-bist`, `gatesim-bist-bad` |
+| Global routing with no gcell edge over the derated capacity | top 0 edges; partition 1 edge over by one track (open) | top 0, partition 6 | the levels' global-route logs |
+| DRC, LVS and antenna clean | 0 markers, LVS and antenna pass at both levels | same | sign-off `drc`, `lvs`, `antenna` |
+| Functional power at the full-load window | partition 25.09 mW (clock 6.42, sequential 14.96); block 124.2 mW | 39.38 mW (clock 10.40, sequential 24.88); 182.0 mW | sign-off `power` |
+| Cells: partition bar 48,000, top 28,000 | partition 18,870 synthesized, 25,222 placed; top 12,961 and 20,947 | 27,097 and 33,398; 13,246 and 21,596 | sign-off `size`, `placement` |
+| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.4 to 99.6%; top 26 and 18, partition 26 and 19 | 100% and 99.5 to 99.6%; 27 and 19 at both | sign-off `coverage`, `mutants` |
 
-Static IR drop at simulated power, typical corner, six taps a rail at the top (three north, three south). The functional figures are over the window in which all 16 links send at full rate while both lanes drain (3,546 to 23,931 ns of the workload run); the shift figures are for the full-toggle shift simulation of the final netlists.
+Static IR drop at simulated power, typical corner, six taps a rail at the top. The functional figures are over the window in which all 16 links send at full rate while both lanes drain (3,546 to 23,931 ns of the workload run), and the shift figures are for the full-toggle shift simulation of the final netlists.
 
 | Workload, rail | Partition (power a copy) | Top (power of the block) | Sum x 1.25, against 2% |
 |---|---|---|---|
-| functional peak, VDD | 0.032% (39.4 mW) | 0.364% (182.0 mW) | 0.50% |
-| functional peak, VSS | 0.028% | 0.315% | 0.43% |
-| shift, VDD | 0.040% (62.2 mW) | 0.531% (297.5 mW) | 0.71% |
-| shift, VSS | 0.035% | 0.495% | 0.66% |
+| functional peak, VDD | 0.107% (25.1 mW) | 0.269% (124.2 mW) | 0.47% |
+| functional peak, VSS | 0.087% | 0.230% | 0.40% |
+| shift, VDD | 0.120% (58.0 mW) | 0.488% (280.8 mW) | 0.76% |
+| shift, VSS | 0.100% | 0.481% | 0.73% |
 
-The hand-off IR reports give each copy of the partition the activity it sees in the top (`runs/ir_reports.rst`); there the top's functional drop is 0.386% on VDD at 196.0 mW, a sum of 0.52% times 1.25.
+The partition's drop rose from 0.03% to 0.11% because its grid gave routing tracks back (two-cut via stacks, Metal5 straps at twice the pitch); the top's fell with the lower power.
 
 ## What is closed and what is open
 
-RTL freeze was declared at commit efcb8b3. The one RTL change since is the start rule (commit 94ca347): a group drops every hit as late until it has taken the tracker's start message. Directed case T1 of the protocol models failed on the frozen RTL at all three epochs and passes after the change (`runs/start_race.rst`). The outline of each level is frozen and is now a limit of the specification.
-
-Closed: both levels from RTL to GDS with SIGNOFF PASS from one clean `make signoff`, and with the release bars; the twelve testbench runs, including the protocol models' directed cases T1, T2, T7, T9 and T10, with coverage and mutants in CI; the review cases R1 to R11, S1 to S4 and C1 to C7 (`doc/design_review.rst`); the functional IR drop judged at its peak window; the top's global routing with no overflow (`runs/top_global_route.rst`); hold across the hierarchy, explained and fixed at its causes (`runs/hierarchy_hold.rst`); the partition's pile-up at the seam of SRAMs 1 and 2 and the flow's parasitics, now scaled by corner as sign-off scales them (`runs/group_global_route.rst`); a merged top GDS with each kit cell drawn once; the planned size corrected by unit in the specification; the hand-off views and IR reports (`make handoff`).
+Closed in release 1.1: the outline derived on whole rows and sites (specification, *Release 1.1 outline* and *Release 1.1 as built*) and reviewed (A1 to A4, B1 to B3 in `doc/design_review.rst`); clock gates on every storage bank of about 8 bits or more that holds its value, with their enable timing, the tree's balance of gated and ungated sinks, and shift, capture and BIST with the gates in; the partition's compactor column and grid, found by placement and global-route trials (`runs/release_1_1_trial.rst`); the top's shift clock delay that keeps the shift edges 3 ns apart; the stuck-cell BIST case in `make signoff`; both levels with SIGNOFF PASS from one clean run.
 
 Open, and why:
 
-- The partition leaves global routing with 6 gcell edges over the derated capacity, each by one track and each with free tracks; three lie west of the seam of SRAMs 1 and 2. Detailed routing is clean and the partition signs off. A soft placement blockage over the seam moved the overflow elsewhere and did not land (`runs/group_global_route.rst`).
-- Flat hold on the ports is positive but thin: +0.021 ns on a downlink input (`dl_data[8]`) at the fast corner, where the top on the partition's abstract reads +0.034 ns. Flat, the port budgets count from a reference register whose clock arrives earlier than the input's capturing register; the difference is stated in `doc/integration.rst`.
+- The partition's global routing ends with one gcell edge over the derated capacity by one track (under SRAM 1's south-east corner), against a target of none. Fences, a compactor column, two grid changes, halos, placement densities, cell padding, routability settings and a wider core were tried in eleven layouts; the best left this one edge, in a different place each time. It keeps free tracks, and detailed routing is clean. It stands in `signoff/pending`.
+- Three new mutants survive, since the testbench is locked for this release: link 0's overflow flag in a header slot of epoch 2 or 6 modulo 8, a holding FIFO's gate enable that shows only once link 11's FIFO is full with its head in entry 3, and a power-saving term of the packer's clock enable (`runs/mutant_survivors.rst`).
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
-- Eight mutants survive across the two draws; each is equivalent or cannot be seen at the block's ports within the specification (`runs/mutant_survivors.rst`), which rests on reasoning and simulation, not on a proof.
-- The message model's mutant runs end with one miss: with the writer's late check in place, clearing the late check at the holding FIFO alone no longer gives a counterexample (`doc/model_check.rst`).
-- The block is about 155,000 placed cells against the plan's 78,000 (sizes by unit and their causes in the specification).
+- The message model's mutant runs end with one miss (`doc/model_check.rst`), as in release 1.0.
+- The block is about 120,000 placed cells against the plan's 78,000 (sizes by unit and their causes in the specification).
 
 ## Documents
 
@@ -82,9 +80,10 @@ The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF
 | `make bench` | the twelve testbench runs in Verilator |
 | `make views-link_group` | the partition from RTL to GDS and its timing views |
 | `make tsb_top-layout` | the top from RTL to GDS on the partition's views, with timing and a picture |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition and then the top, the own checks, the final-netlist simulations, shift IR, the four-state reset check and hit latency; summary in `build/signoff-run/summary.txt` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition and then the top, the own checks, the final-netlist simulations with the stuck-cell BIST case, shift IR, the four-state reset check and hit latency; summary in `build/signoff-run/summary.txt` |
 | `make handoff` | the hand-off views and IR reports of both levels in `build/handoff` |
-| `make own-checks` | flat timing, hold-buffer area, utilization, chain lengths and shift-edge spacing on the final layouts |
+| `make own-checks` | flat timing, hold-buffer area, utilization, chain lengths, shift-edge spacing and the clock tree's balance of gated and ungated sinks on the final layouts |
+| `make trial-link_group` | the paths across the partition's band, where its units sit and the density under the SRAM row, on the placed partition |
 | `make model` | the protocol models, outside CI |
 
 `build/` holds every result and is never committed; a stage is redone when the content of its inputs changes.
