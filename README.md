@@ -12,7 +12,7 @@ It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copie
 
 ## Targets and results
 
-Figures come from the release 1.1 run of commit 93a122d, and release 1.0's from its own release run; later commits change only documents and records. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_1.rst`.
+Figures come from the release 1.1 run of commit 93a122d, and release 1.0's from its own release run. Later commits change only documents, records and the floorplan check that CI runs (commit 8f48a1e, which no longer counts the metal patches of two-cut via stacks as straps). The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_1.rst`.
 
 | Target (specification) | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|
