@@ -9,8 +9,8 @@ These notes give what the chip needs to place, supply, time and test the block.
 Outline and levels
 ------------------
 
-The die is 4778.4 x 2990.0 µm (2989.98 µm exactly), with the core 30.24 µm inside it on every side.
-The four partitions, 2793.6 x 661.5 µm each, are stacked on the west side, 60 µm from the west edge, with 40 µm channels and ``u_group0`` at the north.
+The die is 4275.84 x 2672.46 µm, with the core 30.24 µm inside it on every side.
+The four partitions, 2974.56 x 582.12 µm each, are stacked on the west side, 60 µm from the west edge, with 40 µm channels and ``u_group0`` at the north.
 The top's logic fills the east strip, with the two SRAMs of lane 0 at its north end and those of lane 1 at its south end.
 Both outlines are frozen, and the die area is a limit of the specification.
 
@@ -26,7 +26,7 @@ Level           Copies  Contents                                      Signal lay
                         configuration slave, BIST controller
 ==============  ======  ============================================  ============================  ==========================
 
-In the release run (commit 2daf893) the block holds 155,188 standard cells besides fill, tap and decap cells, 33,398 in each partition and 21,596 at the top, antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
+In the release 1.1 run (commit 93a122d) the block holds 121,835 standard cells besides fill, tap and decap cells, 25,222 in each partition and 20,947 at the top, antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
 Its abstract covers the whole outline with obstructions from Metal1 to TopMetal2, so the chip routes nothing across it.
 
 Views
@@ -81,13 +81,13 @@ Their order along the edge follows the partition's own pin order, which interlea
 =========  ===========  ====================================  ====================
 Group      Links        Pins                                  Band on the west edge
 =========  ===========  ====================================  ====================
-u_group0   0 to 3       ``link_data[127:0]``,                 2221 to 2633 µm
+u_group0   0 to 3       ``link_data[127:0]``,                 1983 to 2323 µm
                         ``link_valid[3:0]``
-u_group1   4 to 7       ``link_data[255:128]``,               1520 to 1932 µm
+u_group1   4 to 7       ``link_data[255:128]``,               1361 to 1701 µm
                         ``link_valid[7:4]``
-u_group2   8 to 11      ``link_data[383:256]``,               818 to 1231 µm
+u_group2   8 to 11      ``link_data[383:256]``,               739 to 1079 µm
                         ``link_valid[11:8]``
-u_group3   12 to 15     ``link_data[511:384]``,               117 to 529 µm
+u_group3   12 to 15     ``link_data[511:384]``,               117 to 457 µm
                         ``link_valid[15:12]``
 =========  ===========  ====================================  ====================
 
@@ -99,12 +99,12 @@ Column         Band on the east edge  Pins, south to north
 =============  =====================  ====================================================================
 lane 1         315 to 425 µm          ``lane1_data[0]`` to ``lane1_data[63]``, ``lane1_valid``,
                                       ``lane1_ready``, ``lane1_credit``
-middle         1441 to 1549 µm        ``dl_data[0]`` to ``dl_data[15]``, ``dl_valid``, ``clk``, ``rst_n``,
+middle         1283 to 1390 µm        ``dl_data[0]`` to ``dl_data[15]``, ``dl_valid``, ``clk``, ``rst_n``,
                                       ``scan_clk_top``, ``scan_clk_g0`` to ``scan_clk_g3``, ``test_mode``,
                                       ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
                                       ``scan_out[7]``, ``bist_mode``, ``bist_start``, ``bist_done``,
                                       ``bist_fail[0]`` to ``bist_fail[19]``
-lane 0         2565 to 2675 µm        ``lane0_data[0]`` to ``lane0_data[63]``, ``lane0_valid``,
+lane 0         2247 to 2358 µm        ``lane0_data[0]`` to ``lane0_data[63]``, ``lane0_valid``,
                                       ``lane0_ready``, ``lane0_credit``
 =============  =====================  ====================================================================
 
@@ -130,18 +130,18 @@ In every mode each input is driven by ``sg13g2_buf_4`` and each output drives 10
 Every output is driven by a register, and every link input goes straight into a register with no logic in front of it.
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
-The hand-off constraints of each mode name one register near the mean as the reference (``g_buffer[2].u_segment_buffer.g_entry[5].word[41]$_DFF_P_``).
+The hand-off constraints of each mode name one register near the mean as the reference (``g_buffer[0].u_segment_buffer.g_entry[5].word[19]$_DFF_P_``).
 A chip timer that checks these budgets on the Liberty model must add the arrival at that register, early to late, as source latency of its clock.
 ``view_check.rpt`` lists it for each mode and corner.
 
 ============================  ===================  ===================
 Clock                         Slow corner (ns)     Fast corner (ns)
 ============================  ===================  ===================
-``clk``                       2.661 to 2.941       1.136 to 1.256
-``scan_clk_top``              2.216 to 2.449       0.947 to 1.047
+``clk``                       2.937 to 3.246       1.226 to 1.355
+``scan_clk_top``              2.396 to 2.648       1.007 to 1.113
 ============================  ===================  ===================
 
-For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.66 to 2.94 ns after it reaches the ``clk`` pin.
+For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.94 to 3.25 ns after it reaches the ``clk`` pin.
 An output budget of 3.75 ns means the block drives the pin by 4.58 ns after that edge.
 
 Budgets are given as the least and the most delay outside the block, as input or output delays.
@@ -223,8 +223,8 @@ The chip's grid must feed each rail at six taps on TopMetal2, three on the north
 =====  ========================================  ============  ============
 Rail   x (µm)                                    y south (µm)  y north (µm)
 =====  ========================================  ============  ============
-VDD    798.560, 2389.200, 3979.840               8.240         2981.740
-VSS    807.227, 2389.200, 3971.173               21.240        2968.740
+VDD    714.800, 2137.920, 3561.040               8.240         2664.220
+VSS    723.467, 2137.920, 3552.373               21.240        2651.220
 =====  ========================================  ============  ============
 
 ===============  ==============================================================================
@@ -244,23 +244,23 @@ The specification allows a static drop of 2% per rail at 1.25 times the simulate
 The drops of the two levels add, so the top gets 0.8%, counted from the taps to the partitions' supply pins, and the partition gets the remaining 0.8%, counted from its supply pins.
 The drop in the chip's grid up to the taps is not part of it.
 
-The run record *IR reports at hand-off* gives these figures from the release run (commit 2daf893) at the typical corner (1.20 V) on the hand-off views, for the functional peak (all 16 links full while both lanes drain) and for scan shift with every flop toggling.
-The partition rows give ``u_group0``, the copy that the reports show in full, and the four copies lie within 0.01 mV of each other.
+The hand-off reports of the release 1.1 run (commit 93a122d) give these figures at the typical corner (1.20 V) on the hand-off views, for the functional peak (all 16 links full while both lanes drain) and for scan shift with every flop toggling, by the method of the run record *IR reports at hand-off*.
+The partition rows give the copy with the largest drop, which the reports show in full (``u_group1`` in the functional peak and ``u_group0`` in shift), and the four copies lie within 0.02 mV of each other.
 The top's power includes the four copies.
 
 ============  ========  ==========================  ================  ================
 Level         Workload  Power                       VDD drop          VSS drop
 ============  ========  ==========================  ================  ================
-tsb_top       func      195.95 mW                   0.386% (4.64 mV)  0.335% (4.03 mV)
-tsb_top       shift     296.30 mW                   0.530% (6.36 mV)  0.493% (5.92 mV)
-link_group    func      39.6 to 44.2 mW a copy      0.032% (0.39 mV)  0.028% (0.34 mV)
-link_group    shift     61.95 mW a copy             0.040% (0.49 mV)  0.035% (0.42 mV)
+tsb_top       func      126.59 mW                   0.269% (3.23 mV)  0.233% (2.80 mV)
+tsb_top       shift     279.80 mW                   0.486% (5.83 mV)  0.479% (5.75 mV)
+link_group    func      25.1 to 26.2 mW a copy      0.108% (1.30 mV)  0.088% (1.05 mV)
+link_group    shift     57.82 mW a copy             0.120% (1.44 mV)  0.100% (1.20 mV)
 ============  ========  ==========================  ================  ================
 
-The worst rail of the block is VDD in shift, with 0.57% for both levels together against 1.6%.
-The sign-off's own drop analysis of the functional workload gives 182.0 mW and 0.364% at the top and 39.4 mW and 0.032% in the partition.
-It charges each copy of the partition with the partition's own power, 39.4 mW, where the hand-off reports give each copy the activity that it sees in the top, up to 44.2 mW.
-Note that full-toggle shift draws about 1.5 times the functional peak, so the tester's supply must be sized for shift.
+The worst rail of the block is VDD in shift, with 0.61% for both levels together against 1.6%.
+The sign-off's own drop analysis of the functional workload gives 124.2 mW and 0.269% at the top and 25.1 mW and 0.107% in the partition.
+It charges each copy of the partition with the partition's own power, 25.1 mW, where the hand-off reports give each copy the activity that it sees in the top, up to 26.2 mW.
+Note that full-toggle shift draws about 2.2 times the functional peak, so the tester's supply must be sized for shift.
 
 Test
 ----
@@ -284,7 +284,7 @@ The muxes are plain multiplexers, so the tester changes ``test_mode`` and ``scan
 Scan chains
 ~~~~~~~~~~~
 
-Every flop is a scan flop, and clock gates are held open by ``scan_en`` during shift.
+Every flop is a scan flop, and the clock gates (130 in each partition, most of them on its storage banks, and 87 at the top) are held open by ``scan_en`` during shift.
 The 40 chains are seen by the tester as 8 channels.
 Channel i runs from ``scan_in[i]`` through top segment i, then through chain i of ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3``, to ``scan_out[i]``.
 No chain inverts the data.
@@ -303,7 +303,7 @@ Channel  Top segment  Chain in each group   Length
 7        591          711                   3435
 =======  ===========  ====================  ======
 
-The lengths are those of the release run, 4,723 flops at the top and 5,688 in each partition.
+The lengths are those of the release 1.1 run, 4,723 flops at the top and 5,688 in each partition.
 The order of the flops within each segment follows the scan inputs in the hand-off netlists, and no separate scan description is delivered.
 A load of the longest channel takes 3435 shifts, 85.9 µs at 40 MHz, and the shorter channels take one padding bit first.
 
@@ -316,18 +316,19 @@ Event, in ns from the rise of scan_clk_g3   Rule
 ==========================================  ================================================
 20 to 25                                    strobe ``scan_out``, which is stable from 20 ns
                                             until after the next rise of ``scan_clk_g3``
-22.5 to 25                                  apply the next ``scan_in`` bit
+22.7 to 25                                  apply the next ``scan_in`` bit
 during the whole cycle                      ``clk`` low, ``test_mode`` and ``scan_en`` high,
                                             ``rst_n`` high, ``bist_mode`` low
 ==========================================  ================================================
 
-The ``scan_in`` budget counts from the arrival of ``scan_clk_top`` at the reference register, 0.9 to 2.4 ns after its pin, and allows 0 to 5 ns after that, which leaves 22.5 to 25 ns at the pin at every corner.
+The ``scan_in`` budget counts from the arrival of ``scan_clk_top`` at the reference register, which in the release 1.1 run is 1.01 ns after its pin at the earliest (fast corner) and 2.65 ns at the latest (slow corner), and allows 0 to 5 ns after that, which leaves 22.7 to 25 ns at the pin at every corner.
 A bit applied to ``scan_in[i]`` is read at ``scan_out[i]`` as many strobes later as the channel is long.
 The gate-level runs use 24 ns for both.
 In shift the other inputs may change as well, each group's link pins within 5 ns after the fall of that group's shift clock and the remaining inputs within 5 ns after the rise of ``scan_clk_top``.
 
-In the release run the shift clocks reach the registers 1.5 to 2.8 ns after their pins at the slow corner and 0.6 to 1.2 ns at the fast corner.
-The edges of neighbouring groups are then at least 3.71 ns apart at the slow corner and 4.42 ns at the fast corner, against 3 ns required.
+In the release 1.1 run (commit 93a122d) the shift clocks reach the registers and SRAMs 1.6 to 3.0 ns after their pins at the slow corner and 0.7 to 1.3 ns at the fast corner.
+The top's own shift clock passes one delay cell ahead of its clock mux, since the gated banks deepened the groups' trees.
+The edges of neighbouring groups are then at least 3.64 ns apart at the slow corner and 4.42 ns at the fast corner, against 3 ns required.
 
 Capture.
 
@@ -362,40 +363,42 @@ Each controller runs w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0 over 
 19                     lane 1 FIFO, bits 63:32   ``u_lane1_fifo.u_sram_high.u_macro``
 =====================  ========================  =========================================
 
-In each partition the four SRAMs lie in a row along the north edge, link index 0 at the west end and 3 at the east end.
+In each partition the four SRAMs lie along the north edge, link index 0 at the west end and 3 at the east end.
+SRAMs 0 and 1 start at the west edge and SRAMs 2 and 3 end at the east edge, with a full-height column of about 181 µm between SRAMs 1 and 2, where the compactor sits.
 
 What was run
 ------------
 
-The figures in these notes come from the release run (commit 2daf893), the last ``make signoff`` and ``make handoff`` on the final layouts, unless another run is named.
+The figures in these notes come from the release 1.1 run (commit 93a122d), the last ``make signoff`` and ``make handoff`` on the final layouts, unless another run is named.
 
 ==================================  ==========================================================  ==================================
-Run                                 What it covers                                              Result in the release run
+Run                                 What it covers                                              Result in the release 1.1 run
 ==================================  ==========================================================  ==================================
 sign-off of ``link_group`` and      setup and hold in all four modes at the slow and fast       SIGNOFF PASS at both levels, worst
-``tsb_top``                         corners with extracted parasitics and 5% OCV, port          setup +0.417 ns (partition) and
-                                    budgets, clock tree, slew, capacitance and fanout,          +0.574 ns (top), worst hold
-                                    equivalence, the testbench on RTL and netlists with         +0.061 ns and +0.034 ns
+``tsb_top``                         corners with extracted parasitics and 5% OCV, port          setup +0.453 ns (partition) and
+                                    budgets, clock tree, slew, capacitance and fanout,          +0.571 ns (top), worst hold
+                                    equivalence, the testbench on RTL and netlists with         +0.053 ns and +0.073 ns
                                     coverage and mutants, static drop in the functional
                                     workload, DRC and LVS
-flat timing                         both levels timed as one netlist in every mode and corner   setup +0.205 ns and hold
-                                                                                                +0.021 ns, or +0.205 ns and
-                                                                                                +0.112 ns on paths across the
+flat timing                         both levels timed as one netlist in every mode and corner   setup +0.514 ns and hold
+                                                                                                +0.053 ns, or +0.514 ns and
+                                                                                                +0.134 ns on paths across the
                                                                                                 boundary (next section)
-shift edges                         edge spacing between groups at the registers                3.71 ns slow, 4.42 ns fast
+shift edges                         edge spacing between groups at the registers                3.64 ns slow, 4.42 ns fast
 chain lengths                       spread of chain lengths at each level                       0% and 0.2%
 scan shift simulation               every channel of the final netlists, and every chain of     8 channels of 3434 and 3435 flops
                                     the partition alone, with its own pattern on each           and 8 chains of 711 flops pass
 BIST simulation                     March C- on all 20 macros in the final netlists, and a      5130 cycles with ``bist_fail``
                                     stuck cell in link 9's SRAM                                 zero, and bit 9 alone with the
                                                                                                 stuck cell
-shift drop                          static drop of the full-toggle shift activity               0.531% at the top, 0.040% in a
+shift drop                          static drop of the full-toggle shift activity               0.488% at the top, 0.120% in a
                                                                                                 partition
-hand-off view check                 the Liberty model against flat timing of the layout, in     within 0.202 ns at every data port
+hand-off view check                 the Liberty model against flat timing of the layout, in     within 0.216 ns at every data port
                                     every mode at the slow and fast corners
 ==================================  ==========================================================  ==================================
 
-``make signoff`` does not run the stuck-cell case, so it was run on its own (``make gatesim-bist-bad``) on the final netlists of commit 2daf893, which are the release run's: ``bist_done`` came 5130 cycles after ``bist_start`` with ``bist_fail`` at 0x00200, bit 9 alone.
+The stuck-cell case runs in ``make signoff`` (step ``gatesim-bist-stuck``, ``make gatesim-bist-bad``), which passes when the test fails as it must.
+In the release 1.1 run ``bist_done`` came 5130 cycles after ``bist_start`` with ``bist_fail`` at 0x00200, bit 9 alone.
 
 The gate-level simulations run the final netlists with the kit's cell models and no delays.
 They show that the chains and the BIST paths are connected and in order, and give the shift activity for the drop analysis, but they say nothing about timing.
@@ -414,55 +417,59 @@ Timing view against the layout
 
 We timed the top's Liberty model, in a wrapper with the board-side budgets, once in each mode at the slow and fast corners, and compared every data port's worst slack with the same port in timing of the routed top (the partitions by their views, the top's corner parasitics).
 The model's clock source latency is the arrival at the reference register given above.
-The table is the summary of ``view_check.rpt`` from the release run (commit 2daf893), and capture and bist read as func.
+The table is the summary of ``view_check.rpt`` from the release 1.1 run (commit 93a122d), and capture and bist read as func.
 A negative gap means that the model is pessimistic at that port.
 
 =====  ======  ===========  ============  ===========  ==========  ===========  ===========
 Mode   Corner  Setup model  Setup layout  Largest gap  Hold model  Hold layout  Largest gap
 =====  ======  ===========  ============  ===========  ==========  ===========  ===========
-func   slow    0.312        0.320         -0.202       0.235       0.217        -0.198
-shift  slow    6.705        6.727         -0.156       0.282       0.264        -0.152
-func   fast    2.325        2.338         -0.087       0.048       0.035        -0.086
-shift  fast    6.935        6.947         -0.068       0.068       0.055        -0.066
+func   slow    1.396        1.444         -0.216       0.357       0.475        -0.211
+shift  slow    6.585        6.646         -0.157       0.414       0.527        -0.155
+func   fast    2.963        2.968         -0.091       0.121       0.153        -0.089
+shift  fast    6.851        6.885         -0.072       0.143       0.176        -0.067
 =====  ======  ===========  ============  ===========  ==========  ===========  ===========
 
-The outputs carry most of the gap: the model reads them up to 0.20 ns pessimistic at the slow corner.
+The outputs carry most of the gap: the model reads them up to 0.22 ns pessimistic at the slow corner.
 We take this to be the common clock path, which the layout's timing credits between the reference register and the output register, and which the model, whose clock arrives from a virtual clock, cannot.
-The inputs agree within 0.1 ns for setup and 0.02 ns for hold in every mode and corner, so a chip timer on the model sees at most 0.02 ns more input hold than the layout has.
-Every largest gap in the table is pessimistic, and all but one fall on ``bist_fail[12]`` or ``bist_fail[13]``.
-The exception is setup in shift at the fast corner, -0.068 ns on ``link_data[438]``, whose setup in shift is above 7 ns either way.
+At the inputs the model is at most 1 ps optimistic for setup and up to 0.11 ns pessimistic.
+For hold it reads some inputs optimistic, the link inputs most, by up to 0.06 ns at the fast corner and 0.10 ns at the slow corner (``link_data[345]`` and ``link_data[341]``).
+Wherever it is more than 5 ps optimistic, the layout still has at least 0.19 ns of hold at the fast corner and 0.54 ns at the slow corner, and at the input with the least hold in each mode and corner the model and the layout agree within 4 ps.
+These port figures are read from the view check's results for each port, which ``view_check.rpt`` sums up by port group.
+Every largest gap in the table is pessimistic, and all but one fall on ``lane0_valid``.
+The exception is setup in shift at the fast corner, -0.072 ns on ``link_data[89]``, whose setup in shift is above 7 ns either way.
 
 Abstract and flat timing
 ------------------------
 
 The block is signed off with its four partitions as hard macros, each timed by its own view, and it is also timed flat, with the partitions' routed netlists in place.
 Both readings take each corner's parasitics as sign-off extracts them.
-The table gives the worst hold slack of each kind of path at the fast corner in ``func``, in ns, from the release run: the abstract from the top's sign-off and the flat figure from the project's flat timing check.
-The two agree within 13 ps on every path that ends at a register, and differ by about 0.1 ns at the outputs.
+The table gives the worst hold slack of each kind of path at the fast corner in ``func``, in ns, from the release 1.1 run (commit 93a122d): the abstract from the top's sign-off and the flat figure from the project's flat timing check.
+The two agree within 27 ps on every path that ends at a register, and differ by about 0.1 ns at the outputs.
 
 ===================================  ========  ======  ==========  ============================================================
 Path                                 Abstract  Flat    Difference  Cause
 ===================================  ========  ======  ==========  ============================================================
-link input to partition register     +0.124    +0.112  -0.012      mostly the budget, which flat counts from a partition
-                                                                   register whose clock arrives 9 ps before the reference
-                                                                   register of the top's sign-off
-top register to partition register   +0.384    +0.380  -0.004      not the same path: a configuration address into
-                                                                   ``u_group1`` on the abstract, and flat the segment credit
-                                                                   into ``u_group2``, which the abstract reads at +0.392
-partition register to top register   +0.307    +0.304  -0.003      the same path, segment data of ``u_group2`` into its
+link input to partition register     +0.161    +0.134  -0.027      the same path, ``link_data[189]`` into ``u_group1``, with
+                                                                   the budget counted flat from a partition register and on
+                                                                   the abstract from a top register (below), not broken
+                                                                   down further
+top register to partition register   +0.324    +0.327  +0.003      the same path, a configuration address into ``u_group1``,
+                                                                   not broken down further
+partition register to top register   +0.292    +0.290  -0.002      the same path, segment data of ``u_group3`` into its
                                                                    segment buffer, not broken down further
-partition register to ``scan_out``   +0.737    +0.633  -0.104      sign-off counts an output's hold budget from the early
+partition register to ``scan_out``   +0.482    +0.374  -0.108      sign-off counts an output's hold budget from the early
                                                                    clock arrival at the reference register, the flat check
                                                                    from the late one, which 5% OCV puts 0.1 ns later
-downlink input to top register       +0.034    +0.021  -0.013      the budget, as for the link inputs (9 ps), and flat the
-                                                                   capturing register's clock arrives 5 ps later
-top register to output               +0.238    +0.145  -0.093      as for ``scan_out``
+credit input to top register         +0.156    +0.131  -0.025      the same path, ``lane1_credit`` into its lane FIFO, with
+                                                                   the budget counted as for the link inputs, not broken
+                                                                   down further
+top register to output               +0.246    +0.156  -0.090      as for ``scan_out``
 ===================================  ========  ======  ==========  ============================================================
 
 Port budgets count from the mean clock arrival of the registers.
-On the abstract the mean covers the top's 4,727 registers, and at the fast corner the top's sign-off counts from ``u_watermark_tracker.first_epoch[10]$_DFF_P_``.
-Flat it also covers the 22,768 registers inside the partitions, so the register it counts from is then inside a partition (``u_group1/u_compactor.kept_drops[2][2]$_DFFE_PP_`` at the fast corner).
+On the abstract the mean covers the top's 4,727 registers, and at the fast corner the top's sign-off counts from ``g_buffer[3].u_segment_buffer.g_entry[6].word[49]$_DFF_P_``.
+Flat it also covers the 22,768 registers inside the partitions, so the register it counts from is then inside a partition (``u_group1/g_link[3].u_link.u_hold.g_entry[1].payload[4]$_DFF_P_`` at the fast corner).
 The top's clock tree allows for each partition's insertion delay as its view gives it.
-At the fast corner the mean clock arrival of a partition's registers then lies between 47 ps ahead of the top's (``u_group0``) and 18 ps behind it (``u_group2``), and at the slow corner the partitions' registers arrive 69 to 186 ps before the top's.
-A chip that times this block flat, or that counts the output budgets from the late clock arrival at the reference register, should therefore expect up to 0.1 ns less hold on the outputs than the block's sign-off reports, and the least output hold flat is +0.145 ns, on ``bist_fail[12]``.
+At the fast corner the mean clock arrival of a partition's registers then lies 14 ps (``u_group1``) to 65 ps (``u_group0``) ahead of the top's, and at the slow corner the partitions' registers arrive 43 to 216 ps before the top's.
+A chip that times this block flat, or that counts the output budgets from the late clock arrival at the reference register, should therefore expect up to 0.1 ns less hold on the outputs than the block's sign-off reports, and the least output hold flat is +0.156 ns, on ``lane1_data[30]``.
 The views carry the partition's clock latency only if they are written from that corner's parasitics: written from one nominal extraction, they hid 55 ps of it at the fast corner, and the abstract then read the link inputs 55 ps better than they were (run record *Hold across the hierarchy*).

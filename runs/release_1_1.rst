@@ -117,6 +117,10 @@ the top fell from 182.0 to 124.2 mW.
 The partition's drop tripled with the grid that gave global routing its tracks back, and stays under a sixth of
 its 0.8%. The worst sum of the two levels is still in shift, on VDD.
 
+The delay cell on the top's shift clock moves the reference register's ``scan_clk_top`` arrival to 2.65 ns after
+the pin at the slow corner (2.45 ns in release 1.0), so the tester now applies each ``scan_in`` bit from 22.7 ns
+rather than 22.5 ns after the edge (*Analcime-TSB integration notes*, Test).
+
 Not run or left out
 -------------------
 
