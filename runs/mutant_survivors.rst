@@ -89,3 +89,52 @@ group     ``remaining - first`` stuck at 0                       is 1 only for 6
 The other survivors of both draws (``config_slave.v:25``, ``functional_reset.v:12``, ``clock_mux.v:9``, ``segment_compactor.v:76``, ``hit_decoder.v:18``, ``link_input_stage.v:15``) are the ones of release 1.0 above, with the same outcome.
 The three new ones need a testbench run that the locked bench does not have: an overflow of link 0 in an epoch of 2 or 6 modulo 8, and a full holding FIFO of link 11 whose head is in entry 3.
 They stay open for the release after 1.1.
+
+Release 1.2, new tests
+----------------------
+
+The testbench is open again for additions, so the three new survivors of release 1.1 got their tests.
+The bench already has the twelve runs that the sign-off allows, so we added two directed cases at the end of ``test=errors``, after its own final check and behind a reset.
+The stimulus and checks before that point are unchanged, and both cases count for the partition too, because its draw runs the same bench with ``u_group0`` as the partition under test.
+Each case prints its own result line (``... : pass``), in the way the protocol cases do.
+
+The overflow case runs 64 epochs after a lock at 6200.
+In each block of eight epochs one link of each of two groups sends 66 hits of every epoch and the other links send up to three, so every link of every group overflows its bucket once in each of the eight header slots while the lanes stay within the envelope.
+The reference model already expects the link's overflow flag in the segment header and in the microslice header.
+
+The holding case is run twice, first with the odd links and then with the even links written three epochs ahead.
+An ahead link has a hit of epoch x in its bucket and sends hits of x+8 while the others are at x+2, so those hits must wait until x closes and drains.
+Rounds two epochs apart alternate five such hits, which fill the FIFO of depth 4 and get the fifth refused, with a single hit, which moves the pointers on by one.
+The four full rounds therefore find the head in entries 0, 1, 2 and 3 in turn.
+
+========  =====================================================  ==========================================================
+Level     Mutant                                                 Outcome
+========  =====================================================  ==========================================================
+top,      ``segment_compactor.v:210`` a header slot's link-0     killed by ``test=errors``, case "bucket overflow of every
+link      overflow flag stuck at 0 (slot 6 at the top, slot 2    link in every slot": epoch 6206 (top) and 6202
+group     in the partition)                                      (partition) carry segment headers without the flag that
+                                                                 link 0's 65th hit must set
+top       ``holding_fifo.v:130`` a gate enable's                 killed by ``test=errors``, case "full holding FIFO with
+          ``in_valid && !full`` stuck at 1 (``u_group2``         its head in each entry": in the last full round the head
+          link 3, entry 3)                                       entry of link 11 reloads every cycle, and the model finds
+                                                                 a refused hit missing from group 2's dropped-hit count
+                                                                 and drop flag of epoch 6620
+========  =====================================================  ==========================================================
+
+Before the sign-off runs we built the bench on copies of the RTL outside the repository, with the enable term stuck for each of the four entries in every link, and with the link-0 flag stuck in slot 2 or 6 of every group.
+Each copy failed ``test=errors`` in the case and round meant for it (entry 0 also in the existing link 1 refusal of that run), and the unmodified RTL passed every run with seed 1 and ``test=errors`` also with seeds 2 to 7.
+
+==========  ==========================  ==========================
+Level       Release 1.1 (all, control)  Release 1.2 (all, control)
+==========  ==========================  ==========================
+tsb_top     26 of 30, 18 of 20          27 of 30, 19 of 20
+link_group  26 of 30, 19 of 20          27 of 30, 19 of 20
+==========  ==========================  ==========================
+
+The release 1.1 figures are those of the section above, and the bench, the reference model and the RTL have not changed since.
+The release 1.2 figures come from the sign-off runs of both levels with ``--only design,bench,coverage,mutants`` on the working tree at commit 76cd139 plus the new tests.
+Coverage stayed at 100% of lines at both levels, and at 99.4% (top) and 99.6% (partition) of branches, as before.
+All twelve runs passed at both levels.
+
+The survivors left are the six of release 1.0 listed above and ``segment_packer.v:333`` and ``segment_packer.v:301`` in the partition, whose outcome is unchanged.
+No new test was tried for them.
