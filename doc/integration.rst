@@ -366,6 +366,45 @@ Each controller runs w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0 over 
 In each partition the four SRAMs lie along the north edge, link index 0 at the west end and 3 at the east end.
 SRAMs 0 and 1 start at the west edge and SRAMs 2 and 3 end at the east edge, with a full-height column of about 181 µm between SRAMs 1 and 2, where the compactor sits.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry spare cells, so that a logic change after the chip's base layers are frozen can be made in metal and vias alone.
+They stand in islands of 17 cells: two scan flops, two NAND2s, two NOR2s, an AOI21, an OAI21, an XOR2, a MUX2, two inverters, a buffer, a delay cell, an antenna diode and a tie cell for each constant (*Analcime-TSB time-slice builder*, section Spare cells).
+The gates' inputs are on their island's tie cells, their outputs are open, and the diode is connected to nothing.
+The flops are in the scan chains, on the functional reset and on the ungated functional clock, with D tied low.
+Every spare is named ``spare_<island>_<role>``.
+
+``make handoff`` writes the spare inventory of each level beside its other views, as ``build/handoff/link_group/link_group_spares.tsv`` and ``build/handoff/tsb_top/tsb_top_spares.tsv``, one line for each spare cell.
+
+============  ==========================================================================
+Column        Contents
+============  ==========================================================================
+instance      the instance, for example ``spare_g07_nand1``
+cell          its cell, for example ``sg13g2_nand2_1``
+island        its island, for example ``g07``
+x, y          its lower-left corner in µm, in the level's own coordinates
+state         ``free`` or ``used``
+============  ==========================================================================
+
+A gate is free while its inputs are on its island's tie nets and its output drives nothing.
+A flop is free while its D pin is on its island's tie net, and a diode while it is connected to nothing.
+A tie cell is free while its net reaches only spares of its own island.
+The partition's file holds one copy.
+The four partitions are one layout, so a change inside the partition is made in all four.
+They are placed in R0, so in the top a partition's spare lies at its x and y from the lower-left corner of each of ``u_group0`` to ``u_group3``.
+
+A change follows these steps:
+
+1. The RTL is changed and synthesized again.
+2. A script maps the difference from the released netlist onto free spares near the logic that they join.
+3. The router rewires Metal1 to Metal5 and Via1 to Via4 only. Every cell and its place (the base layers), the fill, the pins and the outline stay, and so do TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the power grid.
+4. Equivalence proves the final netlist equal to the new synthesis.
+5. Sign-off's ``frozen`` check compares the final layout with the level's released routed database, keeping base layers, pins, pin order and outline. The spares that the change uses are listed there as exceptions, with the reason.
+
+For the chip, such a change needs new masks for Metal1 to Metal5 and Via1 to Via4 alone.
+The block's outline, pins and abstract stay as delivered, and the other views are delivered again from the changed layouts.
+
 What was run
 ------------
 

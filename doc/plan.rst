@@ -476,6 +476,185 @@ Its east strip is wider than at the 3153 µm partition of the table there, becau
 No register stage was added, so the close latency stays at 21 cycles and the hit latency at 6.
 The partition's global routing ends with one gcell edge over the derated capacity by one track, which stays open (run record *Release 1.1, placement trial at the new outline*), and the top's ends with none.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds spare cells to both levels, so that a logic fix found after the chip's base layers are frozen can be made in metal and vias alone.
+The spares change nothing at the ports.
+Every spare gate input is tied to a constant, every spare output is left open, and the spare flops only lengthen the scan chains.
+
+Island.
+The spares stand in islands, and every island holds the same 17 cells.
+An island is two abutting rows, 36.96 µm wide and 7.56 µm tall.
+The two flops (36.48 µm) fill the lower row, and the other 15 cells (36.96 µm) the upper one.
+Widths and areas below are the footprints in the kit's LEF, and every cell is one 3.78 µm row tall.
+
+========================  =====  ==========  ==========  ============  ================
+Cell                      Count  Width (µm)  Area (µm²)  Island (µm²)  Roles
+========================  =====  ==========  ==========  ============  ================
+``sg13g2_sdfrbp_1``       2      18.24       68.9472     137.8944      ``flop0``, ``flop1``
+``sg13g2_nand2_1``        2      1.92        7.2576      14.5152       ``nand0``, ``nand1``
+``sg13g2_nor2_1``         2      1.92        7.2576      14.5152       ``nor0``, ``nor1``
+``sg13g2_a21oi_1``        1      2.40        9.0720      9.0720        ``aoi``
+``sg13g2_o21ai_1``        1      2.40        9.0720      9.0720        ``oai``
+``sg13g2_xor2_1``         1      3.84        14.5152     14.5152       ``xor``
+``sg13g2_mux2_1``         1      4.80        18.1440     18.1440       ``mux``
+``sg13g2_inv_2``          2      1.92        7.2576      14.5152       ``inv0``, ``inv1``
+``sg13g2_buf_2``          1      2.40        9.0720      9.0720        ``buf``
+``sg13g2_dlygate4sd3_1``  1      4.32        16.3296     16.3296       ``delay``
+``sg13g2_antennanp``      1      1.44        5.4432      5.4432        ``diode``
+``sg13g2_tielo``          1      1.92        7.2576      7.2576        ``tielo``
+``sg13g2_tiehi``          1      1.92        7.2576      7.2576        ``tiehi``
+island                    17                             277.6032
+========================  =====  ==========  ==========  ============  ================
+
+The recipe follows the usual kinds of late change.
+NAND2, NOR2, AOI21, OAI21, MUX2 and the inverters cover next-state fixes, such as a term missing from an enable or a select.
+The flops with the XOR2 make a new status bit or a stage of a small counter, and they are the scan flop with reset that every register of the design uses.
+The buffer and the delay cell repair drive and hold on a net that a change lengthens or speeds up.
+The diode protects the gates at the end of a long new wire, because a diode added later would change the base layers.
+The two tie cells put both constants at hand in every island.
+
+Names.
+Every spare is an instance ``spare_<island>_<role>``, with the roles of the table above, and its island's tie nets are ``spare_<island>_lo`` and ``spare_<island>_hi``.
+For example, ``spare_k2_flop0`` is the first flop of the island beside link 2's clock gate, and its D pin is on ``spare_k2_lo``.
+Islands are named by kind.
+
+==============  ===============  ======================  ===========================================================
+Level           Kind             Islands                 Place
+==============  ===============  ======================  ===========================================================
+``link_group``  grid             ``g00``, ``g01``, ...   two rows across the logic band, numbered west to east, the
+                                                         southern row first
+``link_group``  compactor        ``c0``, ``c1``          the compactor column between SRAMs 1 and 2
+``link_group``  link clock gate  ``k0`` to ``k3``        ``kN`` beside ``g_link[N].u_link.u_clock_gate``
+``tsb_top``     strip            ``s00``, ``s01``, ...   the region east of the stack, outside the lane bands
+``tsb_top``     lane band        ``f0`` to ``f5``        ``f0`` to ``f2`` in the lane 0 band, ``f3`` to ``f5`` in
+                                                         the lane 1 band
+==============  ===============  ======================  ===========================================================
+
+Connections.
+Within an island the tie cells drive every input of the spare gates and the flops' D pins.
+
+========================================  ============================================================
+Net                                       Pins
+========================================  ============================================================
+``spare_<island>_lo``, 13 loads           output of ``tielo``, D of both flops, A and B of both NOR2s,
+                                          A1, A2 and B1 of the AOI21, A and B of the XOR2, A of
+                                          ``inv0`` and A of ``buf``
+``spare_<island>_hi``, 12 loads           output of ``tiehi``, A and B of both NAND2s, A1, A2 and B1
+                                          of the OAI21, A0, A1 and S of the MUX2, A of ``inv1`` and A
+                                          of ``delay``
+none                                      outputs of every spare gate, and the diode's pin
+``scan_en``                               SCE of both flops
+the scan chain                            SCD and Q of both flops, stitched by location with the
+                                          level's other flops
+the level's functional reset              RESET_B of both flops
+the level's ungated functional clock      CLK of both flops
+========================================  ============================================================
+
+The reset of the spare flops is the net, behind its buffers, that resets the most flops of the level, which BIST also holds.
+A flop that a change uses then already clears on reset and stays cleared through BIST, and the reset network is buffered with the spares in place, so its recovery and removal timing does not move when they are used.
+The clock is the net, behind its buffers, that clocks the most flops, which is the net of the ``clk`` port in the partition and the output of the top's clock mux at the top.
+The tree builder balances the spare flops as sinks, since a metal-only change cannot add a clock buffer, and a flop hung later on a leaf net would move that leaf's arrival.
+
+The tie nets are constant and carry no timing, so the fanout limit of 8 does not bind them.
+In the timer, with the kit's slow Liberty file, a tie net with 24 loads is not reported against the limit, while a buffer's net with 24 loads is.
+Spare gates, tie cells and diodes are marked dont_touch, so that buffer removal and repair leave them alone.
+The spare flops are left free, because a flop marked dont_touch stops the clock tree builder.
+The clean-up after the scan stitch, which removes tie cells and buffers that drive nothing, keeps every ``spare_`` cell.
+
+Order in the flow.
+The islands are inserted and fixed after the first global placement, before the scan stitch, the final global placement and the clock tree, so that the stitch, the placer and the tree builder all see them.
+At 40 islands a partition has 80 spare flops, and its 5,768 flops make eight chains of 721.
+At the top 22 to 26 islands add 44 to 52 flops, and the segments hold 595 to 597 flops.
+Both stay well within the 10% spread allowed at each level.
+
+Placement.
+The grid is laid over the region where the level's own logic lies after the first global placement.
+No island stands on a macro or its halo, or in one of the top's 40 µm channels.
+In the partition, every island keeps at least 40 µm away from each SRAM edge that faces a neighbouring SRAM or the compactor column, because the partition's global routing is most crossed at those seams.
+Its one overflowed gcell edge moved in every trial, so global routing is read again once the islands are in.
+With the islands in, global routing of the partition ended 13 gcell edges over its derated capacity at a placement density of 0.58, and one edge at 0.56, which release 1.2 takes (*Release 1.2* in the run records). The islands take about 1% of the band's area, so this is a trial result and not a derived figure.
+
+* Partition: two rows of islands a quarter of the logic band's height in from its south and north edges, at a pitch of 175 µm, two islands in the compactor column a quarter of its height in from its ends, and one beside each of the four link clock gates.
+  The grid's phase is chosen so that every SRAM edge facing a seam lies as near midway between two columns as it can, and the seam rule then moves no island.
+  A row gets one more island at the logic's edge if its last column stands more than 100 µm from it.
+  That makes 40 islands (17 in each row).
+  The column is over 200 µm wide and 230 µm high, so one island cannot reach its corners.
+* Top: three islands 230 µm apart in each lane band, counted from the band's east end, since the lane FIFOs' cells lie 220 to 380 µm outside the strip and the lane's output logic also fills the channel east of its SRAMs.
+  The islands over the rest of the region east of the stack are then chosen one at a time, each where it reaches the most cells that no island reaches yet within 245 µm, and an island whose every cell another also reaches is dropped.
+  A regular staggered grid over that region took 44 islands (2.4% of the cell area), because the logic by the east ports, beside groups 0 and 3 and along the lane SRAMs lies apart from the strip's main body.
+  Cells that global placement leaves over a macro or in a channel are not counted, since legalization moves them.
+
+The spare area must stay between 1% and 2% of the level's standard-cell area.
+No standard cell of the level's own logic may lie further, in Manhattan distance, than the limit in the table from the nearest island whose 17 cells are all free.
+Port buffers and antenna diodes at the pins do not count in this.
+The figures below are planned, against the cell areas of release 1.1, and the release run gives the islands and the worst distance of each level.
+
+==============  ================  ====================  ===================================  ===============
+Level           Islands           Spare area (µm²)      Share of release 1.1 cell area       Distance limit
+==============  ================  ====================  ===================================  ===============
+``link_group``  40                11,104                1.9% of 582,148 µm²                  200 µm
+``tsb_top``     22 to 26          6,100 to 7,200        1.3% to 1.5% of 486,874 µm²          250 µm
+==============  ================  ====================  ===================================  ===============
+
+With the grid alone, a cell of the partition's band lies at most half a pitch (about 90 µm) across and a quarter of the band's height (86 µm) up or down from an island, about 180 µm in all against the limit of 200 µm.
+An island that a seam pushes aside leaves less margin there, which the release run's distance figure will show.
+
+Outline.
+The spares count as cells, so the partition stays at 53% utilization with them and its core widens by whole sites.
+At 40 islands:
+
+.. code-block:: text
+
+   added width = 40 x 277.60 µm² / 0.53 / 574.56 µm = 36.46 µm, rounded up to 76 sites of 0.48 µm = 36.48 µm
+
+==================================  ==========================  ==========================
+Item                                Release 1.1, as built       Release 1.2, planned
+==================================  ==========================  ==========================
+partition core (µm)                 2964.96 x 574.56            3001.44 x 574.56
+partition die (µm)                  2974.56 x 582.12            3011.04 x 582.12
+partition die area (µm²)            1,731,551                   1,752,787
+compactor column                    181.08 µm                   217.56 µm
+utilization                         52.9%                       52.9% at release 1.1's
+                                                                cells and the spares
+top die (µm)                        4275.84 x 2672.46           4275.84 x 2672.46
+east strip beside the stack         1,211.04 µm                 1,174.56 µm
+==================================  ==========================  ==========================
+
+The die keeps the 4.8 µm and 3.78 µm margins, and its area stays under the partition's limit of 1,848,000 µm².
+The SRAM placement puts all core width beyond the SRAM row into the compactor column, so the added width goes there.
+The partition's height does not change, and neither does the stack, so the top's die stays as it was and its east strip narrows by the same 36.48 µm.
+The stack and the lane strip still need only 3,846.29 µm of the top's 4,215.36 µm of core width.
+
+Timing reserve at the link clock gates.
+The first change planned for metal is a link-silence timeout, in a later release.
+A locked link that has sent no marker for 512 to 640 cycles will lose lock, so that a dead link can no longer hold every close.
+Its counter runs on the ungated ``clk``, about 20 flops and 60 gates over a partition's four links, or the flops of about ten islands.
+The whole link pipeline, lock state included, runs on the link's gated clock, whose enable is low while a locked link is silent.
+The change must therefore also open the gate, which adds one OR term, one gate, on the enable of each ``g_link[*].u_link.u_clock_gate``.
+To keep room for it, the setup slack at the GATE pin of each of the four link clock gates, against that gate's own clock at the slow corner, must be at least 0.5 ns, and the release run records it for each gate.
+In release 1.1 every gate enable of the partition met setup by +0.748 ns or more (run record *Release 1.1*).
+
+Metal-only changes.
+A change after release will follow these steps, on the released design, whose RTL and scripts stay as they are so that make rebuilds its database:
+
+1. The release is rebuilt from its commit with the recorded tool versions, and the rebuilt GDS is compared with the delivered one, layer by layer, before any edit.
+2. The RTL is changed, with a testbench case for the change, as a patch in ``eco/`` that make applies to a copy of the sources.
+3. Equivalence of the released netlist against the changed RTL lists the registers and ports whose logic changed. Only their cones, and any new register, are synthesized, with the island's cell kinds alone allowed. A plain new synthesis would not serve, because synthesis names every cell but registers, clock gates and macros afresh and the layout adds or rebuilds most cells.
+4. A script binds each new cell to the nearest free spare of its kind, and each new register to a spare flop, and records the map. It stops when a kind runs out within the distance limit. Cells that the change leaves unused stay in place, and an input whose driver is cut goes to its island's tie net.
+5. Only metal and via layers are rewired. The base layers, which hold every cell in its place, stay as they are.
+6. Equivalence proves the final netlist equal to the changed RTL, with the register map.
+7. The change has its own sign-off configuration with the same limits and its own targets, and sign-off's ``frozen`` check compares the final layout with the rebuilt routed database. It keeps base layers, pins, pin order and outline, and the spares that the change uses are listed as exceptions with the reason.
+
+Every spare flop is on the functional reset, which BIST holds, so a fix in the BIST controllers or their result reporting cannot use a spare flop that must run during BIST.
+
+The spare inventory of each level (instance, cell, island, x, y, free or used) is a hand-off view, written by ``make handoff``, so that chip integration can plan a change (*Analcime-TSB integration notes*, section Spare cells and metal-only changes).
+
+Our own checks know the spares.
+The chain-length and scan checks count the stitched spare flops, and the hold-buffer figure leaves out the spare delay cells.
+The size tables below give the spares a row of their own from release 1.2 on, and they are not part of the figures that compare with the plan's estimates.
+
 Size by unit
 ~~~~~~~~~~~~
 
@@ -794,6 +973,7 @@ Every flop becomes ``sg13g2_sdfrbp_1`` by a script after the floorplan, and the 
 There are 40 chains, 8 in each partition instance (ports ``scan_in[7:0]`` and ``scan_out[7:0]``) and 8 in the top, with lengths within 10% of each other at each level.
 Top channel i runs through top chain i and then chain i of groups 0 to 3.
 In the release runs of 1.0 (commit 2daf893) and 1.1 (commit 93a122d), with 5,688 flops a partition, each group chain holds 711 flops, and each top segment 590 or 591 of the top's 4,723.
+From release 1.2 the chains also hold the spare flops (*Spare cells*).
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``, which gets a buffer tree of its own.
 No chain ends on the first stage of the reset synchronizer.
 
