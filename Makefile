@@ -47,8 +47,8 @@ $(GROUP_STAMPS)/$(1).sha256: $(3) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(GROUP_RTL) tools/synth_link_group.tcl tools/flow.mk $(GROUP_SDC)))
-$(eval $(call content_stamp,floorplan,$(GROUP_SYNTH)/link_group.v $(GROUP_CONFIG) flow/common/layer_rc.tcl $(addprefix $(GROUP_FLOW)/,outline.tcl make_tracks.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl),$(GROUP_SYNTH)/link_group.v))
-$(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl scan_stitch.tcl place_repair.tcl placed.tcl),$(GROUP)/floorplan.done))
+$(eval $(call content_stamp,floorplan,$(GROUP_SYNTH)/link_group.v $(GROUP_CONFIG) flow/common/layer_rc.tcl flow/common/spares.tcl $(addprefix $(GROUP_FLOW)/,outline.tcl make_tracks.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl),$(GROUP_SYNTH)/link_group.v))
+$(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl first_placement.tcl spares.tcl scan_stitch.tcl place_repair.tcl placed.tcl) flow/common/spares.tcl,$(GROUP)/floorplan.done))
 $(eval $(call content_stamp,cts,$(GROUP_STAMPS)/place.sha256 $(GROUP_FLOW)/cts_repair.tcl,$(GROUP)/place.done))
 $(eval $(call content_stamp,route,$(GROUP_STAMPS)/cts.sha256 $(GROUP_FLOW)/fastroute.tcl,$(GROUP)/cts.done))
 $(eval $(call content_stamp,final,$(GROUP_STAMPS)/route.sha256,$(GROUP)/route.done))

@@ -28,7 +28,10 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
 # synthesized one with scan counted, 583,400 over 520,571 um2 in the first layout of the gated netlist (release
 # 1.0 grew by 1.093). outline.tcl repeats the derivation as a check on each netlist and reports the utilization
 # it foresees at this core.
-export GROUP_CORE_SIZE = 2964.96 574.56
+# Release 1.2 widens the core by 76 sites (36.48 um) for the spare islands, which count as cells: 40 islands of
+# 277.6 um2 at 53% of 574.56 um of height take 36.5 um.
+export GROUP_CORE_SIZE = 3001.44 574.56
+export GROUP_SPARE_ISLANDS = 40
 export GROUP_UTILIZATION = 0.53
 export GROUP_LAYOUT_GROWTH = 1.121
 export GROUP_DIE_MARGIN = 4.8 3.78
@@ -54,7 +57,15 @@ export SCAN_SWAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbp_
                    sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(GROUP_FLOW)scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GROUP_FLOW)scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GROUP_FLOW)first_placement.tcl
+
+# Spare islands, placed and fixed after the first global placement, ahead of the scan stitch: one beside each
+# link clock gate, two rows across the logic band at about SPARE_PITCH, two in the compactor column
+export SPARE_PITCH = 175
+export SPARE_SEAM_CLEARANCE = 40
+export SPARE_DISTANCE = 200
+# The band's islands are a quarter of its height (85 um) from its edges, which leaves 100 um across
+export SPARE_EDGE_GAP = 100
 
 # Pins: link words on the west edge, everything else on the east, both in the logic band
 export PRE_IO_PLACEMENT_TCL = $(GROUP_FLOW)pin_placement.tcl
@@ -63,8 +74,10 @@ export IO_PLACER_V = Metal2
 
 # Placement
 # 0.58: at 0.62 the placer packed one link's bucket writer and holding FIFO to 0.63 at the seam of SRAMs 1 and 2,
-# the band's most crossed line, and global routing overflowed there (record: runs/group_global_route.rst)
-export PLACE_DENSITY = 0.58
+# the band's most crossed line, and global routing overflowed there (record: runs/group_global_route.rst).
+# 0.56 in release 1.2: the fixed spare islands take about 2% of the band, which the placer's other cells then
+# packed around them, and at 0.58 global routing ended 13 gcell edges over west of the column (against 1 at 0.56).
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

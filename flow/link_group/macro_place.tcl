@@ -27,6 +27,19 @@ foreach entry $srams {
 }
 set row_width [expr {$row_width + 3 * $spacing + 2 * round($halo_x * $dbu)}]
 set column [expr {max(0, [$core dx] - $row_width - 4 * $site_width)}]
+
+# A column narrower than that leaves the rest of the width as a full-height strip at the core's east or west
+# edge (SRAM_COLUMN_WIDTH, SRAM_STRIP_SIDE)
+if {[info exists ::env(SRAM_COLUMN_WIDTH)] && $::env(SRAM_COLUMN_WIDTH) ne ""} {
+    set wanted [expr {int(round($::env(SRAM_COLUMN_WIDTH) * $dbu / $site_width)) * $site_width}]
+    if {$wanted > $column} {
+        utl::error FLW 905 "the core leaves a column of [expr {double($column) / $dbu}] um, less than SRAM_COLUMN_WIDTH"
+    }
+    if {$::env(SRAM_STRIP_SIDE) eq "west"} {
+        set x [expr {$x + $column - $wanted}]
+    }
+    set column $wanted
+}
 set placed 0
 
 foreach entry $srams {

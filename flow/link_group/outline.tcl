@@ -31,6 +31,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [um2 $master]}]
     }
 }
+
+# Spare islands count as cells: two flops, fifteen small cells and the ties each
+source [file join [file dirname [info script]] .. common spares.tcl]
+set island_area 0.0
+foreach {role master} [concat $::spares::flop_row $::spares::gate_row] {
+    set island_area [expr {$island_area + [um2 [$db findMaster $master]]}]
+}
+set spare_area [expr {$::env(GROUP_SPARE_ISLANDS) * $island_area}]
+set logic_area $cell_area
+
 if {[llength $macros] != 4} {
     utl::error FLW 901 "expected four SRAMs in link_group, found [llength $macros]"
 }
@@ -45,8 +55,10 @@ set macro_area [expr {4 * [um2 $macro_master]}]
 set row_width [expr {4 * $macro_width + 3 * $::env(SRAM_SPACING) + 2 * $halo_x}]
 set core_width [expr {ceil($row_width / $site_width + 4) * $site_width}]
 
-# Height from utilization: final cell area, after the clock tree and repair, over core area less the macros
-set core_needed [expr {$macro_area + $cell_area * $::env(GROUP_LAYOUT_GROWTH) / $::env(GROUP_UTILIZATION)}]
+# Height from utilization: final cell area, after the clock tree and repair, over core area less the macros.
+# The spares take no repair, so they do not grow.
+set placed_area [expr {$logic_area * $::env(GROUP_LAYOUT_GROWTH) + $spare_area}]
+set core_needed [expr {$macro_area + $placed_area / $::env(GROUP_UTILIZATION)}]
 set rows_needed [expr {int(ceil($core_needed / $core_width / $row_height))}]
 
 # The frozen core must still hold the SRAM row; its utilization is judged after placement
@@ -60,7 +72,7 @@ if {abs($rows * $row_height - $frozen_height) > 1e-6} {
 }
 set core_width $frozen_width
 set core_height $frozen_height
-set utilization [expr {$cell_area * $::env(GROUP_LAYOUT_GROWTH) / ($core_width * $core_height - $macro_area)}]
+set utilization [expr {$placed_area / ($core_width * $core_height - $macro_area)}]
 
 lassign $::env(GROUP_DIE_MARGIN) margin_x margin_y
 set core_ux [expr {$margin_x + $core_width}]
@@ -70,7 +82,9 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_ux + $margin_x}] [expr 
 
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report "flops (counted as scan flops)         $flop_count"
-puts $report "standard-cell area um2                [format %.0f $cell_area]"
+puts $report "standard-cell area um2                [format %.0f $logic_area]"
+puts $report "spare islands                         $::env(GROUP_SPARE_ISLANDS) of [format %.1f $island_area] um2, [format %.0f $spare_area] um2"
+puts $report "core width the spares take at [format %.2f $::env(GROUP_UTILIZATION)]    [format %.2f [expr {$spare_area / $::env(GROUP_UTILIZATION) / $core_height}]] um"
 puts $report "macro area um2                        [format %.0f $macro_area]"
 puts $report "core um                               [format "%.2f x %.2f" $core_width $core_height] ($rows rows, frozen)"
 puts $report "rows the netlist asks for at [format %.2f $::env(GROUP_UTILIZATION)]       $rows_needed"

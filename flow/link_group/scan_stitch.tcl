@@ -107,7 +107,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
-# Tie cells and buffers that drive nothing now
+# Tie cells and buffers that drive nothing now, spares aside
 set removed 1
 while {$removed} {
     set removed 0
@@ -119,7 +119,7 @@ while {$removed} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} { set used 1 }
         }
-        if {!$used && [regexp {^sg13g2_(tie|buf)} [[$inst getMaster] getName]]} {
+        if {!$used && [regexp {^sg13g2_(tie|buf)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             set nets [lmap iterm [$inst getITerms] { set net [$iterm getNet]; if {$net eq "NULL"} continue; set net }]
             odb::dbInst_destroy $inst
             foreach net $nets {

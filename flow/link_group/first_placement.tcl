@@ -1,0 +1,4 @@
+# After the first global placement: spare islands, then the scan chains through them
+
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
