@@ -50,6 +50,7 @@ proc pin_net {instance pin} {
 # to u_group0/scan_in[i], and the channel goes on through the groups' chain i to scan_out[i].
 set lengths {}
 set chained 0
+set spares_chained 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set start [port_net "scan_in\[$chain\]"]
     set end [expr {$top eq "link_group" ? [list port "scan_out\[$chain\]"] : [list pin u_group0 "scan_in\[$chain\]"]}]
@@ -62,6 +63,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {!$reached} { miss "chain $chain does not reach [lrange $end 1 end]" }
     lappend lengths [llength $flops]
     incr chained [llength $flops]
+    incr spares_chained [llength [lmap flop $flops { if {![string match spare_* [$flop getName]]} continue; set flop }]]
 }
 
 if {$top eq "tsb_top"} {
@@ -81,16 +83,22 @@ if {$top eq "tsb_top"} {
     }
 }
 
+# Spare flops are scan flops like the rest and must be stitched
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { incr scan_flops }
+    if {![is_scan_flop $inst]} continue
+    incr scan_flops
+    if {[string match spare_* [$inst getName]]} { incr spare_flops }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "chains $top: $lengths ($scan_flops scan flops)"
+puts "spares $top: $spares_chained of the $chained chained flops are spare flops, $spare_flops spare flops in the netlist"
 puts [format "spread %s %d to %d flops, %.1f%% over the shortest (limit %.0f%%)" $top $shortest $longest \
           [expr {$shortest ? 100.0 * ($longest - $shortest) / $shortest : 100.0}] [expr {100 * $spread}]]
 if {$chained != $scan_flops} { miss "$chained flops in the chains, $scan_flops scan flops in the netlist" }
+if {$spares_chained != $spare_flops} { miss "$spares_chained spare flops in the chains, $spare_flops in the netlist" }
 set problem [chain_spread_miss $lengths $spread]
 if {$problem ne ""} { miss $problem }
 

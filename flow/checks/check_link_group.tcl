@@ -150,17 +150,23 @@ foreach name {VDD VSS} {
 # Scan chains: from each scan_in through SCD and Q to scan_out, every scan flop in one chain
 set lengths {}
 set chained 0
+set spares_chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [trace_chain [[$block findBTerm "scan_in\[$chain\]"] getNet] [list port "scan_out\[$chain\]"]] reached flops
     if {!$reached} { miss "scan chain $chain does not reach scan_out\[$chain\]" }
     lappend lengths [llength $flops]
     incr chained [llength $flops]
+    incr spares_chained [llength [lmap flop $flops { if {![string match spare_* [$flop getName]]} continue; set flop }]]
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { incr scan_flops }
+    if {![is_scan_flop $inst]} continue
+    incr scan_flops
+    if {[string match spare_* [$inst getName]]} { incr spare_flops }
 }
-puts "scan chains: $lengths ($scan_flops scan flops)"
+puts "scan chains: $lengths ($scan_flops scan flops, $spare_flops of them spare flops, $spares_chained spares chained)"
+if {$spares_chained != $spare_flops} { miss "$spares_chained spare flops in the chains, $spare_flops in the design" }
 if {$chained != $scan_flops} { miss "$chained flops in the chains, $scan_flops scan flops in the design" }
 set spread [chain_spread_miss $lengths $chain_spread]
 if {$spread ne ""} { miss $spread }
@@ -169,6 +175,7 @@ if {$spread ne ""} { miss $spread }
 set enable_net [[$block findBTerm scan_en] getNet]
 set pending [list $enable_net]
 set reached 0
+set spares_reached 0
 set widest 0
 while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -179,12 +186,13 @@ while {[llength $pending]} {
         set master [[[$iterm getInst] getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCE" && [is_scan_flop [$iterm getInst]]} {
             incr reached
+            if {[string match spare_* [[$iterm getInst] getName]]} { incr spares_reached }
         } elseif {[regexp {^sg13g2_(buf|inv)} $master]} {
             lappend pending [driven_net [$iterm getInst]]
         }
     }
 }
-puts "scan_en: $reached scan flops, widest fanout $widest"
+puts "scan_en: $reached scan flops ($spares_reached spare flops), widest fanout $widest"
 if {$reached != $scan_flops} { miss "scan_en reaches $reached of $scan_flops scan flops" }
 if {$widest > $max_fanout} { miss "scan_en tree has a fanout of $widest, over $max_fanout" }
 

@@ -141,6 +141,16 @@ foreach pin $strays {
     puts "clock reaches a pin that is neither a sink nor on the tree: $pin"
 }
 
+# Spare flops are sinks of the ungated clock, so that a change can use one without a new clock buffer
+set spare_pins [lmap pin [dict keys $register_clock_pins] { if {![string match spare_* $pin]} continue; set pin }]
+set spare_sinks [lmap pin $spare_pins { if {![dict exists $sinks $pin]} continue; set pin }]
+set spare_gated [lmap pin $spare_sinks { if {![llength [lindex [dict get $sinks $pin] 1]]} continue; set pin }]
+puts [format "spares %s %s: %d spare flop clock pins, %d on the tree, %d ungated" $level $corner [llength $spare_pins] \
+          [llength $spare_sinks] [expr {[llength $spare_sinks] - [llength $spare_gated]}]]
+foreach pin $spare_gated {
+    fail "spare flop clock pin $pin is behind [join [lindex [dict get $sinks $pin] 1] ", "]"
+}
+
 # Classes by the number of gates above the sink
 set classes {}
 set cones {}

@@ -24,14 +24,20 @@ set block [ord::get_db_block]
 
 # Hold repair names every buffer it inserts holdN. Synthesis may not use delay cells at either level, so
 # a delay cell under any other name is a buffer that repair resized for hold later; it is counted too.
+# The spare islands' delay cells are not hold repair and are left out.
 set named {0 0.0}
 set resized {0 0.0}
+set spare {0 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
     set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         set named [list [expr {[lindex $named 0] + 1}] [expr {[lindex $named 1] + $area}]]
+    } elseif {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_dlygate* [$master getName]]} {
+            set spare [list [expr {[lindex $spare 0] + 1}] [expr {[lindex $spare 1] + $area}]]
+        }
     } elseif {[string match sg13g2_dlygate* [$master getName]]} {
         set resized [list [expr {[lindex $resized 0] + 1}] [expr {[lindex $resized 1] + $area}]]
     }
@@ -50,6 +56,7 @@ set hold_area [expr {[lindex $named 1] + [lindex $resized 1]}]
 set share [expr {$hold_area / $cells}]
 puts [format "hold repair buffers %d, %.0f um2" {*}$named]
 puts [format "delay cells under other names %d, %.0f um2" {*}$resized]
+puts [format "delay cells of spare islands %d, %.0f um2 (left out)" {*}$spare]
 puts [format "standard cells %.0f um2 (fill and decap left out)" $cells]
 puts [format "hold buffers %.2f%% of cell area (limit %.0f%%)" [expr {100 * $share}] [expr {100 * $limit}]]
 if {$share >= $limit} {

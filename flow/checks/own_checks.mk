@@ -8,7 +8,7 @@ OWN_GROUP_FINAL ?= $(GROUP)/final
 OWN_GROUP_VIEWS ?= $(GROUP)/views
 OWN_TOP_FINAL ?= $(TSB_TOP_BUILD)/final
 OWN_CHECKS_MODES ?= func shift capture bist
-OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges clock-balance
+OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges clock-balance spares
 
 ifndef checks_flat_timing
 include tools/checks.mk
@@ -29,7 +29,7 @@ own_checks_fast_libs = $(own_checks_platform)/lib/sg13g2_stdcell_fast_1p32V_m40C
 own_checks_openroad = openroad -no_init -exit
 own_checks_figure = $(OWN_CHECKS_BUILD)/results/$(1).figure
 
-.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS))
+.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS)) own-check-spares-bad
 
 # Every check runs, whatever the ones before it gave; the summary has a line for each
 own-checks:
@@ -95,7 +95,7 @@ own-check-utilization:
 	@log=$(OWN_CHECKS_BUILD)/utilization/link_group.log; \
 	GROUP_DEF=$(OWN_GROUP_FINAL)/link_group.def GROUP_CONFIG=$(GROUP_CONFIG) LEFS="$(own_checks_lefs)" \
 	    $(own_checks_openroad) flow/checks/utilization.tcl > $$log 2>&1; status=$$?; \
-	grep -E "^(core|standard|utilization|UTILIZATION)" $$log; \
+	grep -E "^(core|standard|of which|utilization|UTILIZATION)" $$log; \
 	sed -n 's/^utilization \([0-9.]*\) (target \([0-9.]*\), band \(.*\))/\1 against \2 (band \3)/p' $$log > $(call own_checks_figure,utilization); \
 	exit $$status
 
@@ -108,7 +108,7 @@ own-check-chain-lengths:
 	    if [ $$level = link_group ]; then netlist=$(OWN_GROUP_FINAL)/link_group.v; lefs="$(own_checks_lefs)"; \
 	    else netlist=$(OWN_TOP_FINAL)/tsb_top.v; lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; fi; \
 	    CHECK_NETLIST=$$netlist CHECK_TOP=$$level LEFS="$$lefs" $(own_checks_openroad) flow/checks/chain_lengths.tcl > $$log 2>&1 || status=1; \
-	    grep -E "^(chains|spread|MISS|CHAIN)" $$log; \
+	    grep -E "^(chains|spares|spread|MISS|CHAIN)" $$log; \
 	    spread=$$(sed -n 's/^spread [a-z_]* \([0-9]* to [0-9]* flops, [0-9.]*%\) over.*/\1/p' $$log); \
 	    figure="$$figure$${figure:+, }$$level $${spread:-none}"; \
 	done; \
@@ -143,9 +143,10 @@ own-check-clock-balance:
 	        lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; libs="$$libs $(OWN_GROUP_VIEWS)/link_group_$$corner.lib"; fi; \
 	    BALANCE_LEVEL=$$level BALANCE_CORNER=$$corner BALANCE_LIBS="$$libs" BALANCE_LEFS="$$lefs" BALANCE_DEF=$$def BALANCE_SPEF=$$spef \
 	        $(own_checks_openroad) flow/checks/clock_balance.tcl > $$log 2>&1 || status=1; \
-	    grep -E "^(sinks|class|spread|enables|FAIL|CLOCK BALANCE)" $$log || { echo "$$log: no result"; status=1; }; \
+	    grep -E "^(sinks|spares|class|spread|enables|FAIL|CLOCK BALANCE)" $$log || { echo "$$log: no result"; status=1; }; \
 	done; done; \
-	awk '$$1 == "class" && $$3 == "slow" { depth[$$2, $$4] = ($$6 == "none" ? "none" : $$7 " mean " $$11 (($$4 + 0) ? " (" $$18 ")" : " ns")); \
+	awk '$$1 == "spares" && $$3 == "slow:" && $$4 + 0 { spares[$$2] = " (" $$4 " spares)" } \
+	    $$1 == "class" && $$3 == "slow" { depth[$$2, $$4] = ($$6 == "none" ? "none" : $$7 (($$4 + 0) ? "" : spares[$$2]) " mean " $$11 (($$4 + 0) ? " (" $$18 ")" : " ns")); \
 	        if ($$4 + 0 > deepest) deepest = $$4 + 0 } \
 	    $$1 == "spread" { spread[$$2, $$3] = $$4 } \
 	    $$1 == "enables" && (($$3 == "slow" && $$4 == "setup") || ($$3 == "fast" && $$4 == "hold")) { \
@@ -162,4 +163,45 @@ own-check-clock-balance:
 	        if (failed) exit 1; print line }' \
 	    $(OWN_CHECKS_BUILD)/clock_balance/*.log > $(call own_checks_figure,clock-balance) || status=1; \
 	cat $(call own_checks_figure,clock-balance); \
+	exit $$status
+
+# Spare islands at each level: recipe, area share, reach from the level's own cells, ties, open outputs,
+# and the flops' chain, scan enable, clock and reset
+own-check-spares:
+	@mkdir -p $(OWN_CHECKS_BUILD)/spares $(OWN_CHECKS_BUILD)/results
+	@rm -f $(call own_checks_figure,spares)
+	@status=0; figure=""; for level in link_group tsb_top; do \
+	    log=$(OWN_CHECKS_BUILD)/spares/$$level.log; \
+	    if [ $$level = link_group ]; then def=$(OWN_GROUP_FINAL)/link_group.def; lefs="$(own_checks_lefs)"; config=CHECK_CONFIG=$(GROUP_CONFIG); \
+	    else def=$(OWN_TOP_FINAL)/tsb_top.def; lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; config=; fi; \
+	    env $$config CHECK_DEF=$$def CHECK_TOP=$$level LEFS="$$lefs" $(own_checks_openroad) flow/checks/spares.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(islands|area|busiest|functional|connections|reach|MISS|SPARES)" $$log | sed "s/^/$$level: /"; \
+	    line=$$(sed -n 's/^spares [a-z_]*: //p' $$log); \
+	    figure="$$figure$${figure:+; }$$level $${line:-none}"; \
+	done; \
+	echo "$$figure" > $(call own_checks_figure,spares); \
+	exit $$status
+
+# The spare check on two bad copies of the final partition, one without island SPARES_BAD_ISLAND and one
+# with that island's first NAND driving a cell. This passes only if the check fails on each for that reason.
+SPARES_BAD_ISLAND ?= g05
+own-check-spares-bad:
+	@mkdir -p $(OWN_CHECKS_BUILD)/spares_bad
+	@status=0; for case in island output; do \
+	    def=$(OWN_CHECKS_BUILD)/spares_bad/$$case.def; log=$(OWN_CHECKS_BUILD)/spares_bad/$$case.log; \
+	    rm -f $$def; \
+	    BAD_CASE=$$case BAD_ISLAND=$(SPARES_BAD_ISLAND) BAD_DEF=$(OWN_GROUP_FINAL)/link_group.def BAD_OUT=$$def LEFS="$(own_checks_lefs)" \
+	        $(own_checks_openroad) flow/checks/spares_bad.tcl > $(OWN_CHECKS_BUILD)/spares_bad/$${case}_copy.log 2>&1; \
+	    if [ ! -s $$def ]; then echo "$$case: no bad copy, see $(OWN_CHECKS_BUILD)/spares_bad/$${case}_copy.log"; status=1; continue; fi; \
+	    grep -E "^(removed|spare_)" $(OWN_CHECKS_BUILD)/spares_bad/$${case}_copy.log | sed "s/^/$$case: /"; \
+	    if [ $$case = island ]; then reason="^MISS: island $(SPARES_BAD_ISLAND) is missing"; \
+	    else reason="^MISS: spare_$(SPARES_BAD_ISLAND)_nand0/Y drives"; fi; \
+	    if CHECK_CONFIG=$(GROUP_CONFIG) CHECK_DEF=$$def CHECK_TOP=link_group LEFS="$(own_checks_lefs)" \
+	        $(own_checks_openroad) flow/checks/spares.tcl > $$log 2>&1; then \
+	        echo "$$case: the spare check passed a bad copy"; status=1; \
+	    elif grep -E "$$reason" $$log | sed "s/^/$$case: /" | grep .; then \
+	        grep -E "^SPARES CHECK FAILED" $$log | sed "s/^/$$case: /"; \
+	    else echo "$$case: the spare check failed, but not for the removed island or the loaded output"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "SPARES BAD-INPUT CHECK FAILED"; else echo "SPARES BAD-INPUT CHECK PASSED: the spare check fails on both bad copies"; fi; \
 	exit $$status

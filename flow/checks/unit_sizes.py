@@ -13,6 +13,7 @@ PHYSICAL_ONLY = re.compile(r"fill|decap|tap", re.IGNORECASE)
 ANTENNA = re.compile(r"antenna", re.IGNORECASE)
 TIE = re.compile(r"tie(hi|lo)", re.IGNORECASE)
 GENERATED_NAME = re.compile(r"^_\d+_$")
+SPARE = re.compile(r"^spare_")
 INDEX = re.compile(r"\[\d+\]")
 
 
@@ -480,8 +481,9 @@ def attribute(netlist, cells, black_boxes, splits):
 
 # Tables
 
-# Row order of every table, and the key by which a before-and-after table pairs its rows
-SECTIONS = ["unit", "layout", "standard cells", "macro", "own cells", "black box", "total"]
+# Row order of every table, and the key by which a before-and-after table pairs its rows. The spare cells
+# stand below the standard-cell row, which compares with the plan's estimates and leaves them out.
+SECTIONS = ["unit", "layout", "standard cells", "spare cells", "macro", "own cells", "black box", "total"]
 
 
 def row_key(section, name=""):
@@ -527,11 +529,19 @@ def power_columns(row):
     return size_columns(row) + [milliwatts(row[key]) for key in ("power", "clock", "sequential")]
 
 
+def spare_note(cells, area):
+    if not cells:
+        return ""
+    return (f" The {cells:,} spare cells ({area:,.0f} µm²) have a row of their own and are left out of the "
+            f"standard-cell row, whose figures compare with the plan's estimates.")
+
+
 def unit_summary(netlist, cells, black_boxes, splits):
     unit, counts = attribute(netlist, cells, black_boxes, splits)
     rows = defaultdict(lambda: {"cells": 0, "registers": 0, "area": 0.0, "copies": set()})
     macros = defaultdict(lambda: {"cells": 0, "area": 0.0})
     boxes = defaultdict(int)
+    spares = {"cells": 0, "registers": 0, "area": 0.0}
 
     # Rows are filled by instance name, so a name used twice or a cell lost on the way shows in the total
     cell_of = {name: cell_type for cell_type, name, _, _ in netlist.instances}
@@ -543,6 +553,11 @@ def unit_summary(netlist, cells, black_boxes, splits):
         if cell["macro"]:
             macros[cell_type]["cells"] += 1
             macros[cell_type]["area"] += cell["area"]
+            continue
+        if SPARE.match(name):
+            spares["cells"] += 1
+            spares["registers"] += int(cell["register"])
+            spares["area"] += cell["area"]
             continue
         row = rows[unit[name]]
         row["cells"] += 1
@@ -560,25 +575,30 @@ def unit_summary(netlist, cells, black_boxes, splits):
     standard = {key: sum(row[key] for row in rows.values()) for key in ("cells", "registers", "area")}
     table.append(table_row(row_key("standard cells"), "standard cells", standard["cells"], standard["registers"],
                            standard["area"]))
+    if spares["cells"]:
+        table.append(table_row(row_key("spare cells"), "spare cells", spares["cells"], spares["registers"],
+                               spares["area"]))
     for name in sorted(macros):
         table.append(table_row(row_key("macro", name), f"{name} (macro)", macros[name]["cells"],
                                area=macros[name]["area"]))
     for name in sorted(boxes):
         table.append(table_row(row_key("black box", name), f"{name} (black box)", boxes[name]))
 
-    total_cells = standard["cells"] + sum(row["cells"] for row in macros.values()) + sum(boxes.values())
-    total_area = standard["area"] + sum(row["area"] for row in macros.values())
+    total_cells = (standard["cells"] + spares["cells"] + sum(row["cells"] for row in macros.values())
+                   + sum(boxes.values()))
+    total_area = standard["area"] + spares["area"] + sum(row["area"] for row in macros.values())
     whole_area = sum(cells[cell_type]["area"] for cell_type, _, _, _ in netlist.instances if cell_type not in black_boxes)
     if total_cells != len(netlist.instances) or abs(total_area - whole_area) > 1e-6 * max(whole_area, 1.0):
         raise InputError(f"{netlist.path}: rows add up to {total_cells} cells and {total_area:.3f} µm², "
                          f"the netlist holds {len(netlist.instances)} cells and {whole_area:.3f} µm²")
-    table.append(table_row(row_key("total"), "total", total_cells, standard["registers"], total_area))
+    table.append(table_row(row_key("total"), "total", total_cells, standard["registers"] + spares["registers"],
+                           total_area))
 
     renamed = sum(counts.values())
     note = (f"{renamed:,} of {standard['cells']:,} standard cells carry no unit in their name. "
             f"Of these, {counts['fan-out']:,} feed one unit only, {counts['deeper unit']:,} feed a unit and its "
             f"parent and go to the deeper one, {counts['fan-in']:,} go to the unit that drives them, "
-            f"and {counts['shared']:,} stay in glue.")
+            f"and {counts['shared']:,} stay in glue.") + spare_note(spares["cells"], spares["area"])
     return table, note
 
 
@@ -599,7 +619,7 @@ LAYOUT_CELLS = [
 ]
 LAYOUT_NAMES = [
     ("clock tree buffers", re.compile(r"^(clkbuf|clkload|clkinv|cts)_")),
-    ("shift clock delay cells", re.compile(r"^shift_top_delay\d+$")),
+    ("shift clock delay cells", re.compile(r"^shift_top_delay_?\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan input buffers", re.compile(r"^scan_in_buffer_\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|buffer)\d+$")),
@@ -714,6 +734,7 @@ def power_summary(netlist, cells, black_boxes, splits, power_path, box_power):
     layout = defaultdict(new_row)
     macros = defaultdict(new_row)
     boxes = defaultdict(new_row)
+    spares = new_row()
     own = defaultdict(float)
     inside = defaultdict(float)
     added = 0
@@ -736,6 +757,9 @@ def power_summary(netlist, cells, black_boxes, splits, power_path, box_power):
 
         if cell["macro"]:
             row = macros[cell_type]
+        elif SPARE.match(name):
+            added += name not in in_netlist
+            row = spares
         elif name in in_netlist:
             row = rows[unit[name]]
             if not GENERATED_NAME.match(name) and unit[name] != "glue":
@@ -780,12 +804,14 @@ def power_summary(netlist, cells, black_boxes, splits, power_path, box_power):
         table.append(line(row_key("layout", kinds.index(kind)), f"{kind} (layout)", layout[kind]))
     standard = add(list(rows.values()) + list(layout.values()))
     table.append(line(row_key("standard cells"), "standard cells", standard))
+    if spares["cells"]:
+        table.append(line(row_key("spare cells"), "spare cells", spares))
     for name in sorted(macros):
         table.append(line(row_key("macro", name), f"{name} (macro)", macros[name]))
     for name in sorted(boxes):
         label = f"{name} (black box, own run)" if name in box_power else f"{name} (black box)"
         table.append(line(row_key("black box", name), label, boxes[name], cells_shown=False))
-    total = add([standard] + list(macros.values()) + list(boxes.values()))
+    total = add([standard, spares] + list(macros.values()) + list(boxes.values()))
     table.append(line(row_key("total"), "total", total))
 
     # Every instance goes to exactly one row, so the rows must give the file's own sum
@@ -801,7 +827,7 @@ def power_summary(netlist, cells, black_boxes, splits, power_path, box_power):
     note = (f"{len(power) - added - sum(row['cells'] for row in boxes.values()) - sum(row['cells'] for row in macros.values()):,} "
             f"standard cells of the layout carry a name from the synthesized netlist, and {added:,} were added by "
             f"the layout. {removed:,} renamed cells of the netlist are no longer in the layout (buffers that repair "
-            f"removed and logic that it rebuilt).")
+            f"removed and logic that it rebuilt).") + spare_note(spares["cells"], spares["area"])
 
     classes = [("total", None), ("clock", "clock"), ("sequential", "sequential"), ("macros", "macros"),
                ("other cells", "combinational")]
@@ -830,7 +856,8 @@ def with_own_cells(table):
     # A level with black boxes also gets the sum of its own cells, so that it can be set beside the other release
     if not any(row["key"][0] == SECTIONS.index("black box") for row in table):
         return table
-    parts = [row for row in table if row["key"][0] in (SECTIONS.index("standard cells"), SECTIONS.index("macro"))]
+    parts = [row for row in table
+             if row["key"][0] in (SECTIONS.index("standard cells"), SECTIONS.index("spare cells"), SECTIONS.index("macro"))]
     with_power = parts[0]["power"] is not None
     own = table_row(row_key("own cells"), "own cells", sum(row["cells"] for row in parts),
                     area=sum(row["area"] for row in parts))
@@ -842,7 +869,7 @@ def with_own_cells(table):
 
 def check_sides(tables, paths):
     # Each side's rows below the standard cells must still give its total once they are paired
-    counted = [SECTIONS.index(section) for section in ("unit", "layout", "macro", "black box")]
+    counted = [SECTIONS.index(section) for section in ("unit", "layout", "spare cells", "macro", "black box")]
     for table, path in zip(tables, paths):
         total = next(row for row in table if row["key"] == row_key("total"))
         for field in ("cells", "area", "power"):
@@ -927,6 +954,8 @@ def placed_report(path, cells, black_boxes):
             kind = "black boxes"
         elif cell_type not in cells:
             raise InputError(f"{path}: cell {cell_type} of {name} is in no Liberty file")
+        elif SPARE.match(name):
+            kind = "spare cells"
         elif cells[cell_type]["macro"]:
             kind = "macros"
         elif ANTENNA.search(cell_type):
@@ -940,15 +969,20 @@ def placed_report(path, cells, black_boxes):
         counts[kind] += 1
         area[kind] += cells[cell_type]["area"] if kind != "black boxes" else 0.0
 
-    kinds = ["registers", "other standard cells", "antenna cells", "fill, tap and decap cells", "macros", "black boxes"]
+    kinds = ["registers", "other standard cells", "spare cells", "antenna cells", "fill, tap and decap cells",
+             "macros", "black boxes"]
     table = [[kind, whole(counts[kind]), f"{area[kind]:,.0f}"] for kind in kinds]
     logic = counts["registers"] + counts["other standard cells"]
-    table.append(["standard cells without fill, tap, decap and antenna", whole(logic),
+    table.append(["standard cells without fill, tap, decap, antenna and spare cells", whole(logic),
                   f"{area['registers'] + area['other standard cells']:,.0f}"])
     table.append(["all cells", whole(len(components)), f"{sum(area.values()):,.0f}"])
     if sum(counts.values()) != len(components):
         raise InputError(f"{path}: kinds add up to {sum(counts.values())}, the file holds {len(components)}")
-    return rst_table(["Cells", "Count", "Area (µm²)"], table)
+    report = rst_table(["Cells", "Count", "Area (µm²)"], table)
+    if counts["spare cells"]:
+        report += ("\n\nThe spare cells are left out of the registers, the other standard cells and the line without "
+                   "fill, tap, decap, antenna and spare cells, which compares with the plan's estimates.")
+    return report
 
 
 def load_netlist(path, cells, black_boxes):

@@ -47,15 +47,16 @@ puts [format "core %.1f x %.1f um, %.0f um2 less %.0f um2 of SRAMs" [microns $bl
           [microns $block [$core dy]] $core_area [dict get $areas macros]]
 puts [format "standard cells %.0f um2, fill and decap %.0f um2 (left out)" [dict get $areas cells] [dict get $areas spacers]]
 
-# Shares of the tree and of hold repair, by the names that the flow gives them
-set shares {tree 0.0 hold 0.0}
+# Shares of the tree, of hold repair and of the spare islands, by the names that the flow gives them
+set shares {tree 0.0 hold 0.0 spares 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set kind [expr {[regexp {^clk(buf|load)} [$inst getName]] ? "tree" : [regexp {^hold[0-9]+$} [$inst getName]] ? "hold" : ""}]
+    set name [$inst getName]
+    set kind [expr {[regexp {^clk(buf|load)} $name] ? "tree" : [regexp {^hold[0-9]+$} $name] ? "hold" : [string match spare_* $name] ? "spares" : ""}]
     if {$kind eq ""} continue
     dict set shares $kind [expr {[dict get $shares $kind] + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
 }
-puts [format "of which clock tree %.0f um2, hold repair %.0f um2" [dict get $shares tree] [dict get $shares hold]]
+puts [format "of which clock tree %.0f um2, hold repair %.0f um2, spare islands %.0f um2" [dict get $shares tree] [dict get $shares hold] [dict get $shares spares]]
 puts [format "utilization %.4f (target %.2f, band %.2f to %.2f)" $utilization $target {*}$band]
 if {$utilization < [lindex $band 0] || $utilization > [lindex $band 1]} {
     puts "UTILIZATION CHECK FAILED: [format %.4f $utilization] is outside [join $band " to "]"
