@@ -33,8 +33,10 @@ foreach seam $seams {
     ::spares::forbid [expr {$seam - $clearance}] $band_low [expr {$seam + $clearance}] [expr {double([$core yMax]) / $dbu}]
 }
 
-# Link clock gates first, each with an island beside it: a change that must act on a silent link also
-# opens its gate
+# Link clock gates first, each with an island beside it: a change that must act on a silent link also opens
+# its gate. The final global placement moves the gates again, up to 300 um from their islands. Fixing the gates
+# to their islands, before or after that placement, or moving the islands to the gates after it, left global
+# routing 5 or 6 gcell edges over (runs/release_1_2.rst).
 set gates [lsort -dictionary [lmap inst [$block getInsts] {
     if {![string match {g_link*u_link.u_clock_gate*} [$inst getName]]} continue
     if {![string match *lgcp* [[$inst getMaster] getName]]} continue

@@ -51,7 +51,17 @@ export SCAN_SWAP = sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_
                    sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_1
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(TSB_ROOT)/flow/link_group/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TSB_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TSB_FLOW)/global_placed.tcl
+
+# Spare islands, placed and fixed after global placement, ahead of the scan stitch: three across each lane
+# band, and islands over the strip chosen by how many cells each reaches within SPARE_REACH. Islands keep out
+# of the macros. 40 um channels. A reach of 245 um leaves 5 um of the 250 um rule for legalization and the
+# cells that repair adds.
+export SPARE_LANE_PITCH = 230
+export SPARE_MACRO_CLEARANCE = 40
+export SPARE_REACH = 245
+export SPARE_BIN = 40
+export SPARE_DISTANCE = 250
 
 # Placement
 export PLACE_DENSITY = 0.60

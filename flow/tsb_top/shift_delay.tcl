@@ -24,9 +24,14 @@ set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
 set load_pin "[$mux getName]/[[$load getMTerm] getName]"
+# Each cell goes in front of the mux pin, ahead of the ones before it, under a name of its own
 for {set stage 0} {$stage < $::env(SHIFT_TOP_DELAY_CELLS)} {incr stage} {
     insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $::env(SHIFT_TOP_DELAY_CELL) \
-        -location $location -buffer_name shift_top_delay -net_name shift_top_delay
+        -location $location -buffer_name shift_top_delay_$stage -net_name shift_top_delay_$stage
+}
+set inserted [llength [get_cells shift_top_delay_*]]
+if {$inserted != $::env(SHIFT_TOP_DELAY_CELLS)} {
+    utl::error FLW 923 "$inserted shift delay cells in place, expected $::env(SHIFT_TOP_DELAY_CELLS)"
 }
 detailed_placement
 puts "Shift delay: $::env(SHIFT_TOP_DELAY_CELLS) x $::env(SHIFT_TOP_DELAY_CELL) ahead of $load_pin"
