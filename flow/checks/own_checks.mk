@@ -175,7 +175,7 @@ own-check-spares:
 	    if [ $$level = link_group ]; then def=$(OWN_GROUP_FINAL)/link_group.def; lefs="$(own_checks_lefs)"; config=CHECK_CONFIG=$(GROUP_CONFIG); \
 	    else def=$(OWN_TOP_FINAL)/tsb_top.def; lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; config=; fi; \
 	    env $$config CHECK_DEF=$$def CHECK_TOP=$$level LEFS="$$lefs" $(own_checks_openroad) flow/checks/spares.tcl > $$log 2>&1 || status=1; \
-	    grep -E "^(islands|area|busiest|functional|connections|reach|MISS|SPARES)" $$log | sed "s/^/$$level: /"; \
+	    grep -E "^(islands|area|busiest|functional|connections|reach|gates|MISS|SPARES)" $$log | sed "s/^/$$level: /"; \
 	    line=$$(sed -n 's/^spares [a-z_]*: //p' $$log); \
 	    figure="$$figure$${figure:+; }$$level $${line:-none}"; \
 	done; \

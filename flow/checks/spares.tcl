@@ -19,6 +19,7 @@ set rules {
     tsb_top {islands {^(f[0-5]|s\d\d)$} required {f0 f1 f2 f3 f4 f5} numbered s reach 250}
 }
 set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set link_gate_gap 5.0
 
 source [file join [file dirname [info script]] measures.tcl]
 
@@ -353,7 +354,8 @@ foreach island [lsort -dictionary [dict keys $islands]] {
 puts "connections $level: [llength $free] of [dict size $islands] islands free and as the recipe ties them, $flops_checked spare flops traced"
 
 # Buffers between pins: a port or a group pin at both ends and nothing but buffers, inverters and delay
-# cells between, as hold repair leaves them on the top's feedthroughs to the groups
+# cells between, as hold repair leaves them on the top's feedthroughs to the groups. A port's own buffering,
+# from an input port to its first logic cell or from the last logic cell to an output port, counts too.
 proc between_pins {inst} {
     if {![info exists ::between([$inst getName])]} { set ::between([$inst getName]) [feedthrough $inst] }
     return $::between([$inst getName])
@@ -364,7 +366,10 @@ proc feedthrough {inst} {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
     set source [lindex [root_of [$input getNet] {buf_|inv_|dlygate}] 0]
     set driver [driver_of $source]
-    if {$driver eq "NULL" ? ![$source getBTermCount] : ![[[$driver getInst] getMaster] isBlock]} { return 0 }
+
+    # A port's own buffering: everything between an input port and its first logic cell
+    if {$driver eq "NULL" && [$source getBTermCount]} { return 1 }
+    set from_pin [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
     set pending [lmap iterm [signal_pins $inst OUTPUT] { $iterm getNet }]
     set ends 0
     while {[llength $pending]} {
@@ -376,6 +381,8 @@ proc feedthrough {inst} {
             set load [$iterm getInst]
             set master [$load getMaster]
             if {[$master isBlock]} {
+                # From logic, only the buffering up to an output port is the port's own
+                if {!$from_pin} { return 0 }
                 incr ends
             } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
                 continue
@@ -442,6 +449,35 @@ if {![dict size $centres]} {
     if {[lindex $worst 0] > $reach} {
         miss [format "%s is %.1f um from the nearest free island, over %d um" [lindex $worst 2] [lindex $worst 0] $reach]
     }
+}
+
+# Partition: each link clock gate against its own island kN
+if {$level eq "link_group"} {
+    set gaps {}
+    foreach link {0 1 2 3} {
+        set gate NULL
+        foreach inst [$block getInsts] {
+            if {[regexp "^g_link\\\\?\\\[$link\\\\?\\\]\\.u_link\\.u_clock_gate" [$inst getName]] &&
+                [lsearch -exact $clock_gates [[$inst getMaster] getName]] >= 0} { set gate $inst }
+        }
+        if {$gate eq "NULL" || ![dict exists $islands k$link]} {
+            miss "no clock gate of link $link or no island k$link"
+            continue
+        }
+        set gate_box [$gate getBBox]
+        set gap Inf
+        foreach inst [dict values [dict get $islands k$link]] {
+            set box [$inst getBBox]
+            set dx [expr {max(0, max([$box xMin] - [$gate_box xMax], [$gate_box xMin] - [$box xMax]))}]
+            set dy [expr {max(0, max([$box yMin] - [$gate_box yMax], [$gate_box yMin] - [$box yMax]))}]
+            set gap [expr {min($gap, double($dx + $dy) / [$block getDbUnitsPerMicron])}]
+        }
+        lappend gaps [format "k%d %.1f um" $link $gap]
+        if {$gap > $link_gate_gap} {
+            miss [format "link %d's clock gate is %.1f um from island k%d, over %.1f um" $link $gap $link $link_gate_gap]
+        }
+    }
+    puts "gates $level: link clock gates to their islands [join $gaps {, }] (limit $link_gate_gap um)"
 }
 
 puts [format "spares %s: %d islands, %.2f%% of cell area, farthest cell %.0f um (limit %d um)" $level [dict size $islands] \
