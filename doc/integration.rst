@@ -383,16 +383,30 @@ Column        Contents
 instance      the instance, for example ``spare_g07_nand1``
 cell          its cell, for example ``sg13g2_nand2_1``
 island        its island, for example ``g07``
-x, y          its lower-left corner in µm, in the level's own coordinates
+x_um, y_um    its lower-left corner in µm, in the level's own coordinates
 state         ``free`` or ``used``
 ============  ==========================================================================
 
 A gate is free while its inputs are on its island's tie nets and its output drives nothing.
 A flop is free while its D pin is on its island's tie net, and a diode while it is connected to nothing.
 A tie cell is free while its net reaches only spares of its own island.
+A flop also counts as used once its SCD or Q pin leaves the scan chain, or its SCE, CLK or RESET_B pin leaves ``scan_en``, the level's functional clock or its functional reset.
 The partition's file holds one copy.
 The four partitions are one layout, so a change inside the partition is made in all four.
 They are placed in R0, so in the top a partition's spare lies at its x and y from the lower-left corner of each of ``u_group0`` to ``u_group3``.
+
+The inventory below was written by ``make handoff-spares`` on the working tree at commit f1b2ca3, before the release run, from the final layouts of both levels built on that tree.
+As expected before any change, every spare is free.
+
+==============  =======  =====  ====  ====
+Level           Islands  Cells  Free  Used
+==============  =======  =====  ====  ====
+``link_group``  40       680    680   0
+``tsb_top``     35       595    595   0
+==============  =======  =====  ====  ====
+
+The top's figures count its own islands alone.
+Its four partitions hold 2,720 more, the partition's 680 in each.
 
 A change follows these steps:
 

@@ -75,11 +75,11 @@ handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "HANDOFF FAILED: see $(1
 handoff_need = for file in $(1); do [ -s $$file ] || { echo "HANDOFF FAILED: $$file is missing or empty"; exit 1; }; done
 
 .PHONY: handoff handoff-inputs handoff-spef handoff-gds handoff-group-views handoff-top-views handoff-sdc \
-	handoff-view-check handoff-workload handoff-ir handoff-manifest
+	handoff-view-check handoff-workload handoff-ir handoff-spares handoff-manifest
 
 handoff:
 	@start=$$(date +%s); \
-	for step in inputs spef gds group-views top-views sdc view-check workload ir manifest; do \
+	for step in inputs spef gds group-views top-views sdc view-check workload ir spares manifest; do \
 	    echo "== handoff-$$step"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$$step || exit 1; \
 	done; \
@@ -304,6 +304,18 @@ handoff-ir:
 	done
 	@for level in link_group tsb_top; do for workload in func shift; do \
 	    echo "== $$level, $$workload"; cat $(HANDOFF_BUILD)/$$level/ir_$$workload.rpt; done; done
+
+# Spare cells of each level from its final DEF, free or used
+handoff_spare_inventory = $(call handoff_run,$(HANDOFF_WORK)/spares/$(1).log,HANDOFF_LEVEL=$(1) HANDOFF_LEFS="$(2)" \
+	HANDOFF_DEF=$(3) HANDOFF_OUT=$(4) $(handoff_openroad) flow/handoff/spare_inventory.tcl); \
+	grep "^spares $(1): " $(HANDOFF_WORK)/spares/$(1).log || { echo "HANDOFF FAILED: no spare summary in $(HANDOFF_WORK)/spares/$(1).log"; exit 1; };
+
+handoff-spares:
+	@mkdir -p $(HANDOFF_GROUP) $(HANDOFF_TOP) $(HANDOFF_WORK)/spares
+	@$(call handoff_spare_inventory,link_group,$(handoff_group_lefs),$(HANDOFF_GROUP_FINAL)/link_group.def,$(HANDOFF_GROUP)/link_group_spares.tsv)
+	@$(call handoff_spare_inventory,tsb_top,$(handoff_top_lefs),$(HANDOFF_TOP_FINAL)/tsb_top.def,$(HANDOFF_TOP)/tsb_top_spares.tsv)
+	@$(call handoff_need,$(HANDOFF_GROUP)/link_group_spares.tsv $(HANDOFF_TOP)/tsb_top_spares.tsv)
+	@grep -h "^used: " $(HANDOFF_WORK)/spares/link_group.log $(HANDOFF_WORK)/spares/tsb_top.log || true
 
 handoff_layout_files = $(addprefix $(HANDOFF_GROUP_FINAL)/link_group.,def gds v) $(HANDOFF_GROUP_RESULTS)/6_final.odb \
 	$(HANDOFF_GROUP_VIEWS)/link_group.lef $(addprefix $(HANDOFF_TOP_FINAL)/tsb_top.,def gds odb v) $(HANDOFF_TOP_TAPS) \

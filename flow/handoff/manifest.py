@@ -28,6 +28,8 @@ MADE_BY = [
                          "(flow/handoff/port_slack.tcl, view_table.py)"),
     (r"ir_(func|shift)\.rpt", "power and static drop at the typical corner (flow/handoff/ir.tcl, ir_summary.py)"),
     (r"ir_(func|shift)_(VDD|VSS)\.png", "drop map at Metal1, openroad save_image with the IR heat map"),
+    (r"(\w+)_spares\.tsv", "every spare cell of the level with its cell, island, lower-left corner in um and state, "
+                           "free or used, read from the final DEF (flow/handoff/spare_inventory.tcl)"),
 ]
 
 SCALING = {"slow": "resistance and capacitance scaled by 1.11 (adjust_rc), with the slow corner",
