@@ -5,6 +5,7 @@ Before design work the plan was reviewed against the requirements by working con
 A second review of the resynchronization, reset and envelope rules added S1 to S4.
 A review of the first signed-off pass added C1 to C5, each with the run that covers it.
 Release 1.1 changed the outline and gated the storage banks' clocks. A review of its outline added A1 to A4, and a review of its specification, against the requirements alone, added B1 to B3.
+Release 1.2 adds spare cells. The review of its plan added D1 to D6, and a review of the specification's *Spare cells* section, against the requirements and the specification alone, added E1 to E8.
 The plan and the specification were fixed for every finding, and no requirement was eased.
 Runs are the testbench's, named by their plusargs (``test=NAME``).
 
@@ -192,3 +193,87 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - The specification states the real spare, and at most three stages may be added.
      - The close-latency checks of the testbench runs, at most 24 cycles.
      - Corrected in the specification's *Latency*. Release 1.1 adds no register stage, and the close latency stays at 21 cycles.
+   * - D1
+     - The chain-length and floorplan checks count every cell with a scan-data pin, so spare flops left out of the chains fail every landing. Inserted before the stitch with SCE tied low, each spare would load 0 in shift and break its chain, and the stitch's clean-up would delete each island's unloaded buffer.
+     - serious
+     - The spare flops are stitched by location with SCE on ``scan_en``, the islands go in before the stitch, and the clean-up keeps ``spare_`` cells.
+     - The chain-length and floorplan checks, and the scan shift simulation of the final netlists.
+     - Partition chains of 721 flops, 80 of them spares, and top segments of 599 to 600 with 70; the floorplan check passes with every spare chained and on ``scan_en`` (working layouts of release 1.2, run record *Release 1.2*). The scan shift simulation of these netlists has not been run yet.
+   * - D2
+     - A link-silence timeout cannot act on a silent link behind its clock gate, since the lock state runs on the gated clock.
+     - serious
+     - An island beside each link clock gate, and the setup slack at each link gate's enable recorded with at least 0.5 ns kept for one more gate.
+     - The enable slack of the four link gates in the release run record.
+     - Islands ``k0`` to ``k3`` stand beside the gates' first places, and the enables meet setup at slow by +0.975, +1.109, +0.921 and +0.943 ns (links 0 to 3). The final placement then moves the gates 39 to 253 µm from their islands, which stays open (see E4).
+   * - D3
+     - The top's lane FIFOs lie 220 to 380 µm outside the strip, out of reach of a grid over the strip alone.
+     - serious
+     - Three islands in each lane band, and port buffers and pin diodes left out of the distance rule.
+     - The spare check's distance and area share at both levels.
+     - Three islands in each lane band, from its east end. The top's farthest cell stays 287 µm from an island at 1.95% of the cell area, which stays open (see E3).
+   * - D4
+     - A spare flop with its reset tied inactive would add loads to the reset network when a change uses it, and would not clear on reset.
+     - minor
+     - The spare flops' reset is the level's functional reset, D tied low.
+     - The four-state reset check and sign-off's recovery and removal slack.
+     - Every spare flop's reset is on the functional reset (spare check). The reset check and sign-off's recovery and removal slack have not been run on these layouts yet.
+   * - D5
+     - A long new wire in a change may need an antenna diode, and adding one changes the base layers.
+     - minor
+     - One ``sg13g2_antennanp``, connected to nothing, in each island.
+     - The spare check's count by cell.
+     - Every island holds its diode (spare check).
+   * - D6
+     - The hold-buffer check counts every delay cell, the size table rejects names it does not know, and the overflowed gcell edge moves in each trial.
+     - minor
+     - The checks know ``spare_`` cells, the size table gives spares a row of their own, islands keep clear of the SRAM seams, and global routing is read again after insertion.
+     - The hold-buffer figure, the size tables and the global-route record of release 1.2.
+     - The hold-buffer check leaves 40 spare delay cells out (partition 0.83%), the size script gives spares a row, and the partition's global routing, read again with the islands in, ends with one edge at a placement density of 0.56 (13 at 0.58).
+   * - E1
+     - The change procedure mapped the difference between a new synthesis and the released netlist onto spares. Synthesis names every cell but registers, clock gates and macros afresh, and the layout adds or rebuilds most cells, so even an empty change differs in thousands of cells of kinds that no island holds.
+     - serious
+     - The change starts from the released netlist: equivalence against the changed RTL lists the registers whose next state changed, only their cones are synthesized with the island's cell kinds alone, and a script binds each new cell to the nearest free spare of its kind.
+     - An empty change gives no edit and passes the frozen check; the first real change (link-silence timeout) runs the whole procedure.
+     - Procedure corrected in the specification. Not exercised in release 1.2, which makes no change.
+   * - E2
+     - The frozen check compares with the released routed database, which a release does not keep (no database is committed), so a rebuild whose tools moved one cell would be compared with itself rather than with the delivered GDS.
+     - serious
+     - The change first rebuilds its release from the release commit with the recorded tool versions, and compares the rebuilt GDS with the delivered one, layer by layer, before any edit.
+     - That comparison at the start of the change's own flow.
+     - Step added to the procedure. A base-layer digest in the hand-off is not written in release 1.2 and stays open.
+   * - E3
+     - Cells beside groups 0 and 3, between the stack and the lane pairs, and the logic by the east ports were out of reach of a grid over the strip and the lane bands.
+     - serious
+     - Islands over the whole region east of the stack, placed by the cells that each reaches, and the distance rule stated for the final layout.
+     - The spare check on the final top layout.
+     - Islands chosen by reach over the whole region east of the stack: 35 islands at 1.95% of the cell area. A repair buffer added after insertion, in the channel west of lane 0's lower SRAM, lies 287 µm from the nearest island, against 250 µm. Open, in ``signoff/pending``.
+   * - E4
+     - The 0.5 ns reserve was not derived, the recipe has no OR2 (the OR term takes a MUX2, or a NOR2 and an inverter), and nothing keeps a link gate beside its island after the final global placement.
+     - serious
+     - The reserve covers a MUX2 at the slow corner and about 300 µm of new wire. The release run records each link gate's enable slack and the distance from the gate to its island.
+     - The release run record.
+     - Enable setup slack at slow of +0.921 ns or more at every link gate. Fixing the gates to their islands, before or after the final placement, or moving the islands to the gates, left global routing 5 or 6 edges over, so the gates end 39 to 253 µm from their islands. Open, in ``signoff/pending``.
+   * - E5
+     - Equivalence must pair the spare flops, which the RTL lacks.
+     - minor
+     - The spare flops are registers held at 0 (D tied low) and unread with ``scan_en`` low.
+     - Sign-off's equivalence and RTL checks on the release 1.2 netlists.
+     - The flow's equivalence proof of the placed partition passes with the spares in. Sign-off's ``equiv`` and ``rtl`` checks have not been run on these layouts yet.
+   * - E6
+     - Every spare flop is on the reset that BIST holds, so no spare flop can serve a fix in the BIST controllers or their result reporting.
+     - minor
+     - Kept as planned (D4): a flop that a change uses must clear on the functional reset. A fix in the BIST path would use the flop of a BIST controller's own register or a spare gate.
+     - None in release 1.2.
+     - Listed as a limit of the recipe in the specification.
+   * - E7
+     - The procedure named no targets of its own for a change, nor what happens to cells that a fix leaves unused or to inputs whose driver is cut.
+     - minor
+     - A change has its own targets in its sign-off configuration, unused cells stay in place, and any input left without a driver is tied to its island's tie net.
+     - The change's sign-off configuration.
+     - Rules added to the procedure.
+   * - E8
+     - The first text said the islands take about 2% of the band and that this caused the lower placement density. The 40 islands take about 1% of the band's area, and utilization is the same before and after.
+     - minor
+     - The density change is stated as a trial result, not a derived figure.
+     - The release 1.2 trial record.
+     - Corrected in the specification.

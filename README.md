@@ -10,6 +10,8 @@ It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copie
 
 **Release 1.0** is commit 2daf893, signed off in a die of 4778.4 x 2990.0 µm (run record `runs/release_1_0.rst`). It is rebuilt from a checkout of that commit with `make signoff`.
 
+**Release 1.2 is in progress and not released.** The working tree adds islands of spare cells for metal-only changes (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm, 1,752,787 µm²), and 35 at the top, whose die is unchanged. Three targets of the change are missed on the working layouts and listed in `signoff/pending`: the top's farthest cell is 287 µm from an island (limit 250 µm, at 1.95% of cell area against 2%), the link clock gates end 39 to 253 µm from their islands, and the partition keeps release 1.1's one overflowed gcell edge. No sign-off or release run has been made on these layouts yet (run record `runs/release_1_2.rst`). The figures below are release 1.1's.
+
 ## Targets and results
 
 Figures come from the release 1.1 run of commit 93a122d, and release 1.0's from its own release run. Later commits change only documents, records and the floorplan check that CI runs (commit 8f48a1e, which no longer counts the metal patches of two-cut via stacks as straps). The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_1.rst`.
