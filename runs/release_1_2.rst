@@ -51,6 +51,7 @@ from the band's east end
 
 The last row went on. Its farthest cell is a buffer that repair adds after the islands are fixed, in the channel west of lane 0's lower SRAM, where no island may stand.
 Reaching it would take a 36th island, over the 2% limit, so the miss is listed in ``signoff/pending``.
+A trial that also counted points every 40 µm along the channels beside the lane SRAMs as cells, so that islands would stand where repair later puts buffers, took 66 islands.
 
 Figures of the working layouts
 ------------------------------
