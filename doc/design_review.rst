@@ -198,7 +198,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - The spare flops are stitched by location with SCE on ``scan_en``, the islands go in before the stitch, and the clean-up keeps ``spare_`` cells.
      - The chain-length and floorplan checks, and the scan shift simulation of the final netlists.
-     - Partition chains of 721 flops, 80 of them spares, and top segments of 599 to 600 with 70; the floorplan check passes with every spare chained and on ``scan_en`` (working layouts of release 1.2, run record *Release 1.2*). The scan shift simulation of these netlists has not been run yet.
+     - Partition chains of 721 flops, 80 of them spares, and top segments of 599 to 600 with 70; the floorplan check passes with every spare chained and on ``scan_en`` (run record *Release 1.2*). The scan shift simulation of the final netlists passes in the release run.
    * - D2
      - A link-silence timeout cannot act on a silent link behind its clock gate, since the lock state runs on the gated clock.
      - serious
@@ -216,7 +216,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The spare flops' reset is the level's functional reset, D tied low.
      - The four-state reset check and sign-off's recovery and removal slack.
-     - Every spare flop's reset is on the functional reset (spare check). The reset check and sign-off's recovery and removal slack have not been run on these layouts yet.
+     - Every spare flop's reset is on the functional reset (spare check). The four-state reset check and sign-off's slack, recovery and removal included, pass in the release run.
    * - D5
      - A long new wire in a change may need an antenna diode, and adding one changes the base layers.
      - minor
@@ -258,7 +258,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The spare flops are registers held at 0 (D tied low) and unread with ``scan_en`` low.
      - Sign-off's equivalence and RTL checks on the release 1.2 netlists.
-     - The flow's equivalence proof of the placed partition passes with the spares in. Sign-off's ``equiv`` and ``rtl`` checks have not been run on these layouts yet.
+     - The flow's equivalence proof of the placed partition passes with the spares in, and sign-off's ``equiv`` and ``rtl`` checks pass at both levels in the release run, with no entry for the spares.
    * - E6
      - Every spare flop is on the reset that BIST holds, so no spare flop can serve a fix in the BIST controllers or their result reporting.
      - minor

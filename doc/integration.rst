@@ -10,7 +10,7 @@ Outline and levels
 ------------------
 
 The die is 4275.84 x 2672.46 µm, with the core 30.24 µm inside it on every side.
-The four partitions, 2974.56 x 582.12 µm each, are stacked on the west side, 60 µm from the west edge, with 40 µm channels and ``u_group0`` at the north.
+The four partitions, 3011.04 x 582.12 µm each from release 1.2 (2974.56 µm wide in release 1.1), are stacked on the west side, 60 µm from the west edge, with 40 µm channels and ``u_group0`` at the north.
 The top's logic fills the east strip, with the two SRAMs of lane 0 at its north end and those of lane 1 at its south end.
 Both outlines are frozen, and the die area is a limit of the specification.
 
@@ -26,7 +26,7 @@ Level           Copies  Contents                                      Signal lay
                         configuration slave, BIST controller
 ==============  ======  ============================================  ============================  ==========================
 
-In the release 1.1 run (commit 93a122d) the block holds 121,835 standard cells besides fill, tap and decap cells, 25,222 in each partition and 20,947 at the top, antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
+In the release 1.2 run (commit 89349d1) the block holds 130,981 standard cells besides fill, tap and decap cells, 27,239 in each partition and 22,025 at the top, spares and antenna cells included (*Analcime-TSB time-slice builder*, section Size by unit).
 Its abstract covers the whole outline with obstructions from Metal1 to TopMetal2, so the chip routes nothing across it.
 
 Views
@@ -395,7 +395,7 @@ The partition's file holds one copy.
 The four partitions are one layout, so a change inside the partition is made in all four.
 They are placed in R0, so in the top a partition's spare lies at its x and y from the lower-left corner of each of ``u_group0`` to ``u_group3``.
 
-The inventory below was written by ``make handoff-spares`` on the working tree at commit f1b2ca3, before the release run, from the final layouts of both levels built on that tree.
+The inventory below was written by ``make handoff`` in the release 1.2 run (commit 89349d1).
 As expected before any change, every spare is free.
 
 ==============  =======  =====  ====  ====

@@ -566,7 +566,7 @@ The clean-up after the scan stitch, which removes tie cells and buffers that dri
 Order in the flow.
 The islands are inserted and fixed after the first global placement, before the scan stitch, the final global placement and the clock tree, so that the stitch, the placer and the tree builder all see them.
 At 40 islands a partition has 80 spare flops, and its 5,768 flops make eight chains of 721.
-At the top 22 to 26 islands add 44 to 52 flops, and the segments hold 595 to 597 flops.
+At the top 35 islands add 70 flops, and the segments hold 599 or 600 flops.
 Both stay well within the 10% spread allowed at each level.
 
 Placement.
@@ -589,14 +589,14 @@ With the islands in, global routing of the partition ended 13 gcell edges over i
 The spare area must stay between 1% and 2% of the level's standard-cell area.
 No standard cell of the level's own logic may lie further, in Manhattan distance, than the limit in the table from the nearest island whose 17 cells are all free.
 Port buffers and antenna diodes at the pins do not count in this.
-The figures below are planned, against the cell areas of release 1.1, and the release run gives the islands and the worst distance of each level.
+The table gives the islands as built, against the cell areas of release 1.1 (planned) and of the release 1.2 layouts with the spares (built). The first plan of the top, 22 to 26 islands over the strip and the lane bands, left out the logic by the east ports, beside groups 0 and 3 and along the lane SRAMs.
 
-==============  ================  ====================  ===================================  ===============
-Level           Islands           Spare area (µm²)      Share of release 1.1 cell area       Distance limit
-==============  ================  ====================  ===================================  ===============
-``link_group``  40                11,104                1.9% of 582,148 µm²                  200 µm
-``tsb_top``     22 to 26          6,100 to 7,200        1.3% to 1.5% of 486,874 µm²          250 µm
-==============  ================  ====================  ===================================  ===============
+==============  ========  ================  ============================  ===============================  ==============  ===============
+Level           Islands   Spare area (µm²)  Share of release 1.1 cells    Share of release 1.2 cells       Distance limit  Farthest cell
+==============  ========  ================  ============================  ===============================  ==============  ===============
+``link_group``  40        11,104            1.9% of 582,148 µm²           1.85% of 599,694 µm²             200 µm          174 µm
+``tsb_top``     35        9,716             2.0% of 486,874 µm²           1.95% of 498,332 µm²             250 µm          287 µm (open)
+==============  ========  ================  ============================  ===============================  ==============  ===============
 
 With the grid alone, a cell of the partition's band lies at most half a pitch (about 90 µm) across and a quarter of the band's height (86 µm) up or down from an island, about 180 µm in all against the limit of 200 µm.
 An island that a seam pushes aside leaves less margin there, which the release run's distance figure will show.
@@ -635,6 +635,8 @@ The whole link pipeline, lock state included, runs on the link's gated clock, wh
 The change must therefore also open the gate, which adds one OR term, one gate, on the enable of each ``g_link[*].u_link.u_clock_gate``.
 To keep room for it, the setup slack at the GATE pin of each of the four link clock gates, against that gate's own clock at the slow corner, must be at least 0.5 ns, and the release run records it for each gate.
 In release 1.1 every gate enable of the partition met setup by +0.748 ns or more (run record *Release 1.1*).
+In release 1.2 the four link gates' enables meet setup at slow by +0.975, +1.109, +0.921 and +0.943 ns (links 0 to 3, run record *Release 1.2*).
+The islands ``k0`` to ``k3`` stand beside the gates' places after the first global placement, but the final placement moves the gates, which end 39 to 253 µm from their islands. Holding the gates to their islands in any of three ways left global routing 4 to 6 gcell edges over, so this stays open, and the reserve above covers the longer wire.
 
 Metal-only changes.
 A change after release will follow these steps, on the released design, whose RTL and scripts stay as they are so that make rebuilds its database:
@@ -864,6 +866,94 @@ After: 12,224 standard cells of the layout carry a name from the synthesized net
 
 The gates took 8,227 cells and 65,912 µm² out of the partition's synthesis, 14% of its standard-cell area, most of them from the packer, the holding FIFOs and the writers, and its functional power fell from 39.4 to 25.1 mW, of which clock power from 10.4 to 6.4 mW.
 The top's own logic changed little, since its largest stores were gated in release 1.0, and its power with the four groups fell from 182.0 to 124.2 mW.
+
+Release 1.2 adds the spare cells and changes nothing else, so its final layouts are set beside release 1.1's by the same script, with the final netlists and the sign-off instance power of the release 1.2 run (commit 89349d1) against the release 1.1 run (commit 93a122d).
+The spares have a row of their own, left out of the standard-cell row that compares with the plan's estimates.
+Their power, 0.42 mW in a partition and 0.37 mW at the top, is the spare flops' own, which the running clock toggles.
+
+Partition, ``link_group``, final layout with power (mW), release 1.1 before and release 1.2 after:
+
+================================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+Unit                                              Copies  Cells before  Cells after  Area before (µm²)  Area after (µm²)  Power before (mW)  Power after (mW)  Clock after (mW)  Sequential after (mW)
+================================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+g_link[*].u_link                                       4           340          327              8,576             8,449              0.120             0.117             0.000                  0.114
+g_link[*].u_link.u_clock_gate                          4            12           20                205               281              0.023             0.029             0.027                  0.000
+g_link[*].u_link.u_config_gate                         4             7            5                147               132              0.007             0.007             0.007                  0.000
+g_link[*].u_link.u_decoder                             4           546          548             16,946            16,961              1.522             1.534             0.000                  1.487
+g_link[*].u_link.u_hold                                4         3,178        3,241             88,099            88,685              2.569             2.592             0.037                  2.387
+g_link[*].u_link.u_input                               4           300          306             18,469            18,514              1.993             1.985             0.000                  1.985
+g_link[*].u_link.u_resync                              4         1,261        1,259             31,895            31,887              2.139             2.148             0.025                  2.018
+g_link[*].u_link.u_writer                              4         1,885        1,883             75,536            75,521              2.150             2.142             0.066                  1.997
+g_link[*].u_sram                                       4           941          942             14,766            14,766              0.748             0.741             0.000                  0.741
+u_bist                                                 1           360          359              6,149             6,145              0.006             0.005             0.000                  0.001
+u_bist_clock_gate                                      1             3            3                 47                47              0.002             0.002             0.002                  0.000
+u_compactor                                            1           862          764             16,398            15,281              0.168             0.166             0.000                  0.164
+u_compactor.g_kept[*]                                  8           644          648             24,554            24,601              0.018             0.019             0.000                  0.016
+u_compactor.g_kept[*].u_close_gate                     8            18           18                336               332              0.008             0.008             0.008                  0.000
+u_compactor.g_kept[*].u_size_gate                      8            23           24                361               367              0.008             0.008             0.008                  0.000
+u_compactor.u_clock_gate                               1             1            1                 31                31              0.005             0.004             0.004                  0.000
+u_compactor.u_closed_gate                              1             1            2                 31                38              0.001             0.001             0.001                  0.000
+u_compactor.u_count_gate                               1             1            1                 31                31              0.001             0.001             0.001                  0.000
+u_compactor.u_packer                                   1         2,198        2,187             29,886            29,760              0.821             0.819             0.000                  0.628
+u_compactor.u_packer.g_link[*]                         4           145          142              3,583             3,565              0.125             0.123             0.000                  0.114
+u_compactor.u_packer.g_link[*].g_entry[*]             20           725          733             44,743            44,801              0.426             0.427             0.000                  0.427
+u_compactor.u_packer.g_link[*].g_entry[*].u_gate      20            67           68                982             1,002              0.037             0.040             0.028                  0.000
+u_compactor.u_packer.g_row[*]                         13           983          999             58,503            58,660              0.459             0.462             0.000                  0.451
+u_compactor.u_packer.g_row[*].u_gate0                 13            38           40                608               621              0.016             0.016             0.014                  0.000
+u_compactor.u_packer.g_row[*].u_gate1                 13            39           40                617               621              0.016             0.016             0.014                  0.000
+u_compactor.u_reader                                   1         1,199        1,445             25,529            28,203              0.556             0.554             0.003                  0.514
+u_compactor.u_report_gate                              1             1            1                 31                31              0.001             0.001             0.001                  0.000
+u_config                                               1            30           29              1,704             1,696              0.130             0.130             0.000                  0.130
+u_progress                                             1         1,672        1,516             35,983            34,358              1.771             1.770             0.000                  1.766
+u_reset                                                1             2            2                138               138              0.011             0.011             0.000                  0.011
+glue                                                             7,639        8,914             76,578            82,424              7.206             7.428             6.366                  0.010
+antenna diodes (layout)                                            101           92                550               501              0.000             0.000             0.000                  0.000
+fill, tap and decap cells (layout)                              46,173       47,139            468,941           472,355              0.000             0.000             0.000                  0.000
+standard cells                                                  71,395       73,698          1,050,949         1,060,805             23.064            23.308             6.612                 14.960
+spare cells                                                         --          680                 --            11,104                 --             0.421             0.000                  0.421
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)                              4            4            602,601           602,601              2.021             2.021             0.000                  0.000
+total                                                           71,399       74,382          1,653,549         1,674,510             25.085            25.749             6.612                 15.381
+================================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+
+Before: 25,121 standard cells of the layout carry a name from the synthesized netlist, and 46,274 were added by the layout. 0 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt).
+
+After: 27,107 standard cells of the layout carry a name from the synthesized netlist, and 47,271 were added by the layout. 0 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt). The 680 spare cells (11,104 µm²) have a row of their own and are left out of the standard-cell row, whose figures compare with the plan's estimates.
+
+Top, ``tsb_top``, final layout with power (mW), release 1.1 before and release 1.2 after, the groups at their own runs' power:
+
+=======================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+Unit                                     Copies  Cells before  Cells after  Area before (µm²)  Area after (µm²)  Power before (mW)  Power after (mW)  Clock after (mW)  Sequential after (mW)
+=======================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+g_buffer[*].u_segment_buffer                  4         3,453        3,547            173,349           174,326              4.959             4.932             0.074                  4.703
+u_bist_gate                                   1             4            4                 53                53              0.002             0.002             0.002                  0.000
+u_clock_mux_g0                                1             1            1                 20                20              0.005             0.006             0.000                  0.000
+u_clock_mux_g1                                1             1            1                 20                20              0.004             0.005             0.000                  0.000
+u_clock_mux_g2                                1             1            1                 20                20              0.005             0.004             0.000                  0.000
+u_clock_mux_g3                                1             1            1                 20                20              0.006             0.005             0.000                  0.000
+u_clock_mux_top                               1             1            1                 20                20              0.008             0.006             0.000                  0.000
+u_downlink_decoder                            1            87           84              3,623             3,587              0.381             0.381             0.002                  0.379
+u_lane0_fifo                                  1         1,433        1,436             42,406            42,419              2.243             2.265             0.022                  2.035
+u_lane0_framer                                1         1,901        1,857             31,620            31,163              1.842             1.837             0.012                  1.049
+u_lane1_fifo                                  1         1,438        1,433             42,453            42,443              2.357             2.361             0.023                  2.144
+u_lane1_framer                                1         1,855        1,902             31,011            31,440              1.954             1.977             0.012                  1.124
+u_march_bist                                  1           218          218              4,683             4,695              0.002             0.000             0.000                  0.000
+u_reset_sync                                  1             3            3                145               145              0.010             0.011             0.000                  0.011
+u_size_report_table                           1           767          776             40,274            40,401              0.251             0.251             0.058                  0.192
+u_watermark_tracker                           1         1,211        1,213             18,390            18,401              0.271             0.270             0.002                  0.266
+glue                                                    7,307        7,677             91,785            92,407              9.605             9.322             4.820                  1.252
+antenna diodes (layout)                                 1,265        1,275              6,886             6,940              0.000             0.000             0.000                  0.000
+fill, tap and decap cells (layout)                    185,220      178,547          2,515,969         2,414,741              0.000             0.000             0.000                  0.000
+standard cells                                        206,167      199,977          3,002,747         2,903,262             23.904            23.634             5.027                 13.156
+spare cells                                                --          595                 --             9,716                 --             0.368             0.000                  0.368
+RM_IHPSG13_2P_512x32_c2_bm_bist (macro)                     4            4            602,601           602,601              0.001             0.001             0.000                  0.000
+own cells                                             206,171      200,576          3,605,348         3,515,578             23.905            24.004             5.027                 13.524
+link_group (black box, own run)                             4            4                                                 100.340           102.997            26.448                 61.525
+total                                                 206,175      200,580          3,605,348         3,515,578            124.246           127.001            31.475                 75.049
+=======================================  ======  ============  ===========  =================  ================  =================  ================  ================  =====================
+
+Before: 19,682 standard cells of the layout carry a name from the synthesized netlist, and 186,485 were added by the layout. 0 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt).
+
+After: 20,715 standard cells of the layout carry a name from the synthesized netlist, and 179,857 were added by the layout. 0 renamed cells of the netlist are no longer in the layout (buffers that repair removed and logic that it rebuilt). The 595 spare cells (9,716 µm²) have a row of their own and are left out of the standard-cell row, whose figures compare with the plan's estimates.
 
 The plan gave no figure for a unit, so the tables below set each unit's content in the plan beside what sets its size as built.
 They were written from the netlists of the third full pass (commit a2ae28c), and every flop count in them also holds for the release run, while the share of the framer's cells taken by the CRC was not measured again.

@@ -34,10 +34,12 @@ group release 1.1     link_group  SIGNOFF PASS, release   +0.45      0       +0.
                                                                                                                           (release_1_1.rst)
 top release 1.1       tsb_top     SIGNOFF PASS, release   +0.57      0       +0.07      0 edges     0    486,874          11.43 mm² die, shift clock delay;
                                                                                                                           release 1.1 (release_1_1.rst)
-group 1.2 spares      link_group  global route, 9 runs    +0.62      0       --         1 to 22     0    --               spare islands, density 0.56
-                                                                                        edges                             (release_1_2.rst); not signed off
-top 1.2 spares        tsb_top     own checks              +0.69      0       +0.08      0 edges     0    498,332          35 spare islands (release_1_2.rst);
-                                                          (flat)             (flat)                                       not signed off
+group 1.2 trials      link_group  global route, 9 runs    --         --      --         1 to 22     --   --               spare islands, density and column
+                                                                                        edges                             (release_1_2.rst)
+group release 1.2     link_group  SIGNOFF PASS, release   +0.61      0       +0.08      1 edge      0    599,694          40 spare islands, 3011.04 µm wide;
+                                                                                                                          release 1.2 (release_1_2.rst)
+top release 1.2       tsb_top     SIGNOFF PASS, release   +1.30      0       +0.08      0 edges     0    498,332          35 spare islands; release 1.2
+                                                                                                                          (release_1_2.rst)
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
@@ -49,7 +51,7 @@ The partition's overflow rose from 6 tracks to 89 edges with the placement that 
 A placement density of 0.58 and the flow's parasitics scaled by corner took it to 6 single-track edges in the release run.
 The release 1.1 trials are the partition's placement and global-route trials at the new outline, on release 1.0's netlist and on the gated one, each with one change, judged at global route; their setup is the flow's own at global route and their cell area is at placement.
 The release 1.1 rows are the clean run of commit 93a122d (``release_1_1.rst``).
-The release 1.2 rows are the working layouts with spare islands, before any sign-off run; their timing is the flow's own (partition) and the own flat-timing check (top).
+The release 1.2 rows are the clean run of commit 89349d1 (``release_1_2.rst``), and its trials the partition's global-route trials with the islands in.
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.
 Every row from group pass 2 on is on the RTL after the compactor fix.

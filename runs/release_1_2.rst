@@ -1,9 +1,74 @@
-Release 1.2: spare cells, working layouts
-=========================================
+Release 1.2
+===========
 
-Release 1.2 adds islands of spare cells to both levels (specification, *Spare cells*).
-This record covers the insertion and the trials that chose its settings, on the working layouts built with ``make views-link_group`` and ``make tsb_top-layout`` at eight threads.
-The release run from a clean checkout, with ``make signoff``, ``make handoff`` and ``signoff run --release``, has not been made yet, so no figure here is signed off.
+Release 1.2 is commit 89349d1. It adds islands of spare cells to both levels for metal-only changes (specification, *Spare cells*) and changes nothing at the ports.
+It was cloned into a fresh folder with an empty build folder and run with eight layout threads on a 15-core host: ``make signoff``, then ``make handoff``, then ``signoff run --release`` on each level.
+
+Both levels gave SIGNOFF PASS with the release bars.
+``make signoff`` passed 12 of its 13 steps. The own checks failed on the spare check alone, whose two misses are listed in ``signoff/pending`` with the partition's one overflowed gcell edge of release 1.1: the top's farthest cell is 287 µm from an island (limit 250 µm), and the partition's four link clock gates end 39 to 253 µm from their islands.
+Release 1.2 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
+
+==================================  ===========  =======  =======================================================
+Step                                Wall time    Result   Verdict
+==================================  ===========  =======  =======================================================
+``make signoff``                    55 min       fail     12 steps passed, 1 failed (own checks: ``spares``)
+``make handoff``                    9 min        pass     every view of both levels, the spare inventories, GDS
+                                                          and view checks passed
+``signoff run --release``,          6 min        pass     SIGNOFF PASS link_group: 30 passed; not applicable:
+``link_group``                                            frozen, rebuilt, levels, faults
+``signoff run --release``,          10 min       pass     SIGNOFF PASS tsb_top: 31 passed; not applicable:
+``tsb_top``                                               frozen, rebuilt, faults
+==================================  ===========  =======  =======================================================
+
+The whole run took 81 minutes, from 23:22 on 2026-12-24 to 00:43 UTC on 2026-12-25.
+The final DEF of each level has the same checksum as the working tree's layout of the same commit, and the sign-off's record check found every main figure within 2% of ``runs/signoff.csv``, which the working tree's sign-off of the same layouts wrote.
+Every spare of both levels is free in the hand-off inventories (680 cells in the partition, 595 at the top).
+
+Before and after
+----------------
+
+Release 1.1 figures are those of its release run (commit 93a122d). The spare cells are counted in the cell figures of release 1.2.
+
+=========================================  ========================  ==============================
+Figure                                     Release 1.1               Release 1.2
+=========================================  ========================  ==============================
+spare islands, partition / top             none                      40 / 35
+spare cells and area, partition            none                      680, 11,104 µm² (1.85%)
+spare cells and area, top                  none                      595, 9,716 µm² (1.95%)
+farthest cell from an island, partition    --                        174 µm (limit 200 µm)
+farthest cell from an island, top          --                        287 µm (limit 250 µm, open)
+link gates to their islands                --                        39 to 253 µm (open)
+partition die (µm)                         2974.56 x 582.12          3011.04 x 582.12
+partition die area (µm²)                   1,731,551                 1,752,787
+top die (µm)                               4275.84 x 2672.46         4275.84 x 2672.46
+cells placed, partition / top              25,222 / 20,947           27,239 / 22,025
+partition utilization                      52.9%                     53.45%
+chains, partition / top                    711 / 590 to 591          721 / 599 to 600
+ungated clock sinks, partition / top       680 / 980                 760 / 1,050
+clock power, partition / top own (mW)      6.42 / 5.23               6.61 / 5.05
+power, partition / block (mW)              25.09 / 124.25            25.75 / 127.00
+setup, partition / top (ns)                +0.453 / +0.571           +0.612 / +1.304
+hold, partition / top (ns)                 +0.053 / +0.073           +0.076 / +0.079
+flat setup / hold (ns)                     +0.514 / +0.053           +0.685 / +0.077
+gate enables, setup at slow (ns)           +0.748 (partition)        +0.773 (partition); link
+                                                                     gates +0.921 to +1.109
+IR, partition VDD / VSS, functional        0.107% / 0.087%           0.090% / 0.083%
+IR, top VDD / VSS, functional              0.269% / 0.230%           0.242% / 0.234%
+IR, partition VDD / VSS, shift             0.120% / 0.100%           0.113% / 0.109%
+IR, top VDD / VSS, shift                   0.488% / 0.481%           0.486% / 0.492%
+worst sum of the levels x 1.25             0.76%                     0.75%
+hold buffers, partition / top              0.68% / 2.15%             0.83% / 2.43%
+shift edges, slow / fast (ns)              3.636 / 4.420             3.825 / 4.506
+overflowed gcell edges, partition / top    1 / 0                     1 / 0
+wire length, partition (µm)                2,162,924                 2,248,401
+wire length, top (µm)                      1,847,636                 1,856,401
+``make signoff`` (wall time)               55 min                    55 min
+``make handoff`` (wall time)               9 min                     9 min
+=========================================  ========================  ==============================
+
+The release 1.1 sink counts are the release 1.2 figures less the spare flops, and the hold-buffer shares of release 1.2 leave the spare delay cells out.
+The spares cost 0.66 mW in a partition and 2.76 mW in the block, nearly all of it the spare flops' own power on the running clock.
+Setup and hold improved at both levels, since the layouts changed throughout and each level was repaired again; no path became critical because of an island.
 
 Partition
 ---------
@@ -53,37 +118,8 @@ The last row went on. Its farthest cell is a buffer that repair adds after the i
 Reaching it would take a 36th island, over the 2% limit, so the miss is listed in ``signoff/pending``.
 A trial that also counted points every 40 µm along the channels beside the lane SRAMs as cells, so that islands would stand where repair later puts buffers, took 66 islands.
 
-Figures of the working layouts
-------------------------------
-
-From the own checks (``make own-checks``) and the flow's reports on the working layouts.
-
-=========================================  =============================  =============================
-Figure                                     Release 1.1 (release run)      Release 1.2 working layouts
-=========================================  =============================  =============================
-partition die                              2974.56 x 582.12 µm            3011.04 x 582.12 µm
-partition utilization (spares counted)     52.9%                          53.45%
-spare islands, partition                   none                           40 (680 cells, 11,104 µm²,
-                                                                          1.85%), farthest cell 174 µm
-spare islands, top                         none                           35 (595 cells, 9,716 µm²,
-                                                                          1.95%), farthest cell 287 µm
-chains, partition                          8 x 711                        8 x 721 (80 spares)
-chains, top                                590 to 591                     599 to 600 (70 spares)
-ungated clock sinks, partition / top       680 / 980                      760 (80 spares) / 1,050 (70)
-flat setup and hold                        +0.514 ns, +0.053 ns           +0.685 ns, +0.077 ns
-gate enables, setup at slow                +0.748 ns (partition)          +0.773 ns; link gates +0.921
-                                                                          to +1.109 ns
-shift edges, slow and fast                 3.636 ns, 4.420 ns             3.825 ns, 4.506 ns
-hold buffers, partition and top            0.68%, 2.15%                   0.83%, 2.43% (spare delay
-                                                                          cells left out)
-overflowed gcell edges, partition and top  1, 0                           1, 0
-=========================================  =============================  =============================
-
-The release 1.1 sink counts are the release 1.2 figures less the spares.
-IR drop, power, wire length and run times come with the release run.
-
 Not run
 -------
 
-Sign-off has not been run on these layouts, nor the gate-level simulations, ``make handoff`` as a whole or the release run.
-The size and power tables of the specification were not regenerated.
+The size and power tables by unit in the specification compare release 1.2 with release 1.1 from the two release runs' netlists and instance power.
+The metal-only change procedure was not exercised, since release 1.2 makes no change.

@@ -4,59 +4,67 @@ Analcime-TSB is the time-slice builder of a 16-link detector front-end concentra
 It takes 32-bit words from 16 links, sorts every self-triggered hit by its global epoch into a bucket of its link's SRAM, closes an epoch once all 16 links have passed it, and sends each closed epoch as one microslice with a CRC-32 trailer on one of two 64-bit output lanes.
 It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
 
-![Top level of release 1.1 as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
+![Top level of release 1.2 as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-**Release 1.1** is commit 93a122d. It recovers area: the storage banks' clocks are gated in place of their enable multiplexers, and the partition is wider and shorter, so that the die is 20% smaller than release 1.0's (11.43 mm² against 14.29 mm²) with every figure that release 1.0 met still met. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks), with every own check and final-netlist simulation passing, `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_1.rst`). One target of the specification that the sign-off command does not judge is missed: the partition's global routing ends with one gcell edge over its derated capacity by one track (listed in `signoff/pending`). Release 1.1 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
+**Release 1.2** is commit 89349d1. It adds islands of spare cells, so that a logic fix after the base layers are frozen can be made in metal and vias alone (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm), and 35 at the top, whose die is unchanged. The function at the ports is as released before. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (29 checks) and `tsb_top` (30 checks), `make handoff` built every hand-off view with the spare inventories, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_2.rst`). Three targets that the sign-off command does not judge are missed and listed in `signoff/pending`: the top's farthest cell is 287 µm from a spare island (limit 250 µm), the partition's four link clock gates end 39 to 253 µm from their islands, and the partition's global routing keeps release 1.1's one overflowed gcell edge. The own checks in `make signoff` therefore fail on the spare check, and release 1.2 is not signed off against every target, although both levels give SIGNOFF PASS.
+
+**Release 1.1** is commit 93a122d, rebuilt from a checkout of that commit with `make signoff`. It recovers area: the storage banks' clocks are gated in place of their enable multiplexers, and the partition is wider and shorter, so that the die is 20% smaller than release 1.0's (11.43 mm² against 14.29 mm²) with every figure that release 1.0 met still met. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks), with every own check and final-netlist simulation passing, `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_1.rst`). One target of the specification that the sign-off command does not judge is missed: the partition's global routing ends with one gcell edge over its derated capacity by one track (listed in `signoff/pending`). Release 1.1 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
 
 **Release 1.0** is commit 2daf893, signed off in a die of 4778.4 x 2990.0 µm (run record `runs/release_1_0.rst`). It is rebuilt from a checkout of that commit with `make signoff`.
 
-**Release 1.2 is in progress and not released.** The working tree adds islands of spare cells for metal-only changes (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm, 1,752,787 µm²), and 35 at the top, whose die is unchanged. Three targets of the change are missed on the working layouts and listed in `signoff/pending`: the top's farthest cell is 287 µm from an island (limit 250 µm, at 1.95% of cell area against 2%), the link clock gates end 39 to 253 µm from their islands, and the partition keeps release 1.1's one overflowed gcell edge. No sign-off or release run has been made on these layouts yet (run record `runs/release_1_2.rst`). The figures below are release 1.1's.
 
 ## Targets and results
 
-Figures come from the release 1.1 run of commit 93a122d, and release 1.0's from its own release run. Later commits change only documents, records and the floorplan check that CI runs (commit 8f48a1e, which no longer counts the metal patches of two-cut via stacks as straps). The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_1.rst`.
+Figures come from the release 1.2 run of commit 89349d1 and the release 1.1 run of commit 93a122d; release 1.0's are in `runs/release_1_1.rst`. Later commits change only documents and records. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_2.rst`.
 
-| Target (specification) | Release 1.1 | Release 1.0 | Run |
+| Target (specification) | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|
-| Top die area at most 11,430,000 µm² (release 1.0: 14,288,000), 1.6:1 | 11,427,011 µm² (4275.84 x 2672.46 µm) | 14,287,320 µm² | sign-off `goals`; top outline check |
-| Partition die area at most 1,848,000 µm² | 1,731,551 µm² (2974.56 x 582.12 µm, 152 rows) | 1,847,966 µm² | sign-off `goals` |
-| Partition utilization 53% (51 to 55%) | 52.9% | 52.6% | own `utilization` |
-| Setup met in every mode at the slow corner (1.08 V, 125 C), 120 MHz, 5% OCV, 3% uncertainty | partition +0.453 ns, top +0.571 ns; flat +0.514 ns | +0.417, +0.574; flat +0.205 ns | sign-off `slack`; own `flat-timing` |
-| Hold met in every mode at slow and fast corners | partition +0.053 ns, top +0.073 ns; flat +0.053 ns (+0.131 ns on port paths, +0.134 ns across the boundary) | +0.061, +0.034; flat +0.021 ns | sign-off `slack`; own `flat-timing` |
-| Clock gate enables met against each gate's own clock | +0.748 ns (partition), +2.600 ns (top) at slow; hold +0.331 and +0.344 ns at fast | no bank gates | own `clock-balance`; sign-off `slack` (gating) |
-| A hit is in its bucket at most 7 cycles after entering | 6 cycles for each of 2,746 hits that were not held | 6 | `make latency-hit` |
-| First header word at most 24 cycles after the last closing marker, lane idle | 21 cycles | 21 | bench, `FIGURE close_latency_cycles` |
+| Top die area at most 11,430,000 µm² (release 1.0: 14,288,000), 1.6:1 | 11,427,011 µm² (4275.84 x 2672.46 µm), unchanged | 11,427,011 µm² (4275.84 x 2672.46 µm) | sign-off `goals`; top outline check |
+| Partition die area at most 1,848,000 µm² | 1,752,787 µm² (3011.04 x 582.12 µm, 152 rows) | 1,731,551 µm² (2974.56 x 582.12 µm, 152 rows) | sign-off `goals` |
+| Partition utilization 53% (51 to 55%) | 53.45%, spares counted | 52.9% | own `utilization` |
+| Setup met in every mode at the slow corner (1.08 V, 125 C), 120 MHz, 5% OCV, 3% uncertainty | partition +0.612 ns, top +1.304 ns; flat +0.685 ns | partition +0.453 ns, top +0.571 ns; flat +0.514 ns | sign-off `slack`; own `flat-timing` |
+| Hold met in every mode at slow and fast corners | partition +0.076 ns, top +0.079 ns; flat +0.077 ns (+0.077 ns on port paths, +0.099 ns across the boundary) | partition +0.053 ns, top +0.073 ns; flat +0.053 ns (+0.131 ns on port paths, +0.134 ns across the boundary) | sign-off `slack`; own `flat-timing` |
+| Clock gate enables met against each gate's own clock | +0.773 ns (partition; link gates +0.921 to +1.109 ns), +3.487 ns (top) at slow; hold +0.307 and +0.369 ns at fast | +0.748 ns (partition), +2.600 ns (top) at slow; hold +0.331 and +0.344 ns at fast | own `clock-balance`; sign-off `slack` (gating) |
+| A hit is in its bucket at most 7 cycles after entering | 6 cycles for each of 2,746 hits that were not held | 6 cycles for each of 2,746 hits that were not held | `make latency-hit` |
+| First header word at most 24 cycles after the last closing marker, lane idle | 21 cycles | 21 cycles | bench, `FIGURE close_latency_cycles` |
 | 16 hit words a cycle accepted at peak, 4 words a cycle out sustained | 16.0 and 4.00 | 16.0 and 4.00 | bench `test=throughput` |
-| Shift group edges at least 3 ns apart | 3.636 ns (slow), 4.420 ns (fast) | 3.712, 4.422 ns | own `shift-edges` |
-| 40 scan chains, lengths within 10% at each level | partition 8 x 711 (0%), top 8 x 590 to 591 (0.2%) | same | own `chain-lengths`; `make gatesim-scan` |
-| Static IR drop per rail at 1.25 times simulated power at most 2%, 0.8% a level at simulated power | see the table below; worst sum 0.76% (shift, VDD) | 0.71% | sign-off `ir`; own `shift-ir` |
-| Hold buffers under 10% of cell area | partition 0.68%, top 2.15% | 0.40%, 1.72% | own `hold-buffers` |
-| Scan shift and memory BIST on the final netlists | every chain shifts; all 20 macros pass in 5,130 cycles; a stuck cell sets `bist_fail` bit 9 alone | same (stuck cell run on its own) | `make gatesim-scan`, `gatesim-bist`, `gatesim-bist-bad` |
-| Global routing with no gcell edge over the derated capacity | top 0 edges; partition 1 edge over by one track (open) | top 0, partition 6 | the levels' global-route logs |
-| DRC, LVS and antenna clean | 0 markers, LVS and antenna pass at both levels | same | sign-off `drc`, `lvs`, `antenna` |
-| Functional power at the full-load window | partition 25.09 mW (clock 6.42, sequential 14.96); block 124.2 mW | 39.38 mW (clock 10.40, sequential 24.88); 182.0 mW | sign-off `power` |
-| Cells: partition bar 48,000, top 28,000 | partition 18,870 synthesized, 25,222 placed; top 12,961 and 20,947 | 27,097 and 33,398; 13,246 and 21,596 | sign-off `size`, `placement` |
-| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.4 to 99.6%; top 26 and 18, partition 26 and 19 | 100% and 99.5 to 99.6%; 27 and 19 at both | sign-off `coverage`, `mutants` |
+| Shift group edges at least 3 ns apart | 3.825 ns (slow), 4.506 ns (fast) | 3.636 ns (slow), 4.420 ns (fast) | own `shift-edges` |
+| 40 scan chains, lengths within 10% at each level | partition 8 x 721 (0%, 80 spares), top 8 x 599 to 600 (0.2%, 70 spares) | partition 8 x 711 (0%), top 8 x 590 to 591 (0.2%) | own `chain-lengths`; `make gatesim-scan` |
+| Static IR drop per rail at 1.25 times simulated power at most 2%, 0.8% a level at simulated power | see the table below; worst sum 0.75% (shift, VSS) | see the table below; worst sum 0.76% (shift, VDD) | sign-off `ir`; own `shift-ir` |
+| Hold buffers under 10% of cell area | partition 0.83%, top 2.43% (spare delay cells left out) | partition 0.68%, top 2.15% | own `hold-buffers` |
+| Scan shift and memory BIST on the final netlists | every chain shifts; all 20 macros pass in 5,130 cycles; a stuck cell sets `bist_fail` bit 9 alone | every chain shifts; all 20 macros pass in 5,130 cycles; a stuck cell sets `bist_fail` bit 9 alone | `make gatesim-scan`, `gatesim-bist`, `gatesim-bist-bad` |
+| Global routing with no gcell edge over the derated capacity | top 0 edges; partition 1 edge over by one track (open) | top 0 edges; partition 1 edge over by one track (open) | the levels' global-route logs |
+| DRC, LVS and antenna clean | 0 markers, LVS and antenna pass at both levels | 0 markers, LVS and antenna pass at both levels | sign-off `drc`, `lvs`, `antenna` |
+| Functional power at the full-load window | partition 25.75 mW (clock 6.61, sequential 15.38); block 127.0 mW | partition 25.09 mW (clock 6.42, sequential 14.96); block 124.2 mW | sign-off `power` |
+| Cells: partition bar 48,000, top 28,000 | partition 18,870 synthesized, 27,239 placed; top 12,974 and 22,025 | partition 18,870 synthesized, 25,222 placed; top 12,961 and 20,947 | sign-off `size`, `placement` |
+| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.4 to 99.6%; 27 and 19 at both levels | 100% and 99.4 to 99.6%; top 26 and 18, partition 26 and 19 | sign-off `coverage`, `mutants` |
+| Spare islands at both levels, 1% to 2% of cell area | partition 40 (680 cells, 1.85%), top 35 (595 cells, 1.95%) | none | own `spares`; `make handoff` |
+| No own-logic cell more than 200 µm (partition) or 250 µm (top) from a free island | partition 174 µm; top 287 µm (open) | none | own `spares` |
+| An island beside each link clock gate | islands beside the gates' first places; the gates end 39 to 253 µm away (open) | none | own `spares` |
 
-Static IR drop at simulated power, typical corner, six taps a rail at the top. The functional figures are over the window in which all 16 links send at full rate while both lanes drain (3,546 to 23,931 ns of the workload run), and the shift figures are for the full-toggle shift simulation of the final netlists.
+Static IR drop of release 1.2 at simulated power, typical corner, six taps a rail at the top, from the hand-off's IR reports. The functional figures are over the window in which all 16 links send at full rate while both lanes drain (3,546 to 23,931 ns of the workload run), and the shift figures are for the full-toggle shift simulation of the final netlists.
 
 | Workload, rail | Partition (power a copy) | Top (power of the block) | Sum x 1.25, against 2% |
 |---|---|---|---|
-| functional peak, VDD | 0.107% (25.1 mW) | 0.269% (124.2 mW) | 0.47% |
-| functional peak, VSS | 0.087% | 0.230% | 0.40% |
-| shift, VDD | 0.120% (58.0 mW) | 0.488% (280.8 mW) | 0.76% |
-| shift, VSS | 0.100% | 0.481% | 0.73% |
+| functional peak, VDD | 0.090% (26.9 mW, the worst copy) | 0.242% (129.5 mW) | 0.42% |
+| functional peak, VSS | 0.083% | 0.234% | 0.40% |
+| shift, VDD | 0.113% (57.9 mW) | 0.486% (280.5 mW) | 0.75% |
+| shift, VSS | 0.109% | 0.492% | 0.75% |
 
-The partition's drop rose from 0.03% to 0.11% because its grid gave routing tracks back (two-cut via stacks, Metal5 straps at twice the pitch); the top's fell with the lower power.
+In release 1.1 the partition's drop rose from 0.03% to 0.11% because its grid gave routing tracks back (two-cut via stacks, Metal5 straps at twice the pitch); the top's fell with the lower power.
 
 ## What is closed and what is open
+
+Closed in release 1.2: the spare-cell recipe, placement rules, outline, timing reserve and metal-only change procedure in the specification (*Spare cells*), reviewed (D1 to D6 and E1 to E8 in `doc/design_review.rst`); insertion at both levels after the first global placement, with the spare flops stitched into the chains, on the ungated clock and on the functional reset; the own check `spares`, seen to fail on a removed island, a loaded spare output and gates away from their islands, and the other own checks taught about spares; the spare inventory in the hand-off; the link gates' enable slack recorded against the 0.5 ns reserve (+0.921 ns or more); tests that kill the three mutant survivors of release 1.1 (27 of 30 at both levels); both levels with SIGNOFF PASS from one clean run.
 
 Closed in release 1.1: the outline derived on whole rows and sites (specification, *Release 1.1 outline* and *Release 1.1 as built*) and reviewed (A1 to A4, B1 to B3 in `doc/design_review.rst`); clock gates on every storage bank of about 8 bits or more that holds its value, with their enable timing, the tree's balance of gated and ungated sinks, and shift, capture and BIST with the gates in; the partition's compactor column and grid, found by placement and global-route trials (`runs/release_1_1_trial.rst`); the top's shift clock delay that keeps the shift edges 3 ns apart; the stuck-cell BIST case in `make signoff`; both levels with SIGNOFF PASS from one clean run.
 
 Open, and why:
 
+- The top's farthest cell is 287 µm from a free spare island, against 250 µm. It is a repair buffer in the channel west of lane 0's lower SRAM, where no island may stand; reaching it would take a 36th island, over the 2% area limit, and a staggered grid (44 islands, 2.44%), islands chosen by reach at 240 µm (36, 2.01%) and at 245 µm (35, 1.95%, released) and a trial that also covered the lane SRAMs' channels (66 islands) all missed one of the two (`runs/release_1_2.rst`). It stands in `signoff/pending`.
+- The partition's four link clock gates end 39 to 253 µm from their islands, since the final global placement moves the gates after the islands are fixed. Fixing the gates to their islands before or after that placement, or moving the islands to the gates, left 4 to 6 overflowed gcell edges. The enables keep +0.921 ns or more of setup slack. It stands in `signoff/pending`.
+- The metal-only change procedure has not been exercised, since release 1.2 makes no change, and the base-layer digest that review finding E2 asks of the hand-off is not written.
 - The partition's global routing ends with one gcell edge over the derated capacity by one track (under SRAM 1's south-east corner), against a target of none. Fences, a compactor column, two grid changes, halos, placement densities, cell padding, routability settings and a wider core were tried in eleven layouts; the best left this one edge, in a different place each time. It keeps free tracks, and detailed routing is clean. It stands in `signoff/pending`.
-- Three new mutants survive, since the testbench is locked for this release: link 0's overflow flag in a header slot of epoch 2 or 6 modulo 8, a holding FIFO's gate enable that shows only once link 11's FIFO is full with its head in entry 3, and a power-saving term of the packer's clock enable (`runs/mutant_survivors.rst`).
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
 - The message model's mutant runs end with one miss (`doc/model_check.rst`), as in release 1.0.
 - The block is about 120,000 placed cells against the plan's 78,000 (sizes by unit and their causes in the specification).
