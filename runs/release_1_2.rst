@@ -123,3 +123,4 @@ Not run
 
 The size and power tables by unit in the specification compare release 1.2 with release 1.1 from the two release runs' netlists and instance power.
 The metal-only change procedure was not exercised, since release 1.2 makes no change.
+The shift delay script now names each delay cell on its own; a trial top layout with two cells (``SHIFT_TOP_DELAY_CELLS=2``) inserted both and passed its count, but it was not timed.
