@@ -6,6 +6,7 @@ A second review of the resynchronization, reset and envelope rules added S1 to S
 A review of the first signed-off pass added C1 to C5, each with the run that covers it.
 Release 1.1 changed the outline and gated the storage banks' clocks. A review of its outline added A1 to A4, and a review of its specification, against the requirements alone, added B1 to B3.
 Release 1.2 adds spare cells. The review of its plan added D1 to D6, and a review of the specification's *Spare cells* section, against the requirements and the specification alone, added E1 to E8.
+Release 1.3 adds the link-silence timeout as a metal-only change. The review of its plan added F1 to F5, and a review of the specification (*Analcime-TSB interface*, section Epoch resynchronization, and the plan's section *Release 1.3: link-silence timeout*), against the requirements and the specification alone, added G1 to G15.
 The plan and the specification were fixed for every finding, and no requirement was eased.
 Runs are the testbench's, named by their plusargs (``test=NAME``).
 
@@ -277,3 +278,123 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - The density change is stated as a trial result, not a derived figure.
      - The release 1.2 trial record.
      - Corrected in the specification.
+   * - F1
+     - A dead link holds closes at X-3. With the loss at 512 to 640 cycles, group 3's buckets of X-2 are free only at about 850 cycles while the live links need them for X+6 from about 768, so about 50 hits of live links are dropped.
+     - serious
+     - The loss comes on the fourth tick of a 128-cycle prescaler after the last forward marker, 385 to 512 cycles after it.
+     - A testbench case with a dead link in the sustained 20% workload at the worst prescaler phase, with no hit of a live link dropped.
+     - Testbench case being written; not yet run.
+   * - F2
+     - A front end that repeats its last marker keeps its link locked, since every repeat restarts the count.
+     - serious
+     - Only a marker that locks the link or moves L forward restarts the count.
+     - A testbench case with a link that repeats its last marker.
+     - Testbench case being written; not yet run.
+   * - F3
+     - Clock gates are proved as enables, so an extra term on a link gate's enable lists every register behind it (about 124 bits a link) as changed, and their cones need about 128 XOR functions against 40 XOR2 spares.
+     - serious
+     - Each clock gate's enable and the next state of each lock register are compare points of their own in the search for changed logic.
+     - The change's list of changed points and its map.
+     - The change's equivalence lists 16 changed points (the four link gate enables and the next states of the three lock registers of each link) and 21 new registers, and nothing else but the scan outputs.
+   * - F4
+     - The spare budget counted tie cells, diodes and delay cells as gates.
+     - minor
+     - The budget is given by cell kind.
+     - The map's count used of each kind.
+     - The map's counts by kind are in the plan's section *Change as built*.
+   * - F5
+     - The hold-buffer figure leaves out every spare delay cell, also one that a change uses for hold repair.
+     - minor
+     - A used spare delay cell counts as a hold buffer.
+     - The hold-buffer figure of release 1.3.
+     - Not yet run on the changed layout.
+   * - G1
+     - At the latest loss (512 cycles after R) the bucket of X-2 is free for the live links' hits of X+6 with a margin of about 33 cycles at the mean 20% epoch, about 6 in a busy epoch and about -7 at the envelope limit, with only the holding FIFO (about 20 cycles of arrivals) to absorb a shortfall.
+     - serious
+     - Kept at 385 to 512 cycles, as F1 derived it. The bench runs the dead-link case at the latest loss both at 20% and at the envelope limit, and a dropped hit of a live link would be a listed miss.
+     - The dead-link cases of the testbench.
+     - Testbench case being written; not yet run.
+   * - G2
+     - A forward marker taken on the edge before the fourth tick must keep the link locked; the plan's text set the expiry flop whatever marker came.
+     - serious
+     - The expiry flop is set only when no forward marker is taken on the same edge (as the RTL does). The plan's text now says so.
+     - A testbench case with a forward marker on R+384 and on the edge before a tick.
+     - The RTL sets the flop only without a forward marker on that edge. Testbench case being written; not yet run.
+   * - G3
+     - The restart compare could mix local and offset-added epochs, and a strobe held while the gate is closed would be seen on every free-clock edge.
+     - serious
+     - The compare is between local epochs (the decoder's payload bits and L), and the decoder's marker strobe lasts one gated edge and opens the gate itself. Both are stated in the plan.
+     - Testbench cases with offsets 1 to 3 mod 4.
+     - The RTL compares local epochs. Testbench case being written; not yet run.
+   * - G4
+     - Synthesizing whole changed cones would need the 16-bit marker compares again, about 256 XOR2 in a partition.
+     - serious
+     - Each changed point is written as its released function with one added term (an OR on the gate enable, an AND with the inverted timeout on each lock register), and only that difference and the new registers are mapped.
+     - The change's map by kind.
+     - The cones are cut at the compare points (``eco/timeout_cones.v``) and map to 110 cells of the islands' kinds.
+   * - G5
+     - No testbench case or target was defined for the change, and existing runs could change expectations.
+     - serious
+     - A timeout run with the cases listed in the issue of the change, and every existing run rechecked against the model with the timeout.
+     - The patched testbench.
+     - Testbench case being written; not yet run.
+   * - G6
+     - Which registers the one-edge enable pulse must reach, and what clocks the flush, were not stated.
+     - minor
+     - The unlock changes only the three lock registers; the flush follows ``locked`` and is clocked by the held hits; held epochs leave the minimum with ``joined``. Stated in the plan.
+     - Held hits at the loss in the testbench.
+     - Stated in the plan. Testbench case being written; not yet run.
+   * - G7
+     - Whether hits in flight at the loss edge are written or dropped, and in which header their drops are counted, was open.
+     - minor
+     - Stated in the interface, the same as for a configuration write's unlock.
+     - Hits placed around the loss edge in the testbench.
+     - Stated in the interface. Testbench case being written; not yet run.
+   * - G8
+     - The close latency bound has no reference point for a close released by a timeout.
+     - minor
+     - Such a close is judged from the loss edge: its first header word leaves at most 21 cycles after it.
+     - The testbench's latency check on timeout-released closes.
+     - Stated in the interface. Testbench case being written; not yet run.
+   * - G9
+     - The gate-enable path had no timing figure after the change.
+     - minor
+     - The change's layout is timed, and each link gate's enable slack is recorded against the 0.5 ns reserve.
+     - The change's sign-off and run record.
+     - First layouts: the link 2 gate's enable met setup by +0.30 ns at slow after the change, where the OR was first bound 450 µm from its gate and missed by 0.45 ns. Final figures in the run record.
+   * - G10
+     - The prescaler's ticks cross the band to all four links with no route budgeted.
+     - minor
+     - The binding places the prescaler where the wire to the four links is least, and the run record gives the tick nets' lengths and slack.
+     - The change's run record.
+     - The tick strobes are registered and buffered with spare buffers. Figures in the run record.
+   * - G11
+     - The frozen check's layers, exceptions and reference, and what it cannot judge, were undefined.
+     - minor
+     - Metal1 to Metal5 and Via1 to Via4 may change, no exception is listed, the rebuilt base is compared with the release 1.2 digest first, and function, timing, antennas, scan and hold buffers are judged by the other checks.
+     - The change's sign-off configurations and the base digest check.
+     - The base digest check passes on the rebuilt release 1.2 and fails on a moved shape and a missing layer (``make eco-base-digest-bad``).
+   * - G12
+     - With all 16 links dead nothing leaves the block, and the recovery of a front end that restarts at an older epoch was unstated.
+     - minor
+     - Stated in the interface: no close leaves until a link locks and rejoins, and an older front end needs a new offset or a reset.
+     - The all-links-dead case of the testbench.
+     - Stated in the interface. Testbench case being written; not yet run.
+   * - G13
+     - The rule that enabled links stay within 2^15 epochs of the tracker is broken by a dead link that stays enabled.
+     - minor
+     - The rule now applies to locked links.
+     - Reading.
+     - Changed in the interface.
+   * - G14
+     - Several sentences would mislead a testbench author (silent 384 cycles, links that keep lock, flop counts, the tick's reset, holds closes at X-3).
+     - minor
+     - Reworded in the interface and the plan.
+     - Reading.
+     - Reworded.
+   * - G15
+     - Epochs that a dead link completed before its loss close with its joined bit clear.
+     - minor
+     - The interface states that the joined bits give the state at the close.
+     - Reading.
+     - Stated in the interface.

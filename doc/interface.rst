@@ -70,6 +70,24 @@ A locked link accepts a marker equal to L (repeated), L+1 (next) or L+2 (one mar
 Any other marker is a loss of lock: the link is unlocked, and that marker counts as the first of a new pair.
 A write to the link's configuration register unlocks it, whatever the data.
 
+Link-silence timeout (release 1.3).
+A locked link whose front end falls silent loses lock by itself, so that it leaves its group's progress minimum and the other links' epochs keep closing.
+Release 1.2 and earlier lack it: there, such a link holds every close of the block until a write to its configuration register.
+
+* Edges are counted at the resynchronizer. A word sampled at ``link_data`` on edge S is taken by its link's resynchronizer on edge S+3, and that edge decides both what a marker does and whether a hit finds its link locked.
+* Each group has a prescaler of 128 cycles that runs freely from reset. Its ticks are the edges 128, 256, 384 and so on after the edge at which the logic leaves reset (the second rising edge of ``clk`` after ``rst_n`` rises, and after BIST the reset that must follow it). The group's own reset is released on that same edge.
+* A forward marker is one that locks the link (the second of a pair) or that a locked link takes as L+1 or L+2. Local epochs are compared, so the offset plays no part. A repeated marker (equal to L) is taken as before but is not a forward marker, and neither are hits and invalid words.
+* A locked link loses lock on the fourth tick after the edge R on which its resynchronizer took its last forward marker. A tick on R itself does not count. The loss edge therefore lies 385 to 512 edges after R. A forward marker taken on any edge up to R+384 always finds the link locked and starts the count again, and a link that has taken no forward marker for 512 edges has lost lock.
+* The loss acts on that edge as the unlock of a write to the link's configuration register does, without changing the register. The link is unlocked, with no marker kept as the first of a new pair, and it leaves the progress minimum. Every hit then in its holding FIFO is dropped and counted, with its drop flag set. Two markers in sequence lock it again, after which it rejoins by the rule below.
+* A hit taken by the resynchronizer on the loss edge or earlier goes on as from a locked link. If it reaches the holding FIFO after the loss edge, it is written when it can pass the empty FIFO straight to the writer, and is dropped and counted otherwise. A hit taken after the loss edge is dropped as from an unlocked link until the link locks again. The same holds for the unlock of a configuration write.
+* Hits dropped at the loss are counted over the following edges, like every drop, and go into the segment header of the first close whose snapshot comes after they are counted.
+* On the loss edge a marker taken on that edge is discarded and is not kept as the first of a new pair, a configuration write that unlocks the link on that edge gives one unlock and writes the register, and a link that would have joined on that edge does not join. A link cannot time out on the edge on which it locks, because it is not locked before it, and its count starts from the marker that locks it.
+* A marker that loses lock (see Marker lock) ends the count, and stays the first of a new pair even if the count would have expired on the next edge. The link times out again only after it has locked again.
+* A link that is not locked, and so a disabled link, never times out. Reset, BIST (which holds the functional reset) and a configuration write (which unlocks the link) clear the count.
+* A close that a loss releases is judged from the loss edge: the first header word of the epoch leaves at most 21 cycles after that edge, when its lane is idle and holds credits.
+* No port, register field or packet format changes. A loss shows in the drop flag and dropped-hit count of a header when held hits are dropped, in the joined bits of later headers, and in the dropped hits of the link until it locks again. The joined bits give each link's state at the close, so epochs that a dead link completed before its loss are reported with its joined bit clear.
+* When every link of the block has lost lock, no group is valid, and no close or microslice leaves until a link locks and rejoins. A front end that restarts from an older epoch than the last closed one finds its hits late until its offset is written again, or until a reset.
+
 Hit window.
 A hit of a locked link gets its local epoch h as the one value in L-2 to L+3 whose low three bits equal its tag, and its global epoch G = h + OFFSET.
 The two tags that match no value of that window ((L+4) mod 8 and (L+5) mod 8) mark the hit as out of window.
@@ -125,7 +143,7 @@ The watermark tracker at the top closes epoch e once every valid group's progres
 It closes in order, one epoch at a time, and sends each close to all four groups.
 It also holds the close of e until the lane of e-8 has built that epoch's header, so that at most eight size reports wait at the top even when both lanes are stalled and every segment is empty.
 After a reset it waits for the first valid group progress P and starts at F = P - 2, where P is the earliest progress among the valid groups in that cycle: it first sends a start message with epoch F, on which every group sets its closed-up-to and drained-up-to epochs to F-1, and then closes F, F+1 and so on.
-Enabled links must stay within 2^15 epochs of the tracker.
+Locked links must stay within 2^15 epochs of the tracker.
 
 On a close of e, each group reports the size of its segment for e within two cycles: the number of hits in the buckets of e of its four links (0 to 256), and for each link its drop flag and the overflow flag of its bucket of e.
 At the same edge the group takes a snapshot, and then clears, its counts of dropped hits and invalid words and the drop flags; the snapshot goes into the segment header of e.

@@ -628,9 +628,9 @@ The partition's height does not change, and neither does the stack, so the top's
 The stack and the lane strip still need only 3,846.29 µm of the top's 4,215.36 µm of core width.
 
 Timing reserve at the link clock gates.
-The first change planned for metal is a link-silence timeout, in a later release.
-A locked link that has sent no marker for 512 to 640 cycles will lose lock, so that a dead link can no longer hold every close.
-Its counter runs on the ungated ``clk``, about 20 flops and 60 gates over a partition's four links, or the flops of about ten islands.
+The first change planned for metal is the link-silence timeout of release 1.3 (section *Release 1.3: link-silence timeout*).
+A locked link that has sent no forward marker for 385 to 512 cycles loses lock, so that a dead link can no longer hold every close.
+Its counter runs on the ungated ``clk``, about 20 flops and 100 gates over a partition's four links.
 The whole link pipeline, lock state included, runs on the link's gated clock, whose enable is low while a locked link is silent.
 The change must therefore also open the gate, which adds one OR term, one gate, on the enable of each ``g_link[*].u_link.u_clock_gate``.
 To keep room for it, the setup slack at the GATE pin of each of the four link clock gates, against that gate's own clock at the slow corner, must be at least 0.5 ns, and the release run records it for each gate.
@@ -1041,6 +1041,69 @@ The tie cells come from the layout, which splits the few synthesized ties so tha
 The delay cells are hold repair.
 The final counts are read by the same script with ``--placed`` from ``build/flow-group/layout/results/ihp-sg13g2/link_group/base/6_final.v`` and ``build/flow-top/final/tsb_top.v``, and the fill and antenna cells from the DEF files beside them.
 The growth by cell kind compares the cell types of the synthesized and the final netlists.
+
+Release 1.3: link-silence timeout
+---------------------------------
+
+Release 1.3 adds the link-silence timeout (*Analcime-TSB interface*, section Epoch resynchronization) as the first metal-only change, made on the base layers of release 1.2 by the procedure of section *Spare cells*.
+A locked link whose front end dies sends nothing more, stays in its group's progress minimum, and holds every close of the block until its configuration register is written.
+With the timeout it loses lock 385 to 512 cycles after its last forward marker, and the other fifteen links' epochs close again.
+
+Why 385 to 512 cycles.
+A link that keeps lock moves L at least every 256 cycles, since one lost marker is allowed, and after a gap of 384 cycles the next marker already loses lock.
+So the timeout takes no link that would have kept lock.
+A dead link with last epoch X holds closes at X-3.
+From about cycle 768 after its last marker the live links need the bucket of X-2 for their hits of X+6, and the microslice of X-2 takes about 200 cycles to drain, group 3's segment last.
+Acting by cycle 512 frees those buckets about 40 cycles before they are needed, where acting at 640 would drop about 50 hits of live links.
+A repeated marker does not restart the count, so a front end whose epoch counter stops, or a receiver that repeats its last word, still times out.
+
+Logic.
+Each partition has one 7-bit prescaler on the free ``clk``, reset by the functional reset, whose wrap edges are the ticks.
+Each link has a 2-bit count of ticks and an expiry flop, also on the free ``clk``, because the link's own gated clock stops while a locked link is silent.
+The count is held at zero while the link is unlocked, and restarts on a marker whose low two bits differ from L.
+Both are local epochs, the decoder's payload bits of the marker against the resynchronizer's L, so the offset plays no part.
+For a link that keeps lock that is exactly a marker of L+1 or L+2, and the marker that locks a link finds the count already held at zero.
+The decoder's ``marker_valid`` is high for one edge of the link's gated clock and opens that gate itself, so it is never held high while the free clock runs on.
+The expiry flop is set on the edge before the fourth tick, when the count is 3 and no forward marker is taken on that edge, so that its term reaches the unlock of the resynchronizer and the enable of the link clock gate, and acts on the tick.
+It acts only while the link is still locked, so a marker that lost the lock just before keeps its place as the first of a new pair.
+
+==============================  ==================  ======================================================
+Item                            Count a partition   Inputs from the release 1.2 netlist
+==============================  ==================  ======================================================
+prescaler                       7 flops             its own bits
+tick count and expiry           3 flops a link      ``locked``, the decoder's ``marker_valid``, payload bits 1:0, ``local_epoch`` bits 1:0
+unlock term                     3 flops a link      next state of ``locked``, ``have_marker`` and ``joined``
+gate enable term                1 gate a link       enable of ``g_link[*].u_link.u_clock_gate``
+==============================  ==================  ======================================================
+
+The unlock changes only the three lock registers, and everything else follows from ``locked`` and ``joined``.
+The holding FIFO flushes while ``locked`` is low, and its held hits keep the link's gated clock running, so the flush and the drop count come on the edges after the unlock.
+Held epochs enter the progress minimum only while the link is joined, so they leave it on the loss edge with the link's own E.
+Since the unlock comes from a flop and the resynchronizer's state changes only on it, the enable cannot glitch.
+
+Spare budget.
+A partition holds, by kind, 80 scan flops with reset, 80 NAND2, 80 NOR2, 40 AOI21, 40 OAI21, 40 XOR2, 40 MUX2, 80 inverters, 40 buffers, 40 delay cells, 40 diodes and 80 tie cells.
+Only the first eight kinds are logic.
+The count used of each kind is in the change's map (section *Change as built* below).
+
+Procedure.
+The change follows the steps of section *Spare cells*, as make stages on a rebuild of release 1.2.
+
+1. Release 1.2 is rebuilt from its scripts by ``make``, and each level's GDS is compared, layer by layer, with the digest of the release 1.2 GDS recorded in the hand-off record before any edit.
+2. The patch in ``eco/`` is applied to a copy of the RTL, model and testbench in the build folder.
+3. The changed RTL is synthesized as for a release, and sign-off's equivalence compares the final netlist with that netlist.
+4. Equivalence of the released netlist with the changed synthesis lists the changed logic. Each clock gate's enable and the next state of each of the resynchronizer's lock registers are compare points of their own, since an extra term on a link gate's enable would otherwise list every register behind that gate as changed.
+5. Only the changed cones and the new registers are synthesized, with the island's logic kinds alone, and a script binds each new cell to the nearest free spare of its kind and each new register to a free spare flop, and records the map. It stops when a kind runs out within reach.
+6. The routed database of release 1.2 is rewired in metal and vias: incremental global routing of the touched nets, then detailed routing. Timing and antenna repair may use spare buffers, delay cells and diodes alone.
+7. The views are extracted and written as for a release, one corner a session.
+
+Sign-off.
+The change has two configurations of its own, ``link_group_timeout`` and ``tsb_top_timeout``, which include the locked limits of ``link_group`` and ``tsb_top``.
+Both keep, through sign-off's frozen check, what a metal-only change may not touch, with the rebuilt release 1.2 routed database as the start.
+The partition keeps its ports, clock tree, base layers, pins, pin order and outline, and only Metal1 to Metal5 and Via1 to Via4 may change. TopVia1 and TopMetal1 carry the power grid and stay as they are.
+The frozen check judges cells, places and wiring layers only, so function, timing, antennas, scan and the hold-buffer share are judged by the other checks and by our own, on the changed layout.
+The top keeps everything of its own layout, its netlist included, and is judged again with the changed partition's views.
+No cell may be added, removed or moved at either level.
 
 Power and IR drop
 -----------------

@@ -118,6 +118,14 @@ The last row went on. Its farthest cell is a buffer that repair adds after the i
 Reaching it would take a 36th island, over the 2% limit, so the miss is listed in ``signoff/pending``.
 A trial that also counted points every 40 µm along the channels beside the lane SRAMs as cells, so that islands would stand where repair later puts buffers, took 66 islands.
 
+GDS digest
+----------
+
+The layer-by-layer digest of each level's release 1.2 GDS was taken once, after the release, from the release run's own clean build of 89349d1 (not from a rebuild), by ``flow/handoff/gds_digest.py``.
+It is kept in ``runs/handoff/release_1_2_link_group_gds.tsv`` and ``runs/handoff/release_1_2_tsb_top_gds.tsv``.
+Each row covers one layer and datatype, over the level's own wiring and the drawing of every placed cell, and one row covers the placements, so GDS time stamps do not enter.
+The working tree's rebuild of the same commit gives the same digest at both levels (``make eco-base-digest``), although its GDS files differ byte for byte from the release run's.
+
 Not run
 -------
 
