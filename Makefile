@@ -197,6 +197,11 @@ include tools/gatesim.mk
 include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------------------
+# Release 1.3: the link-silence timeout as a metal-only change
+
+include flow/eco/eco.mk
+
+# ---------------------------------------------------------------------------
 # Sign-off and CI
 
 # Every level from a clean checkout to GDS, the sign-off of each, partition first, then the own checks.
