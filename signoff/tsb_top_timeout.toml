@@ -12,7 +12,7 @@ top_build = "build/flow-top"
 
 [files]
 synth = "$top_build/synth/tsb_top.v"
-def = "$top_build/final/tsb_top.def"
+def = "build/eco/timeout/top/final/tsb_top.def"
 gds = "build/eco/timeout/top/final/tsb_top.gds"
 
 # Nothing of the top's own layout may change

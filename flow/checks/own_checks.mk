@@ -7,6 +7,7 @@ OWN_CHECKS_BUILD ?= build/own-checks
 OWN_GROUP_FINAL ?= $(GROUP)/final
 OWN_GROUP_VIEWS ?= $(GROUP)/views
 OWN_TOP_FINAL ?= $(TSB_TOP_BUILD)/final
+OWN_GROUP_MAP ?=
 OWN_CHECKS_MODES ?= func shift capture bist
 OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges clock-balance spares
 
@@ -174,8 +175,9 @@ own-check-spares:
 	    log=$(OWN_CHECKS_BUILD)/spares/$$level.log; \
 	    if [ $$level = link_group ]; then def=$(OWN_GROUP_FINAL)/link_group.def; lefs="$(own_checks_lefs)"; config=CHECK_CONFIG=$(GROUP_CONFIG); \
 	    else def=$(OWN_TOP_FINAL)/tsb_top.def; lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; config=; fi; \
-	    env $$config CHECK_DEF=$$def CHECK_TOP=$$level LEFS="$$lefs" $(own_checks_openroad) flow/checks/spares.tcl > $$log 2>&1 || status=1; \
-	    grep -E "^(islands|area|busiest|functional|connections|reach|gates|MISS|SPARES)" $$log | sed "s/^/$$level: /"; \
+	    map=; if [ $$level = link_group ]; then map="$(OWN_GROUP_MAP)"; fi; \
+	    env $$config CHECK_MAP=$$map CHECK_DEF=$$def CHECK_TOP=$$level LEFS="$$lefs" $(own_checks_openroad) flow/checks/spares.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(islands|area|busiest|functional|connections|change|reach|gates|MISS|SPARES)" $$log | sed "s/^/$$level: /"; \
 	    line=$$(sed -n 's/^spares [a-z_]*: //p' $$log); \
 	    figure="$$figure$${figure:+; }$$level $${line:-none}"; \
 	done; \
@@ -205,3 +207,17 @@ own-check-spares-bad:
 	done; \
 	if [ $$status -ne 0 ]; then echo "SPARES BAD-INPUT CHECK FAILED"; else echo "SPARES BAD-INPUT CHECK PASSED: the spare check fails on both bad copies"; fi; \
 	exit $$status
+
+# The spare check with a change's map on the released partition, where every spare that the map binds is
+# still tied: this passes only if the check fails for that reason
+SPARES_MAP_BAD ?= build/eco/timeout/bind/map.tsv
+.PHONY: own-check-spares-map-bad
+own-check-spares-map-bad:
+	@mkdir -p $(OWN_CHECKS_BUILD)/spares_bad
+	@log=$(OWN_CHECKS_BUILD)/spares_bad/map.log; \
+	if CHECK_MAP=$(SPARES_MAP_BAD) CHECK_CONFIG=$(GROUP_CONFIG) CHECK_DEF=$(GROUP)/final/link_group.def CHECK_TOP=link_group \
+	    LEFS="$(own_checks_lefs)" $(own_checks_openroad) flow/checks/spares.tcl > $$log 2>&1; then \
+	    echo "the spare check passed a map whose spares are still tied"; exit 1; fi; \
+	count=$$(grep -c "of used spare_.* is still tied\|D of a used flop is still tied" $$log); \
+	if [ $$count -eq 0 ]; then echo "the spare check failed, but not on the tied spares"; tail -5 $$log; exit 1; fi; \
+	echo "the spare check fails on the released partition with the change's map ($$count pins still tied)"

@@ -40,6 +40,24 @@ foreach file $files {
 }
 set level $::env(CHECK_TOP)
 if {![dict exists $rules $level]} { stop "no spare rules for $level" }
+
+# After a metal-only change, the spares that its map binds are checked as used and the rest as free
+set used {}
+if {[info exists ::env(CHECK_MAP)] && $::env(CHECK_MAP) ne ""} {
+    if {![file readable $::env(CHECK_MAP)]} { stop "cannot read $::env(CHECK_MAP)" }
+    set stream [open $::env(CHECK_MAP)]
+    set header ""
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line] || $line eq ""} continue
+        set fields [split $line \t]
+        if {$header eq ""} { set header $fields; set column [lsearch -exact $header spare]; continue }
+        if {$column < 0} { stop "$::env(CHECK_MAP) has no spare column" }
+        dict set used [lindex $fields $column] [lindex $fields 0]
+    }
+    close $stream
+    if {![dict size $used]} { stop "$::env(CHECK_MAP) binds no spare" }
+}
+proc is_used {name} { dict exists $::used $name }
 set rule [dict get $rules $level]
 
 foreach lef $::env(LEFS) {
@@ -262,6 +280,7 @@ proc scan_sinks {net} {
 # Connections of each island
 set flops_checked 0
 set free {}
+set partly {}
 foreach island [lsort -dictionary [dict keys $islands]] {
     set cells [dict get $islands $island]
     set before [llength $misses]
@@ -276,10 +295,13 @@ foreach island [lsort -dictionary [dict keys $islands]] {
             continue
         }
         if {[$net getName] ne "spare_${island}_$value"} { miss "spare_${island}_$tie drives [$net getName], not spare_${island}_$value" }
-        set wanted [lsort [lmap {role pin} $pins { if {![dict exists $cells $role]} continue; list spare_${island}_$role $pin }]]
+        set wanted [lsort [lmap {role pin} $pins {
+            if {![dict exists $cells $role] || [is_used spare_${island}_$role]} continue
+            list spare_${island}_$role $pin
+        }]]
         set found [lsort [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
         foreach load $found {
-            if {$load ni $wanted} { miss "[$net getName] also drives [join $load /]" }
+            if {$load ni $wanted && ![is_used [lindex $load 0]]} { miss "[$net getName] also drives [join $load /]" }
         }
         foreach load $wanted {
             if {$load ni $found} { miss "[join $load /] is not on [$net getName]" }
@@ -291,6 +313,19 @@ foreach island [lsort -dictionary [dict keys $islands]] {
     # Gates and the diode: inputs on the island's ties, outputs open
     dict for {role inst} $cells {
         if {[string match flop* $role] || [string match tie* $role]} continue
+        if {[is_used [$inst getName]]} {
+            foreach iterm [signal_pins $inst INPUT] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getName] in [list spare_${island}_lo spare_${island}_hi]} {
+                    miss "[pin_name $iterm] of used [$inst getName] is [expr {$net eq "NULL" ? "open" : "still tied"}]"
+                }
+            }
+            foreach iterm [signal_pins $inst OUTPUT] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} { miss "[pin_name $iterm] of used [$inst getName] drives nothing" }
+            }
+            continue
+        }
         foreach iterm [signal_pins $inst INPUT] {
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
@@ -334,9 +369,14 @@ foreach island [lsort -dictionary [dict keys $islands]] {
             set source [scan_source [dict get $pins SCD]]
             if {$source ne ""} { miss "$name/SCD comes from $source, not from a scan flop or scan_in" }
         }
+        if {[is_used $name]} {
+            if {[dict get $pins D] eq "NULL" || [[dict get $pins D] getName] in [list spare_${island}_lo spare_${island}_hi]} {
+                miss "$name/D of a used flop is [expr {[dict get $pins D] eq "NULL" ? "open" : "still tied"}]"
+            }
+        }
         if {[dict get $pins Q] ne "NULL"} {
             lassign [scan_sinks [dict get $pins Q]] good bad
-            if {[llength $bad]} { miss "$name/Q drives [join [lsort -unique $bad] ", "] off the scan chain" }
+            if {[llength $bad] && ![is_used $name]} { miss "$name/Q drives [join [lsort -unique $bad] ", "] off the scan chain" }
             if {!$good} { miss "$name/Q reaches no scan data pin and no scan_out" }
         }
         if {[dict get $pins SCE] ne "NULL" && [root_of [dict get $pins SCE]] ne [list $scan_enable 0]} {
@@ -349,9 +389,17 @@ foreach island [lsort -dictionary [dict keys $islands]] {
             miss "$name/RESET_B is on [root_text [root_of [dict get $pins RESET_B]]], not on the functional reset [root_text $reset_root]"
         }
     }
-    if {[llength $misses] == $before && $island in $complete} { lappend free $island }
+    set touched [llength [lmap inst [dict values $cells] { if {![is_used [$inst getName]]} continue; set inst }]]
+    if {$touched} { lappend partly $island }
+    if {[llength $misses] == $before && $island in $complete && !$touched} { lappend free $island }
+}
+foreach name [dict keys $used] {
+    if {[$block findInst $name] eq "NULL"} { miss "the map binds $name, which is not in the layout" }
 }
 puts "connections $level: [llength $free] of [dict size $islands] islands free and as the recipe ties them, $flops_checked spare flops traced"
+if {[dict size $used]} {
+    puts "change $level: [dict size $used] spares used as the map binds them, in [llength $partly] islands"
+}
 
 # Buffers between pins: a port or a group pin at both ends and nothing but buffers, inverters and delay
 # cells between, as hold repair leaves them on the top's feedthroughs to the groups. A port's own buffering,
@@ -446,7 +494,9 @@ if {![dict size $centres]} {
 } else {
     puts [format "reach %s: %d cells (left out %d buffers between pins and %d antenna diodes at pins, %d other diodes counted), farthest %s %.1f um from island %s (limit %d um)" \
               $level $counted $passing [dict get $diodes pin] [dict get $diodes logic] [lindex $worst 2] [lindex $worst 0] [lindex $worst 1] $reach]
-    if {[lindex $worst 0] > $reach} {
+    if {[dict size $used]} {
+        puts "reach $level: not judged after a change, whose used spares leave islands partly taken; the limit applies to the islands as placed"
+    } elseif {[lindex $worst 0] > $reach} {
         miss [format "%s is %.1f um from the nearest free island, over %d um" [lindex $worst 2] [lindex $worst 0] $reach]
     }
 }

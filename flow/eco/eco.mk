@@ -161,7 +161,7 @@ $(ECO_TOP)/top.done: $(ECO)/views.done $(TSB_TOP_BUILD)/layout.done
 	$(PYTHON_EXE) flow/tsb_top/group_gds_for_merge.py --gds $(ECO)/final/link_group.gds --out $(ECO_TOP)/orfs/link_group_merge.gds \
 	    --kit $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 	$(call eco_top_gds,$(TSB_TOP_FINAL)/tsb_top.def,$(ECO_TOP)/orfs,$(ECO_TOP)/final/tsb_top.gds)
-	for kind in def v sdc spef; do cp $(TSB_TOP_FINAL)/tsb_top.$$kind $(ECO_TOP)/final/; done
+	for kind in def v sdc spef odb; do cp $(TSB_TOP_FINAL)/tsb_top.$$kind $(ECO_TOP)/final/; done
 	cp -r $(TSB_TOP_FINAL)/parasitics $(ECO_TOP)/final/
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO_TOP)/final/tsb_top.gds --lyp $(ECO_LYP) -o $(ECO_TOP)/final/tsb_top_gds.tsv
 	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_tsb_top_gds.tsv $(ECO_TOP)/final/tsb_top_gds.tsv \

@@ -22,6 +22,25 @@ set block [ord::get_db_block]
 if {$block eq "NULL" || [$block getName] ne $level} { fail "$def does not hold $level" }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# The map of a metal-only change gives what each used spare now does
+set functions {}
+if {[info exists ::env(HANDOFF_MAP)] && $::env(HANDOFF_MAP) ne ""} {
+    if {![file readable $::env(HANDOFF_MAP)]} { fail "cannot read $::env(HANDOFF_MAP)" }
+    set stream [open $::env(HANDOFF_MAP)]
+    set column -1
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line] || $line eq ""} continue
+        set fields [split $line \t]
+        if {$column < 0} {
+            set column [lsearch -exact $fields spare]
+            if {$column < 0} { fail "$::env(HANDOFF_MAP) has no spare column" }
+            continue
+        }
+        dict set functions [lindex $fields $column] [lindex $fields 0]
+    }
+    close $stream
+}
+
 # Spares by name
 set spares {}
 foreach inst [$block getInsts] {
@@ -228,12 +247,16 @@ foreach spare [lsort -dictionary -index 1 $spares] {
         incr used
     }
     dict set islands $island 1
+    set function [expr {[dict exists $functions [$inst getName]] ? [dict get $functions [$inst getName]] : "-"}]
+    if {[dict size $functions] && ($state eq "used") != ($function ne "-")} {
+        fail "[$inst getName] is $state, but the change's map [expr {$function eq "-" ? "does not bind it" : "binds it"}]"
+    }
     lappend rows [list $island $reason [$inst getName] [[$inst getMaster] getName] $island \
-        [format %.3f [expr {[$box xMin] / $dbu}]] [format %.3f [expr {[$box yMin] / $dbu}]] $state]
+        [format %.3f [expr {[$box xMin] / $dbu}]] [format %.3f [expr {[$box yMin] / $dbu}]] $state $function]
 }
 
 set stream [open $::env(HANDOFF_OUT) w]
-puts $stream [join {instance cell island x_um y_um state} \t]
+puts $stream [join {instance cell island x_um y_um state function} \t]
 foreach row [lsort -dictionary -index 0 $rows] {
     set reason [lindex $row 1]
     if {$reason ne ""} { puts "used: [lindex $row 2] ($reason)" }
