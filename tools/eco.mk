@@ -54,7 +54,7 @@ endef
 # The top's GDS from its released DEF with the changed partition's GDS, by the stock flow's merge as a flow
 # variant of its own: $(call eco_top_gds,DEF,WORK holding link_group_merge.gds,OUT.gds)
 define eco_top_gds
-	mkdir -p $(2)/results/ihp-sg13g2/tsb_top/$(ECO_NAME)
+	mkdir -p $(2)/results/ihp-sg13g2/tsb_top/$(ECO_NAME) $(2)/logs/ihp-sg13g2/tsb_top/$(ECO_NAME)
 	cp $(1) $(2)/results/ihp-sg13g2/tsb_top/$(ECO_NAME)/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/tsb_top/config.mk) \
 	    WORK_HOME=$(abspath $(2)) FLOW_VARIANT=$(ECO_NAME) \
