@@ -6,6 +6,7 @@ POPPY_TESTS   := workload throughput sustained envelope stall start jumps bist r
 POPPY_SEEDS   := 1 2 3
 POPPY_PERIOD  ?= 8.333
 POPPY_THREADS ?= 4
+POPPY_RTL_DIR ?= rtl
 
 SRAM_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 POPPY_MODELS  := tb/kit_cells.v tb/sram_fault_model.v \
@@ -29,7 +30,7 @@ POPPY_PLAIN_MODELS := tb/kit_cells.v $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_
         $(addprefix poppy-bench-,$(POPPY_TESTS)) $(addprefix poppy-random-,$(POPPY_SEEDS))
 
 poppy-reset-x:
-	@$(call poppy_list,$(POPPY_DIR)/reset_x.f,rtl,tb/reset_x_tb.sv,$(POPPY_PLAIN_MODELS))
+	@$(call poppy_list,$(POPPY_DIR)/reset_x.f,$(POPPY_RTL_DIR),tb/reset_x_tb.sv,$(POPPY_PLAIN_MODELS))
 	@$(POPPY_SIM) -f $(POPPY_DIR)/reset_x.f --top reset_x_tb --seed 1 > $(POPPY_DIR)/reset_x.log 2>&1; \
 	status=$$?; $(call poppy_judge,$(POPPY_DIR)/reset_x.log,reset-x)
 
