@@ -414,15 +414,32 @@ A change follows these steps:
 2. A script maps the difference from the released netlist onto free spares near the logic that they join.
 3. The router rewires Metal1 to Metal5 and Via1 to Via4 only. Every cell and its place (the base layers), the fill, the pins and the outline stay, and so do TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the power grid.
 4. Equivalence proves the final netlist equal to the new synthesis.
-5. Sign-off's ``frozen`` check compares the final layout with the level's released routed database, keeping base layers, pins, pin order and outline. The spares that the change uses are listed there as exceptions, with the reason.
+5. Sign-off's ``frozen`` check compares the final layout with the level's released routed database, keeping ports, clock tree, base layers, pins, pin order and outline. The used spares keep their names and places, so they need no exception there.
 
 For the chip, such a change needs new masks for Metal1 to Metal5 and Via1 to Via4 alone.
 The block's outline, pins and abstract stay as delivered, and the other views are delivered again from the changed layouts.
+
+Release 1.3: the link-silence timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first such change: a locked link whose front end falls silent loses lock 385 to 512 cycles after its last forward marker (*Analcime-TSB interface*, section Epoch resynchronization).
+No port, register or packet format changes, and the top's own netlist and layout are release 1.2's.
+Inside each partition 147 spares are wired in: 21 flops, 110 gates and 16 buffers (*Analcime-TSB time-slice builder*, section Release 1.3).
+The partition's abstract is byte for byte release 1.2's, apart from its comment lines.
+
+The layer-by-layer digest of each level's GDS changes against release 1.2 on Metal1 to Metal5 and Via1 to Via4 alone, and every other layer, the cell placements included, is unchanged.
+The chip therefore needs nine new masks, Metal1 to Metal5 and Via1 to Via4, and no other.
+``make handoff`` writes the change's views to ``build/handoff-timeout`` with the same layout as release 1.2's, and its ``change`` folder holds the patch, the list of changed logic, the spare map (each new cell and register against its spare instance), the layer comparison of each level's GDS and the comparison of the abstract.
+In the change's inventories the ``state`` column gives ``used`` for each wired spare and a ``function`` column names what it now does, from the map.
+
+Each release is rebuilt from its commit with ``make signoff``: release 1.0 from 2daf893, release 1.1 from 93a122d and release 1.2 from 89349d1.
+For release 1.3, ``make signoff`` first rebuilds release 1.2's layouts, since the RTL and scripts of release 1.2 are unchanged in it, compares their GDS with the recorded digest of release 1.2, and then applies the patch and makes the change on the rebuilt partition.
 
 What was run
 ------------
 
 The figures in these notes come from the release 1.1 run (commit 93a122d), the last ``make signoff`` and ``make handoff`` on the final layouts, unless another run is named.
+The figures of release 1.3 come from its own release run (run record *Release 1.3*).
 
 ==================================  ==========================================================  ==================================
 Run                                 What it covers                                              Result in the release 1.1 run

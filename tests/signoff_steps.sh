@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, signs each off and runs the project's own checks on the final layouts.
+# Rebuilds release 1.2's base at both levels and signs it off, checks it against the recorded GDS digest, makes
+# the release 1.3 change on it and signs off the change at both levels, then runs the project's own checks on
+# the changed layouts.
 # Every step runs even after a failure; the summary keeps the commit, each step's time and the verdict lines.
 set -u
 cd "$(dirname "$0")/.."
@@ -55,28 +57,39 @@ verdict_is_pass() {
     esac
 }
 
-# Layouts
+# Release 1.2's base
 step partition-to-views   make --no-print-directory THREADS="$threads" views-link_group
 step top-to-gds           make --no-print-directory TSB_TOP_THREADS="$threads" tsb_top-layout
-
-# Sign-off, one level at a time
 step signoff-link_group   signoff_level link_group
 step signoff-tsb_top      signoff_level tsb_top
+step base-digest          make --no-print-directory eco-base-digest
 
-# Own checks on the final layouts and netlists
-step own-checks           make --no-print-directory own-checks
-step gatesim-scan-group   make --no-print-directory gatesim-scan-group
-step gatesim-scan-top     make --no-print-directory gatesim-scan
-step gatesim-bist         make --no-print-directory gatesim-bist
-step gatesim-bist-stuck   make --no-print-directory gatesim-bist-bad
-step gatesim-shift        make --no-print-directory gatesim-shift-activity
-step shift-ir             make --no-print-directory shift-ir
-step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=build/signoff-run/poppy poppy-reset-x
-step latency-hit          make --no-print-directory latency-hit
+# The change, rewired on the base's routed partition, then both levels signed off again
+eco=build/eco/timeout
+step change-partition     make --no-print-directory THREADS="$threads" eco-partition
+step change-top           make --no-print-directory THREADS="$threads" eco-top
+step signoff-link_group_timeout signoff_level link_group_timeout
+step signoff-tsb_top_timeout    signoff_level tsb_top_timeout
+
+# Own checks on the changed layouts and netlists, with the changed RTL where they simulate it
+own=(OWN_CHECKS_BUILD=$eco/own-checks OWN_GROUP_FINAL=$eco/final OWN_GROUP_VIEWS=$eco/views
+     OWN_TOP_FINAL=$eco/top/final OWN_GROUP_MAP=$eco/bind/map.tsv)
+gates=(GATESIM_DIR=$eco/gatesim GATESIM_GROUP_V=$eco/final/link_group.v)
+step own-checks           make --no-print-directory "${own[@]}" own-checks
+step gatesim-scan-group   make --no-print-directory "${gates[@]}" gatesim-scan-group
+step gatesim-scan-top     make --no-print-directory "${gates[@]}" gatesim-scan
+step gatesim-bist         make --no-print-directory "${gates[@]}" gatesim-bist
+step gatesim-bist-stuck   make --no-print-directory "${gates[@]}" gatesim-bist-bad
+step gatesim-shift        make --no-print-directory "${gates[@]}" gatesim-shift-activity
+step shift-ir             make --no-print-directory SHIFT_IR_BUILD=$eco/shift-ir SHIFT_GROUP_FINAL=$eco/final \
+                              SHIFT_GROUP_VIEWS=$eco/views SHIFT_TOP_FINAL=$eco/top/final \
+                              SHIFT_ACTIVITY=$eco/gatesim/shift_toggle.vcd shift-ir
+step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=$log_dir/poppy POPPY_RTL_DIR=$eco/src/rtl poppy-reset-x
+step latency-hit          make --no-print-directory LATENCY_DIR=$eco/latency LATENCY_RTL_DIR=$eco/src/rtl latency-hit
 
 {
     echo "figures of the own checks:"
-    for figure in build/own-checks/results/*.figure; do
+    for figure in $eco/own-checks/results/*.figure; do
         [ -r "$figure" ] && echo "    $(basename "$figure" .figure): $(cat "$figure")"
     done
     grep -h -E "^(latency|FIGURE)" "$log_dir/latency-hit.log" 2>/dev/null | sed 's/^/    /'

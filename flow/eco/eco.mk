@@ -167,3 +167,28 @@ $(ECO_TOP)/top.done: $(ECO)/views.done $(TSB_TOP_BUILD)/layout.done
 	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_tsb_top_gds.tsv $(ECO_TOP)/final/tsb_top_gds.tsv \
 	    --may-change $(ECO_LAYERS) -o $(ECO_TOP)/final/tsb_top_layers.tsv
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off of the change: the views of both levels from the changed layouts, the map, the inventories, the
+# GDS layers that changed against release 1.2, and the partition's abstract against release 1.2's
+
+HANDOFF_CHANGE := build/handoff-$(ECO_NAME)
+.PHONY: handoff-change
+handoff: handoff-change
+
+handoff-change:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_CHANGE) HANDOFF_GROUP_FINAL=$(ECO)/final \
+	    HANDOFF_GROUP_RESULTS=$(ECO_RESULTS) HANDOFF_GROUP_VIEWS=$(ECO)/views HANDOFF_TOP_FINAL=$(ECO_TOP)/final \
+	    HANDOFF_BENCH="$(ECO_SRC)/model/tsb_model.sv $(ECO_SRC)/tb/tsb_tb.sv" HANDOFF_GROUP_MAP=$(ECO)/bind/map.tsv \
+	    HANDOFF_SHIFT_VCD=$(ECO)/gatesim/shift_toggle.vcd HANDOFF_SHIFT_NOTE=$(ECO)/gatesim/shift_toggle.txt
+	mkdir -p $(HANDOFF_CHANGE)/change
+	cp $(ECO)/bind/map.tsv $(HANDOFF_CHANGE)/change/spare_map.tsv
+	cp $(ECO)/diff/changed.tsv $(HANDOFF_CHANGE)/change/changed_points.tsv
+	cp $(ECO)/final/link_group_layers.tsv $(HANDOFF_CHANGE)/change/link_group_gds_layers.tsv
+	cp $(ECO_TOP)/final/tsb_top_layers.tsv $(HANDOFF_CHANGE)/change/tsb_top_gds_layers.tsv
+	cp $(ECO_PATCH) $(HANDOFF_CHANGE)/change/
+	if cmp -s <(grep -v '^#' $(ECO)/views/link_group.lef) <(grep -v '^#' $(GROUP)/views/link_group.lef); then \
+	    echo "the partition's abstract equals release 1.2's" > $(HANDOFF_CHANGE)/change/lef_comparison.txt; \
+	else diff <(grep -v '^#' $(GROUP)/views/link_group.lef) <(grep -v '^#' $(ECO)/views/link_group.lef) \
+	    > $(HANDOFF_CHANGE)/change/lef_comparison.txt; echo "the partition's abstract differs from release 1.2's"; exit 1; fi
+	cat $(HANDOFF_CHANGE)/change/lef_comparison.txt

@@ -12,6 +12,7 @@ HANDOFF_GROUP_RESULTS ?= build/flow-group/layout/results/ihp-sg13g2/link_group/b
 HANDOFF_GROUP_VIEWS ?= build/flow-group/views
 HANDOFF_TOP_FINAL ?= build/flow-top/final
 HANDOFF_TOP_TAPS ?= signoff/tsb_top.sources.toml
+HANDOFF_GROUP_MAP ?=
 
 # Kit
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -74,10 +75,12 @@ handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "HANDOFF FAILED: see $(1
 # Every file named must exist and hold something: $(call handoff_need,FILES)
 handoff_need = for file in $(1); do [ -s $$file ] || { echo "HANDOFF FAILED: $$file is missing or empty"; exit 1; }; done
 
-.PHONY: handoff handoff-inputs handoff-spef handoff-gds handoff-group-views handoff-top-views handoff-sdc \
+.PHONY: handoff handoff-views handoff-inputs handoff-spef handoff-gds handoff-group-views handoff-top-views handoff-sdc \
 	handoff-view-check handoff-workload handoff-ir handoff-spares handoff-manifest
 
-handoff:
+handoff: handoff-views
+
+handoff-views:
 	@start=$$(date +%s); \
 	for step in inputs spef gds group-views top-views sdc view-check workload ir spares manifest; do \
 	    echo "== handoff-$$step"; \
@@ -307,12 +310,12 @@ handoff-ir:
 
 # Spare cells of each level from its final DEF, free or used
 handoff_spare_inventory = $(call handoff_run,$(HANDOFF_WORK)/spares/$(1).log,HANDOFF_LEVEL=$(1) HANDOFF_LEFS="$(2)" \
-	HANDOFF_DEF=$(3) HANDOFF_OUT=$(4) $(handoff_openroad) flow/handoff/spare_inventory.tcl); \
+	HANDOFF_DEF=$(3) HANDOFF_OUT=$(4) HANDOFF_MAP=$(5) $(handoff_openroad) flow/handoff/spare_inventory.tcl); \
 	grep "^spares $(1): " $(HANDOFF_WORK)/spares/$(1).log || { echo "HANDOFF FAILED: no spare summary in $(HANDOFF_WORK)/spares/$(1).log"; exit 1; };
 
 handoff-spares:
 	@mkdir -p $(HANDOFF_GROUP) $(HANDOFF_TOP) $(HANDOFF_WORK)/spares
-	@$(call handoff_spare_inventory,link_group,$(handoff_group_lefs),$(HANDOFF_GROUP_FINAL)/link_group.def,$(HANDOFF_GROUP)/link_group_spares.tsv)
+	@$(call handoff_spare_inventory,link_group,$(handoff_group_lefs),$(HANDOFF_GROUP_FINAL)/link_group.def,$(HANDOFF_GROUP)/link_group_spares.tsv,$(HANDOFF_GROUP_MAP))
 	@$(call handoff_spare_inventory,tsb_top,$(handoff_top_lefs),$(HANDOFF_TOP_FINAL)/tsb_top.def,$(HANDOFF_TOP)/tsb_top_spares.tsv)
 	@$(call handoff_need,$(HANDOFF_GROUP)/link_group_spares.tsv $(HANDOFF_TOP)/tsb_top_spares.tsv)
 	@grep -h "^used: " $(HANDOFF_WORK)/spares/link_group.log $(HANDOFF_WORK)/spares/tsb_top.log || true

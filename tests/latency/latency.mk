@@ -10,7 +10,8 @@ LATENCY_LIMIT  ?= 7
 LATENCY_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LATENCY_MODELS := tb/kit_cells.v $(LATENCY_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                   $(LATENCY_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-LATENCY_RTL    := $(sort $(wildcard rtl/*.v))
+LATENCY_RTL_DIR ?= rtl
+LATENCY_RTL    := $(sort $(wildcard $(LATENCY_RTL_DIR)/*.v))
 LATENCY_BENCH  := tests/latency/hit_latency_tb.sv
 LATENCY_BINARY := $(LATENCY_DIR)/obj/hit_latency_tb
 
