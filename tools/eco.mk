@@ -14,8 +14,9 @@ endef
 
 # Equivalence of the changed synthesis (golden) with the released netlist (candidate), with clock gates
 # compared as cells, so that every changed point is listed: $(call eco_diff,CHANGED,RELEASED,DIR)
-# Registers pair by name or behaviour (mode settled). Paired strictly by name, registers that the two
-# syntheses drive differently at their reset pins (some of the packer's) were left without a partner.
+# Registers pair by name (registers: paired), with mode settled: with mode strict, registers that the two
+# syntheses drive differently at their reset pins (some of the packer's) were left without a partner, and
+# without the pairing some new registers were paired by behaviour with released ones.
 # The checker refuses inputs in its working folder, so they go one folder down.
 define eco_diff
 	rm -rf $(3) && mkdir -p $(3)/in
@@ -24,7 +25,7 @@ define eco_diff
 	printf '%s\n' "input_paths: ['in/changed.v', 'in/released.v']" \
 	    "verilog_design1_top: link_group" "verilog_design2_top: link_group" \
 	    "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib']" \
-	    "mode: settled" "clock_gates: as_cells" "clock: ['clk']" \
+	    "mode: settled" "registers: paired" "clock_gates: as_cells" "clock: ['clk']" \
 	    "constants: {scan_en: 0}" "control_rule: off" "max_reported_differences: 1000" \
 	    "budget_wall_s: 900" "report_json: report.json" > $(3)/job.yaml
 	cd $(3) && $(EQCHECK) --config job.yaml > diff.log 2>&1; status=$$?; tail -2 diff.log; \
