@@ -16,7 +16,9 @@ help:
 	@echo "make check-link_group      placed design against the floorplan and scan targets"
 	@echo "make ci-flow               what CI runs on the flow"
 	@echo "make signoff               both levels from a clean checkout to GDS, their sign-off and the own checks"
-	@echo "make handoff               hand-off views and IR reports of both levels in build/handoff"
+	@echo "make handoff               hand-off views and IR reports of both levels in build/handoff, and of the"
+	@echo "                           release 1.3 change in build/handoff-timeout"
+	@echo "make eco-partition eco-top the release 1.3 change on release 1.2's rebuilt layouts (flow/eco/eco.mk)"
 
 # ---------------------------------------------------------------------------
 # Link-group partition
@@ -220,6 +222,8 @@ signoff-tsb_top: tsb_top-final
 record:
 	signoff run signoff/link_group.toml --record
 	signoff run signoff/tsb_top.toml --record
+	signoff run signoff/link_group_timeout.toml --record
+	signoff run signoff/tsb_top_timeout.toml --record
 
 # What CI runs: the function checks, the partition's flow through placement with its proof and checks, and the
 # constraint checks of both levels

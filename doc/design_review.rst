@@ -311,7 +311,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
    * - G1
      - At the latest loss (512 cycles after R) the bucket of X-2 is free for the live links' hits of X+6 with a margin of about 33 cycles at the mean 20% epoch, about 6 in a busy epoch and about -7 at the envelope limit, with only the holding FIFO (about 20 cycles of arrivals) to absorb a shortfall.
      - serious
-     - Kept at 385 to 512 cycles, as F1 derived it. The bench runs the dead-link case at the latest loss both at 20% and at the envelope limit, and a dropped hit of a live link would be a listed miss.
+     - First kept at 385 to 512 cycles, as F1 derived it, with the dead-link case run at the latest loss both at 20% and at the envelope limit. The envelope run then dropped one hit of a live link of group 3, so the loss now comes on the seventh tick of a 64-cycle prescaler, 385 to 448 cycles after the last forward marker, which leaves about 57 cycles at the envelope limit. It costs one more flop a link and one fewer in the prescaler.
      - The dead-link cases of the testbench.
      - Testbench case being written; not yet run.
    * - G2

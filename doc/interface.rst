@@ -75,9 +75,9 @@ A locked link whose front end falls silent loses lock by itself, so that it leav
 Release 1.2 and earlier lack it: there, such a link holds every close of the block until a write to its configuration register.
 
 * Edges are counted at the resynchronizer. A word sampled at ``link_data`` on edge S is taken by its link's resynchronizer on edge S+3, and that edge decides both what a marker does and whether a hit finds its link locked.
-* Each group has a prescaler of 128 cycles that runs freely from reset. Its ticks are the edges 128, 256, 384 and so on after the edge at which the logic leaves reset (the second rising edge of ``clk`` after ``rst_n`` rises, and after BIST the reset that must follow it). The group's own reset is released on that same edge.
+* Each group has a prescaler of 64 cycles that runs freely from reset. Its ticks are the edges 64, 128, 192 and so on after the edge at which the logic leaves reset (the second rising edge of ``clk`` after ``rst_n`` rises, and after BIST the reset that must follow it). The group's own reset is released on that same edge.
 * A forward marker is one that locks the link (the second of a pair) or that a locked link takes as L+1 or L+2. Local epochs are compared, so the offset plays no part. A repeated marker (equal to L) is taken as before but is not a forward marker, and neither are hits and invalid words.
-* A locked link loses lock on the fourth tick after the edge R on which its resynchronizer took its last forward marker. A tick on R itself does not count. The loss edge therefore lies 385 to 512 edges after R. A forward marker taken on any edge up to R+384 always finds the link locked and starts the count again, and a link that has taken no forward marker for 512 edges has lost lock.
+* A locked link loses lock on the seventh tick after the edge R on which its resynchronizer took its last forward marker. A tick on R itself does not count. The loss edge therefore lies 385 to 448 edges after R. A forward marker taken on any edge up to R+384 always finds the link locked and starts the count again, and a link that has taken no forward marker for 448 edges has lost lock.
 * The loss acts on that edge as the unlock of a write to the link's configuration register does, without changing the register. The link is unlocked, with no marker kept as the first of a new pair, and it leaves the progress minimum. Every hit then in its holding FIFO is dropped and counted, with its drop flag set. Two markers in sequence lock it again, after which it rejoins by the rule below.
 * A hit taken by the resynchronizer on the loss edge or earlier goes on as from a locked link. If it reaches the holding FIFO after the loss edge, it is written when it can pass the empty FIFO straight to the writer, and is dropped and counted otherwise. A hit taken after the loss edge is dropped as from an unlocked link until the link locks again. The same holds for the unlock of a configuration write.
 * Hits dropped at the loss are counted over the following edges, like every drop, and go into the segment header of the first close whose snapshot comes after they are counted.

@@ -629,7 +629,7 @@ The stack and the lane strip still need only 3,846.29 µm of the top's 4,215.36 
 
 Timing reserve at the link clock gates.
 The first change planned for metal is the link-silence timeout of release 1.3 (section *Release 1.3: link-silence timeout*).
-A locked link that has sent no forward marker for 385 to 512 cycles loses lock, so that a dead link can no longer hold every close.
+A locked link that has sent no forward marker for 385 to 448 cycles loses lock, so that a dead link can no longer hold every close.
 Its counter runs on the ungated ``clk``, about 20 flops and 100 gates over a partition's four links.
 The whole link pipeline, lock state included, runs on the link's gated clock, whose enable is low while a locked link is silent.
 The change must therefore also open the gate, which adds one OR term, one gate, on the enable of each ``g_link[*].u_link.u_clock_gate``.
@@ -1047,31 +1047,32 @@ Release 1.3: link-silence timeout
 
 Release 1.3 adds the link-silence timeout (*Analcime-TSB interface*, section Epoch resynchronization) as the first metal-only change, made on the base layers of release 1.2 by the procedure of section *Spare cells*.
 A locked link whose front end dies sends nothing more, stays in its group's progress minimum, and holds every close of the block until its configuration register is written.
-With the timeout it loses lock 385 to 512 cycles after its last forward marker, and the other fifteen links' epochs close again.
+With the timeout it loses lock 385 to 448 cycles after its last forward marker, and the other fifteen links' epochs close again.
 
-Why 385 to 512 cycles.
+Why 385 to 448 cycles.
 A link that keeps lock moves L at least every 256 cycles, since one lost marker is allowed, and after a gap of 384 cycles the next marker already loses lock.
-So the timeout takes no link that would have kept lock.
-A dead link with last epoch X holds closes at X-3.
-From about cycle 768 after its last marker the live links need the bucket of X-2 for their hits of X+6, and the microslice of X-2 takes about 200 cycles to drain, group 3's segment last.
-Acting by cycle 512 frees those buckets about 40 cycles before they are needed, where acting at 640 would drop about 50 hits of live links.
+So the timeout takes no link whose markers advance.
+A dead link with last epoch X stops closes after X-3.
+From about cycle 768 after its last marker the live links need the bucket of X-2 for their hits of X+6, and the microslice of X-2 takes about 214 cycles to drain at the mean 20% load and up to 254 at the envelope's limit, group 3's segment last.
+A loss at 512 cycles frees those buckets about 33 cycles early at the mean load, but about 7 cycles late at the envelope's limit (review finding G1), and the testbench's envelope run with a dead link then dropped a live hit.
+The loss therefore comes on the seventh tick of a 64-cycle prescaler, 385 to 448 cycles after the last forward marker, which leaves about 57 cycles at the envelope's limit.
 A repeated marker does not restart the count, so a front end whose epoch counter stops, or a receiver that repeats its last word, still times out.
 
 Logic.
-Each partition has one 7-bit prescaler on the free ``clk``, reset by the functional reset, whose wrap edges are the ticks.
-Each link has a 2-bit count of ticks and an expiry flop, also on the free ``clk``, because the link's own gated clock stops while a locked link is silent.
+Each partition has one 6-bit prescaler on the free ``clk``, reset by the functional reset, whose wrap edges are the ticks.
+Each link has a 3-bit count of ticks and an expiry flop, also on the free ``clk``, because the link's own gated clock stops while a locked link is silent.
 The count is held at zero while the link is unlocked, and restarts on a marker whose low two bits differ from L.
 Both are local epochs, the decoder's payload bits of the marker against the resynchronizer's L, so the offset plays no part.
 For a link that keeps lock that is exactly a marker of L+1 or L+2, and the marker that locks a link finds the count already held at zero.
 The decoder's ``marker_valid`` is high for one edge of the link's gated clock and opens that gate itself, so it is never held high while the free clock runs on.
-The expiry flop is set on the edge before the fourth tick, when the count is 3 and no forward marker is taken on that edge, so that its term reaches the unlock of the resynchronizer and the enable of the link clock gate, and acts on the tick.
+The expiry flop is set on the edge before the seventh tick, when the count is 6 and no forward marker is taken on that edge, so that its term reaches the unlock of the resynchronizer and the enable of the link clock gate, and acts on the tick.
 It acts only while the link is still locked, so a marker that lost the lock just before keeps its place as the first of a new pair.
 
 ==============================  ==================  ======================================================
 Item                            Count a partition   Inputs from the release 1.2 netlist
 ==============================  ==================  ======================================================
-prescaler                       7 flops             its own bits
-tick count and expiry           3 flops a link      ``locked``, the decoder's ``marker_valid``, payload bits 1:0, ``local_epoch`` bits 1:0
+prescaler and tick strobes      8 flops             its own bits
+tick count and expiry           4 flops a link      ``locked``, the decoder's ``marker_valid``, payload bits 1:0, ``local_epoch`` bits 1:0
 unlock term                     3 flops a link      next state of ``locked``, ``have_marker`` and ``joined``
 gate enable term                1 gate a link       enable of ``g_link[*].u_link.u_clock_gate``
 ==============================  ==================  ======================================================

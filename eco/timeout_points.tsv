@@ -11,20 +11,23 @@ register	silence_prescaler[2]	prescaler[2]	prescaler_next[2]
 register	silence_prescaler[3]	prescaler[3]	prescaler_next[3]
 register	silence_prescaler[4]	prescaler[4]	prescaler_next[4]
 register	silence_prescaler[5]	prescaler[5]	prescaler_next[5]
-register	silence_prescaler[6]	prescaler[6]	prescaler_next[6]
 register	silence_tick	tick	tick_d
 register	silence_tick_next	tick_next	tick_next_d
 register	g_link[0].u_link.silence_ticks[0]	ticks[0]	ticks_next[0]
 register	g_link[0].u_link.silence_ticks[1]	ticks[1]	ticks_next[1]
+register	g_link[0].u_link.silence_ticks[2]	ticks[2]	ticks_next[2]
 register	g_link[0].u_link.silence_expire	expire[0]	expire_next[0]
-register	g_link[1].u_link.silence_ticks[0]	ticks[2]	ticks_next[2]
-register	g_link[1].u_link.silence_ticks[1]	ticks[3]	ticks_next[3]
+register	g_link[1].u_link.silence_ticks[0]	ticks[3]	ticks_next[3]
+register	g_link[1].u_link.silence_ticks[1]	ticks[4]	ticks_next[4]
+register	g_link[1].u_link.silence_ticks[2]	ticks[5]	ticks_next[5]
 register	g_link[1].u_link.silence_expire	expire[1]	expire_next[1]
-register	g_link[2].u_link.silence_ticks[0]	ticks[4]	ticks_next[4]
-register	g_link[2].u_link.silence_ticks[1]	ticks[5]	ticks_next[5]
+register	g_link[2].u_link.silence_ticks[0]	ticks[6]	ticks_next[6]
+register	g_link[2].u_link.silence_ticks[1]	ticks[7]	ticks_next[7]
+register	g_link[2].u_link.silence_ticks[2]	ticks[8]	ticks_next[8]
 register	g_link[2].u_link.silence_expire	expire[2]	expire_next[2]
-register	g_link[3].u_link.silence_ticks[0]	ticks[6]	ticks_next[6]
-register	g_link[3].u_link.silence_ticks[1]	ticks[7]	ticks_next[7]
+register	g_link[3].u_link.silence_ticks[0]	ticks[9]	ticks_next[9]
+register	g_link[3].u_link.silence_ticks[1]	ticks[10]	ticks_next[10]
+register	g_link[3].u_link.silence_ticks[2]	ticks[11]	ticks_next[11]
 register	g_link[3].u_link.silence_expire	expire[3]	expire_next[3]
 q	locked[0]	g_link[0].u_link.u_resync.locked
 q	marker_valid[0]	g_link[0].u_link.u_decoder.marker_valid

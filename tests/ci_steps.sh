@@ -40,6 +40,13 @@ step group-flow          make --no-print-directory ci-flow
 step top-early           make --no-print-directory ci-top-early
 step reset-four-state    make --no-print-directory -f tools/poppy.mk POPPY_DIR=build/ci/poppy poppy-reset-x
 
+# Release 1.3: the patch on a copy of the sources, and the patched bench on the patched RTL
+change_function() {
+    make --no-print-directory eco-src &&
+        verdict "$log_dir/change-function.out" signoff run signoff/link_group_timeout.toml --only lock,design,bench --out "$log_dir/signoff-change-function"
+}
+step change-function     change_function
+
 echo "ci steps:${failures:- none failed}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

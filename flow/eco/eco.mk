@@ -166,6 +166,10 @@ $(ECO_TOP)/top.done: $(ECO)/views.done $(TSB_TOP_BUILD)/layout.done
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO_TOP)/final/tsb_top.gds --lyp $(ECO_LYP) -o $(ECO_TOP)/final/tsb_top_gds.tsv
 	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_tsb_top_gds.tsv $(ECO_TOP)/final/tsb_top_gds.tsv \
 	    --may-change $(ECO_LAYERS) -o $(ECO_TOP)/final/tsb_top_layers.tsv
+	@echo "the top's own wiring and placements, the partitions taken as placed blocks, against release 1.2's rebuild"
+	$(PYTHON_EXE) flow/handoff/gds_digest.py $(TSB_TOP_FINAL)/tsb_top.gds --opaque link_group -o $(ECO_TOP)/final/base_own_gds.tsv
+	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO_TOP)/final/tsb_top.gds --opaque link_group -o $(ECO_TOP)/final/tsb_top_own_gds.tsv
+	$(PYTHON) flow/handoff/digest_compare.py $(ECO_TOP)/final/base_own_gds.tsv $(ECO_TOP)/final/tsb_top_own_gds.tsv --same
 	touch $@
 
 # ---------------------------------------------------------------------------

@@ -33,7 +33,7 @@ def cell_digest(layout, cell, layer):
     return items
 
 
-def digest(path):
+def digest(path, opaque=()):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -59,8 +59,10 @@ def digest(path):
         count = len(items)
         hasher.update(b"wiring\0" + "\n".join(items).encode())
 
-        # Placed cells' own drawing
+        # Placed cells' own drawing, but for cells taken as opaque, whose placements alone count
         for index in placed:
+            if layout.cell(index).name in opaque:
+                continue
             cell_items = cell_digest(layout, layout.cell(index), layer)
             if cell_items:
                 hasher.update(layout.cell(index).name.encode() + b"\0" + "\n".join(cell_items).encode())
@@ -80,9 +82,10 @@ def main():
     parser.add_argument("--lyp", help="the kit's layer properties, for layer names")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--note", default="", help="a first comment line, such as where the GDS came from")
+    parser.add_argument("--opaque", nargs="*", default=[], help="placed cells whose drawing is left out")
     args = parser.parse_args()
     names = layer_names(args.lyp)
-    top, rows = digest(args.gds)
+    top, rows = digest(args.gds, set(args.opaque))
     order = sorted(rows, key=lambda k: (k != "placements", tuple(int(x) for x in k.split("/")) if "/" in k else ()))
     with open(args.output, "w") as out:
         if args.note:
