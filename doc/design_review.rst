@@ -283,91 +283,91 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - The loss comes on the fourth tick of a 128-cycle prescaler after the last forward marker, 385 to 512 cycles after it.
      - A testbench case with a dead link in the sustained 20% workload at the worst prescaler phase, with no hit of a live link dropped.
-     - Testbench case being written; not yet run.
+     - ``test=sustained`` runs a dead link at 20% load at the worst phase (loss 448 edges after its marker) and at phase 63 (385 edges) beside a link whose held hits are dropped and counted: closes resume and no live hit is dropped. ``test=envelope`` runs the worst phase in six trials at the envelope load. Over seeds 1 to 16 the microslice of x-2 ended 75 to 81 edges before the first live marker of x+6 at 20%, and 32 to 67 edges before it at the envelope load.
    * - F2
      - A front end that repeats its last marker keeps its link locked, since every repeat restarts the count.
      - serious
      - Only a marker that locks the link or moves L forward restarts the count.
      - A testbench case with a link that repeats its last marker.
-     - Testbench case being written; not yet run.
+     - ``test=timeout`` (silence phases): a link that repeats its last marker every 16 edges and one that repeats it on every edge both time out on the stated edge, as does a link that keeps sending hits. Passes.
    * - F3
      - Clock gates are proved as enables, so an extra term on a link gate's enable lists every register behind it (about 124 bits a link) as changed, and their cones need about 128 XOR functions against 40 XOR2 spares.
      - serious
      - Each clock gate's enable and the next state of each lock register are compare points of their own in the search for changed logic.
      - The change's list of changed points and its map.
-     - The change's equivalence lists 16 changed points (the four link gate enables and the next states of the three lock registers of each link) and 21 new registers, and nothing else but the scan outputs.
+     - The change's equivalence lists 16 changed points (the four link gate enables and the next states of the three lock registers of each link) and 24 new registers, and nothing else but the scan outputs (``build/eco/timeout/diff/changed.tsv``, written by ``make eco-diff``).
    * - F4
      - The spare budget counted tie cells, diodes and delay cells as gates.
      - minor
      - The budget is given by cell kind.
      - The map's count used of each kind.
-     - The map's counts by kind are in the plan's section *Change as built*.
+     - The map's counts by kind are in the plan's section *Change as built*: 24 flops, 39 NAND2, 33 NOR2, 1 AOI21, 8 OAI21, 19 XOR2, 28 inverters and 12 buffers of the partition's spares.
    * - F5
      - The hold-buffer figure leaves out every spare delay cell, also one that a change uses for hold repair.
      - minor
      - A used spare delay cell counts as a hold buffer.
      - The hold-buffer figure of release 1.3.
-     - Not yet run on the changed layout.
+     - The hold-buffer check counts a spare delay cell whose input is off its island's tie as a hold buffer. The change uses no delay cell, and the figure stays 0.83% in the partition and 2.43% at the top.
    * - G1
      - At the latest loss (512 cycles after R) the bucket of X-2 is free for the live links' hits of X+6 with a margin of about 33 cycles at the mean 20% epoch, about 6 in a busy epoch and about -7 at the envelope limit, with only the holding FIFO (about 20 cycles of arrivals) to absorb a shortfall.
      - serious
      - First kept at 385 to 512 cycles, as F1 derived it, with the dead-link case run at the latest loss both at 20% and at the envelope limit. The envelope run then dropped one hit of a live link of group 3, so the loss now comes on the seventh tick of a 64-cycle prescaler, 385 to 448 cycles after the last forward marker, which leaves about 57 cycles at the envelope limit. It costs one more flop a link and one fewer in the prescaler.
      - The dead-link cases of the testbench.
-     - Testbench case being written; not yet run.
+     - First kept at 385 to 512 cycles, as F1 derived it. ``test=envelope`` then dropped 1 to 5 hits of live links in 1 to 4 of its 6 dead-link trials at every seed tried, so the loss now comes on the seventh tick of a 64-cycle prescaler, 385 to 448 cycles after the last forward marker. The envelope run passes at seeds 1 to 16 with the bucket free 32 to 67 edges before it is needed. It costs one more flop a link and one fewer in the prescaler.
    * - G2
      - A forward marker taken on the edge before the fourth tick must keep the link locked; the plan's text set the expiry flop whatever marker came.
      - serious
      - The expiry flop is set only when no forward marker is taken on the same edge (as the RTL does). The plan's text now says so.
      - A testbench case with a forward marker on R+384 and on the edge before a tick.
-     - The RTL sets the flop only without a forward marker on that edge. Testbench case being written; not yet run.
+     - ``test=timeout`` (loss-edge events): links take a forward marker on the edge before the loss edge and 384 edges after their last one, on a tick, and keep lock until the loss edge that it gives. Passes.
    * - G3
      - The restart compare could mix local and offset-added epochs, and a strobe held while the gate is closed would be seen on every free-clock edge.
      - serious
      - The compare is between local epochs (the decoder's payload bits and L), and the decoder's marker strobe lasts one gated edge and opens the gate itself. Both are stated in the plan.
      - Testbench cases with offsets 1 to 3 mod 4.
-     - The RTL compares local epochs. Testbench case being written; not yet run.
+     - ``test=timeout`` gives every silent link its own offset, 1 to 3 mod 4, so forward markers are told by local epochs. Passes.
    * - G4
      - Synthesizing whole changed cones would need the 16-bit marker compares again, about 256 XOR2 in a partition.
      - serious
      - Each changed point is written as its released function with one added term (an OR on the gate enable, an AND with the inverted timeout on each lock register), and only that difference and the new registers are mapped.
      - The change's map by kind.
-     - The cones are cut at the compare points (``eco/timeout_cones.v``) and map to 110 cells of the islands' kinds.
+     - The cones are cut at the compare points (``eco/timeout_cones.v``) and map to 128 gates of the islands' kinds.
    * - G5
      - No testbench case or target was defined for the change, and existing runs could change expectations.
      - serious
      - A timeout run with the cases listed in the issue of the change, and every existing run rechecked against the model with the timeout.
      - The patched testbench.
-     - Testbench case being written; not yet run.
+     - ``test=timeout`` (a new run; the start-race cases now run at the start of ``test=protocol``, keeping 12 runs) holds the silence phases, the dead groups, the loss-edge events and the counts that writes and disables clear; ``test=sustained`` and ``test=envelope`` the dead-link cases; ``test=reset``, ``test=bist`` and ``test=start`` a silent link across a reset, across BIST and across the epoch wrap. ``test=throughput`` idles the links for over 600 edges between its phases, so it now relocks them and checks that all 16 timed out. All 12 runs pass on the patched RTL at seeds 1 to 16, and each of 15 wrong expectations in the model (a loss edge one edge early or late, the old rule, a repeat that restarts the count, and others) made its case fail.
    * - G6
      - Which registers the one-edge enable pulse must reach, and what clocks the flush, were not stated.
      - minor
      - The unlock changes only the three lock registers; the flush follows ``locked`` and is clocked by the held hits; held epochs leave the minimum with ``joined``. Stated in the plan.
      - Held hits at the loss in the testbench.
-     - Stated in the plan. Testbench case being written; not yet run.
+     - Stated in the plan. ``test=timeout`` (dead groups): held hits are dropped and counted at the loss, also a hit taken on the edge before, which goes in behind them, and one taken on the loss edge. Passes.
    * - G7
      - Whether hits in flight at the loss edge are written or dropped, and in which header their drops are counted, was open.
      - minor
      - Stated in the interface, the same as for a configuration write's unlock.
      - Hits placed around the loss edge in the testbench.
-     - Stated in the interface. Testbench case being written; not yet run.
+     - Stated in the interface. Covered by the same dead-group case. Passes.
    * - G8
      - The close latency bound has no reference point for a close released by a timeout.
      - minor
      - Such a close is judged from the loss edge: its first header word leaves at most 21 cycles after it.
      - The testbench's latency check on timeout-released closes.
-     - Stated in the interface. Testbench case being written; not yet run.
+     - Stated in the interface. The testbench checks each close that a loss releases against the loss edge: worst 18 cycles of 21.
    * - G9
      - The gate-enable path had no timing figure after the change.
      - minor
      - The change's layout is timed, and each link gate's enable slack is recorded against the 0.5 ns reserve.
      - The change's sign-off and run record.
-     - First layouts: the link 2 gate's enable met setup by +0.30 ns at slow after the change, where the OR was first bound 450 µm from its gate and missed by 0.45 ns. Final figures in the run record.
+     - Link gate enable setup slack at slow after the change: +0.547, +0.657, +0.198 and +0.615 ns (links 0 to 3), against +0.975, +1.109, +0.921 and +0.943 ns in release 1.2. The first binding missed by 0.45 ns at link 1's gate, 450 µm away; weighting the enable nets brought each OR beside its gate.
    * - G10
      - The prescaler's ticks cross the band to all four links with no route budgeted.
      - minor
      - The binding places the prescaler where the wire to the four links is least, and the run record gives the tick nets' lengths and slack.
      - The change's run record.
-     - The tick strobes are registered and buffered with spare buffers. Figures in the run record.
+     - The tick strobes are registered and reach the four links through spare buffers. Partition setup slack after the change is +0.216 ns at slow (run record *Release 1.3*).
    * - G11
      - The frozen check's layers, exceptions and reference, and what it cannot judge, were undefined.
      - minor
@@ -379,7 +379,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - Stated in the interface: no close leaves until a link locks and rejoins, and an older front end needs a new offset or a reset.
      - The all-links-dead case of the testbench.
-     - Stated in the interface. Testbench case being written; not yet run.
+     - Stated in the interface. ``test=timeout`` (dead groups): all 16 links die, link 5 locks again alone and the rest three epochs later, and closes resume. Passes.
    * - G13
      - The rule that enabled links stay within 2^15 epochs of the tracker is broken by a dead link that stays enabled.
      - minor

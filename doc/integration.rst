@@ -424,7 +424,7 @@ Release 1.3: the link-silence timeout
 
 Release 1.3 is the first such change: a locked link whose front end falls silent loses lock 385 to 512 cycles after its last forward marker (*Analcime-TSB interface*, section Epoch resynchronization).
 No port, register or packet format changes, and the top's own netlist and layout are release 1.2's.
-Inside each partition 147 spares are wired in: 21 flops, 110 gates and 16 buffers (*Analcime-TSB time-slice builder*, section Release 1.3).
+Inside each partition 164 spares are wired in: 24 flops, 128 gates and 12 buffers (*Analcime-TSB time-slice builder*, section Release 1.3).
 The partition's abstract is byte for byte release 1.2's, apart from its comment lines.
 
 The layer-by-layer digest of each level's GDS changes against release 1.2 on Metal1 to Metal5 and Via1 to Via4 alone, and every other layer, the cell placements included, is unchanged.

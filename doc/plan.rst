@@ -1107,35 +1107,36 @@ The top keeps everything of its own layout, its netlist included, and is judged 
 No cell may be added, removed or moved at either level.
 
 Change as built.
-The changed logic is found by equivalence of the changed synthesis with the release 1.2 netlist, with clock gates as compare points of their own.
-It lists 16 changed points, the enables of the four link clock gates and the next states of ``locked``, ``have_marker`` and ``joined`` in each link, and 21 new registers, and nothing else but the scan outputs, which the layout stitches.
+The changed logic is found by equivalence of the changed synthesis with the release 1.2 netlist, with clock gates as compare points of their own and registers paired by name.
+It lists 16 changed points, the enables of the four link clock gates and the next states of ``locked``, ``have_marker`` and ``joined`` in each link, and 24 new registers, and nothing else but the scan outputs, which the layout stitches.
 The cones (``eco/timeout_cones.v``) take each changed point as its released function with one added term, an OR of the timeout on a gate's enable and an AND with its inverse on a lock register, and hold the new registers' next states.
 The prescaler's two tick strobes are registered in the RTL, so that the wire across the band starts at a flop.
-Mapped with the islands' logic kinds alone and for delay, they make 110 gates.
+Mapped with the islands' logic kinds alone and for delay, the cones make 128 gates.
 The binding places them freely with the released pins held, the gate enables' nets pulling twenty times as hard, takes each to the nearest free spare of its kind, and moves it where its nets are shorter.
-Nets of the change longer than 500 µm, or with more than six loads, then get a spare buffer, and one that spans the band gets one beside its driver, which took 16 buffers.
+Nets of the change longer than 500 µm, or with more than six loads, then get a spare buffer, and one that spans the band gets one beside its driver, which took 12 buffers.
 
-==========================  =====  ===========
+==========================  =====  ================
 Kind                        Used   In the partition
-==========================  =====  ===========
-scan flop with reset        21     80
-NAND2                       44     80
-NOR2                        18     80
-AOI21                       2      40
+==========================  =====  ================
+scan flop with reset        24     80
+NAND2                       39     80
+NOR2                        33     80
+AOI21                       1      40
 OAI21                       8      40
-XOR2                        15     40
+XOR2                        19     40
 MUX2                        0      40
-inverter                    23     80
-buffer                      16     40
+inverter                    28     80
+buffer                      12     40
 delay cell                  0      40
 diode                       0      40
-==========================  =====  ===========
+==========================  =====  ================
 
-The 147 used spares lie in 25 of the 40 islands, and 15 islands stay wholly free.
-A cell was bound at most 804 µm from its free place, within the binding's reach of 900 µm; the islands stand 175 µm apart, so the 44 NAND2 of the four links take most islands near each link.
-The first binding, without weights and buffers, bound one link's enable OR 450 µm from its gate, and that gate's enable missed setup by 0.45 ns; long nets driven by single-strength spares left two more paths 1.1 ns short and five pins over the slew limit.
-The routing of the change moves 386 pins and routes 233 nets again (126 of them new), and adds 32,322 µm of wire to the partition's 2,248,401 µm.
-The rebuilt layout keeps every cell, master, place and orientation, and its GDS differs from release 1.2's only on Metal1 to Metal5 and Via1 to Via4.
+The 164 used spares lie in 23 of the 40 islands, and 17 islands stay wholly free.
+A cell was bound at most 679 µm from its free place, within the binding's reach of 900 µm. The islands stand 175 µm apart, so a link's NAND2 and NOR2 take most islands near it.
+In the first layouts, a binding without weights or buffers put one link's enable OR 450 µm from its gate, which missed setup by 0.45 ns, and long nets driven by single-strength spares left two paths 1.1 ns short and five pins over the slew limit.
+The rewiring moves 429 pins and routes 246 nets again (140 of them new), and the partition's wire grows from 2,248,401 µm to 2,280,500 µm.
+The layout keeps every cell, master, place and orientation, and its GDS differs from release 1.2's only on Metal1 to Metal5 and Via1 to Via4 (run record *Release 1.3*).
+The link gates' enables keep +0.547, +0.657, +0.198 and +0.615 ns of setup slack at slow (links 0 to 3), against +0.975, +1.109, +0.921 and +0.943 ns before. Link 2's took 0.72 ns, more than the 0.5 ns that the plan kept, because the OR term is an inverter and a NAND2 and the enable's old cone arrives late.
 
 Power and IR drop
 -----------------
