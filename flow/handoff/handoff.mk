@@ -75,18 +75,43 @@ handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "HANDOFF FAILED: see $(1
 # Every file named must exist and hold something: $(call handoff_need,FILES)
 handoff_need = for file in $(1); do [ -s $$file ] || { echo "HANDOFF FAILED: $$file is missing or empty"; exit 1; }; done
 
-.PHONY: handoff handoff-views handoff-inputs handoff-spef handoff-gds handoff-group-views handoff-top-views handoff-sdc \
+.PHONY: handoff handoff-views handoff-activity handoff-inputs handoff-spef handoff-gds handoff-group-views handoff-top-views handoff-sdc \
 	handoff-view-check handoff-workload handoff-ir handoff-spares handoff-manifest
 
 handoff: handoff-views
 
 handoff-views:
 	@start=$$(date +%s); \
-	for step in inputs spef gds group-views top-views sdc view-check workload ir spares manifest; do \
+	for step in activity inputs spef gds group-views top-views sdc view-check workload ir spares manifest; do \
 	    echo "== handoff-$$step"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$$step || exit 1; \
 	done; \
 	echo "hand-off views written to $(HANDOFF_BUILD) in $$(( $$(date +%s) - start )) s"
+
+# The shift activity for the IR reports comes from the full-toggle shift run of the hand-off's own final
+# netlists: it is kept while its note lists both netlists by the checksums that they have now, and is made
+# again otherwise (a clean checkout has none)
+handoff_shift_dir = $(patsubst %/,%,$(dir $(HANDOFF_SHIFT_VCD)))
+handoff-activity:
+	@[ "$(HANDOFF_SHIFT_NOTE)" = "$(handoff_shift_dir)/shift_toggle.txt" ] && \
+	    [ "$(notdir $(HANDOFF_SHIFT_VCD))" = "shift_toggle.vcd" ] || \
+	    { echo "HANDOFF FAILED: the shift activity and its note must be shift_toggle.vcd and .txt of one folder"; exit 1; }
+	@group=$$(sha256sum < $(HANDOFF_GROUP_FINAL)/link_group.v | cut -d' ' -f1) && \
+	top=$$(sha256sum < $(HANDOFF_TOP_FINAL)/tsb_top.v | cut -d' ' -f1) || exit 1; \
+	if [ -s $(HANDOFF_SHIFT_VCD) ] && grep -q "^$$group  link_group.v$$" $(HANDOFF_SHIFT_NOTE) 2>/dev/null && \
+	   grep -q "^$$top  tsb_top.v$$" $(HANDOFF_SHIFT_NOTE); then \
+	    echo "shift activity $(HANDOFF_SHIFT_VCD) is of the hand-off's final netlists"; \
+	else \
+	    echo "shift activity missing or of other netlists: running the full-toggle shift on the final netlists"; \
+	    mkdir -p $(handoff_shift_dir); \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gatesim-shift-activity GATESIM_DIR=$(handoff_shift_dir) \
+	        GATESIM_GROUP_V=$(HANDOFF_GROUP_FINAL)/link_group.v GATESIM_TOP_V=$(HANDOFF_TOP_FINAL)/tsb_top.v \
+	        > $(handoff_shift_dir)/handoff_activity.log 2>&1 || { tail -20 $(handoff_shift_dir)/handoff_activity.log; \
+	        echo "HANDOFF FAILED: the full-toggle shift run failed"; exit 1; }; \
+	    grep -q "^$$group  link_group.v$$" $(HANDOFF_SHIFT_NOTE) && grep -q "^$$top  tsb_top.v$$" $(HANDOFF_SHIFT_NOTE) || \
+	        { echo "HANDOFF FAILED: the new shift activity's note does not list the final netlists"; exit 1; }; \
+	    echo "shift activity made again: $(HANDOFF_SHIFT_VCD)"; \
+	fi
 
 handoff-inputs:
 	@missing=0; for file in $(handoff_inputs); do \
