@@ -422,7 +422,7 @@ The block's outline, pins and abstract stay as delivered, and the other views ar
 Release 1.3: the link-silence timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is the first such change: a locked link whose front end falls silent loses lock 385 to 512 cycles after its last forward marker (*Analcime-TSB interface*, section Epoch resynchronization).
+Release 1.3 is the first such change: a locked link whose front end falls silent loses lock 385 to 448 cycles after its last forward marker (*Analcime-TSB interface*, section Epoch resynchronization).
 No port, register or packet format changes, and the top's own netlist and layout are release 1.2's.
 Inside each partition 164 spares are wired in: 24 flops, 128 gates and 12 buffers (*Analcime-TSB time-slice builder*, section Release 1.3).
 The partition's abstract is byte for byte release 1.2's, apart from its comment lines.
@@ -432,7 +432,7 @@ The chip therefore needs nine new masks, Metal1 to Metal5 and Via1 to Via4, and 
 ``make handoff`` writes the change's views to ``build/handoff-timeout`` with the same layout as release 1.2's, and its ``change`` folder holds the patch, the list of changed logic, the spare map (each new cell and register against its spare instance), the layer comparison of each level's GDS and the comparison of the abstract.
 In the change's inventories the ``state`` column gives ``used`` for each wired spare and a ``function`` column names what it now does, from the map.
 
-Each release is rebuilt from its commit with ``make signoff``: release 1.0 from 2daf893, release 1.1 from 93a122d and release 1.2 from 89349d1.
+Each release is rebuilt from its commit with ``make signoff`` and ``make handoff``: release 1.0 from 2daf893, release 1.1 from 93a122d, release 1.2 from 89349d1 and release 1.3 from d9ce907.
 For release 1.3, ``make signoff`` first rebuilds release 1.2's layouts, since the RTL and scripts of release 1.2 are unchanged in it, compares their GDS with the recorded digest of release 1.2, and then applies the patch and makes the change on the rebuilt partition.
 
 What was run

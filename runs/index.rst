@@ -40,10 +40,10 @@ group release 1.2     link_group  SIGNOFF PASS, release   +0.61      0       +0.
                                                                                                                           release 1.2 (release_1_2.rst)
 top release 1.2       tsb_top     SIGNOFF PASS, release   +1.30      0       +0.08      0 edges     0    498,332          35 spare islands; release 1.2
                                                                                                                           (release_1_2.rst)
-group timeout         link_group  SIGNOFF PASS            +0.22      0       +0.08      1 edge      0    599,694          164 spares rewired in metal; release 1.3
-                                                                                                                          change (release_1_3.rst)
-top timeout           tsb_top     SIGNOFF PASS            +0.84      0       +0.08      0 edges     0    498,332          top unchanged, changed partition views
-                                                                                                                          (release_1_3.rst)
+group release 1.3     link_group  SIGNOFF PASS, release   +0.22      0       +0.08      1 edge      0    599,694          164 spares rewired in metal; release 1.3
+                                                                                                                          (release_1_3.rst), level link_group_timeout
+top release 1.3       tsb_top     SIGNOFF PASS, release   +0.84      0       +0.08      0 edges     0    498,332          top unchanged, changed partition views
+                                                                                                                          (release_1_3.rst), level tsb_top_timeout
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
@@ -56,7 +56,7 @@ A placement density of 0.58 and the flow's parasitics scaled by corner took it t
 The release 1.1 trials are the partition's placement and global-route trials at the new outline, on release 1.0's netlist and on the gated one, each with one change, judged at global route; their setup is the flow's own at global route and their cell area is at placement.
 The release 1.1 rows are the clean run of commit 93a122d (``release_1_1.rst``).
 The release 1.2 rows are the clean run of commit 89349d1 (``release_1_2.rst``), and its trials the partition's global-route trials with the islands in.
-The timeout rows are the whole sign-off of the release 1.3 change in the working tree (``release_1_3.rst``); their overflow is the base's, since the change's incremental routing stored no new marker.
+The release 1.3 rows are the clean run of commit d9ce907 (``release_1_3.rst``), levels ``link_group_timeout`` and ``tsb_top_timeout``; their overflow is the base's, since the change's incremental routing stored no new marker.
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.
 Every row from group pass 2 on is on the RTL after the compactor fix.

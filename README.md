@@ -4,11 +4,11 @@ Analcime-TSB is the time-slice builder of a 16-link detector front-end concentra
 It takes 32-bit words from 16 links, sorts every self-triggered hit by its global epoch into a bucket of its link's SRAM, closes an epoch once all 16 links have passed it, and sends each closed epoch as one microslice with a CRC-32 trailer on one of two 64-bit output lanes.
 It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
 
-![Top level of release 1.2 as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
+![Top level as routed in release 1.2 and kept in release 1.3: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-**Release 1.3 is in progress, not released.** It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch`) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). In whole sign-off runs of the working tree, `link_group_timeout` and `tsb_top_timeout` both give SIGNOFF PASS, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). The release run from a clean checkout has not been run, so the figures below in the release 1.3 column are from the working tree, not from a release run.
+**Release 1.3** is commit d9ce907, the current release. It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch`) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). On a clean checkout of that commit, `make signoff` rebuilt release 1.2's base, checked its GDS against the recorded digest, made the change and signed off all four configurations in 109 minutes, `make handoff` built the views of the base and of the change with its spare map and layer lists, and `signoff run --release` gave SIGNOFF PASS on `link_group`, `tsb_top`, `link_group_timeout` and `tsb_top_timeout`, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). It is rebuilt from a checkout of d9ce907 with `make signoff` and `make handoff`. The own checks in `make signoff` fail on the spare check alone, on release 1.2's two spare misses, so release 1.3 is not signed off against every target, although every configuration gives SIGNOFF PASS.
 
-**Release 1.2** is commit 89349d1. It adds islands of spare cells, so that a logic fix after the base layers are frozen can be made in metal and vias alone (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm), and 35 at the top, whose die is unchanged. The function at the ports is as released before. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (29 checks) and `tsb_top` (30 checks), `make handoff` built every hand-off view with the spare inventories, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_2.rst`). Three targets that the sign-off command does not judge are missed and listed in `signoff/pending`: the top's farthest cell is 287 µm from a spare island (limit 250 µm), the partition's four link clock gates end 39 to 253 µm from their islands, and the partition's global routing keeps release 1.1's one overflowed gcell edge. The own checks in `make signoff` therefore fail on the spare check, and release 1.2 is not signed off against every target, although both levels give SIGNOFF PASS.
+**Release 1.2** is commit 89349d1. It adds islands of spare cells, so that a logic fix after the base layers are frozen can be made in metal and vias alone (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm), and 35 at the top, whose die is unchanged. The function at the ports is as released before. It is rebuilt from a checkout of 89349d1 with `make signoff`. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (29 checks) and `tsb_top` (30 checks), `make handoff` built every hand-off view with the spare inventories, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_2.rst`). Three targets that the sign-off command does not judge are missed and listed in `signoff/pending`: the top's farthest cell is 287 µm from a spare island (limit 250 µm), the partition's four link clock gates end 39 to 253 µm from their islands, and the partition's global routing keeps release 1.1's one overflowed gcell edge. The own checks in `make signoff` therefore fail on the spare check, and release 1.2 is not signed off against every target, although both levels give SIGNOFF PASS.
 
 **Release 1.1** is commit 93a122d, rebuilt from a checkout of that commit with `make signoff`. It recovers area: the storage banks' clocks are gated in place of their enable multiplexers, and the partition is wider and shorter, so that the die is 20% smaller than release 1.0's (11.43 mm² against 14.29 mm²) with every figure that release 1.0 met still met. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks), with every own check and final-netlist simulation passing, `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_1.rst`). One target of the specification that the sign-off command does not judge is missed: the partition's global routing ends with one gcell edge over its derated capacity by one track (listed in `signoff/pending`). Release 1.1 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
 
@@ -17,9 +17,9 @@ It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copie
 
 ## Targets and results
 
-Figures come from the release 1.2 run of commit 89349d1 and the release 1.1 run of commit 93a122d, and for the release 1.3 change from the working tree's runs recorded in `runs/release_1_3.rst` (layouts built by the flow of commit 99763e8); release 1.0's are in `runs/release_1_1.rst`. Later commits change only documents and records. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after record is `runs/release_1_2.rst`.
+Figures come from the release 1.3 run of commit d9ce907, the release 1.2 run of commit 89349d1 and the release 1.1 run of commit 93a122d; release 1.0's are in `runs/release_1_1.rst`. Later commits change only documents and records. The "run" column names where each figure was measured: the `signoff` runs of each level, the testbench, the project's own checks (`make own-checks`, `make gatesim-*`, `make shift-ir`) or the hand-off (`make handoff`). The before-and-after records are `runs/release_1_3.rst` and `runs/release_1_2.rst`.
 
-| Target (specification) | Release 1.3 change (working tree) | Release 1.2 | Release 1.1 | Run |
+| Target (specification) | Release 1.3 | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Top die area at most 11,430,000 µm² (release 1.0: 14,288,000), 1.6:1 | 11,427,011 µm², unchanged | 11,427,011 µm² (4275.84 x 2672.46 µm), unchanged | 11,427,011 µm² (4275.84 x 2672.46 µm) | sign-off `goals`; top outline check |
 | Partition die area at most 1,848,000 µm² | 1,752,787 µm², unchanged | 1,752,787 µm² (3011.04 x 582.12 µm, 152 rows) | 1,731,551 µm² (2974.56 x 582.12 µm, 152 rows) | sign-off `goals` |
@@ -57,7 +57,7 @@ In release 1.1 the partition's drop rose from 0.03% to 0.11% because its grid ga
 
 ## What is closed and what is open
 
-Closed for release 1.3 in the working tree: the timeout rule in the interface and the plan, reviewed (F1 to F5 and G1 to G15 in `doc/design_review.rst`), with the rule moved to the seventh tick of a 64-cycle prescaler after the envelope run with a dead link dropped live hits under the first rule; the release 1.2 GDS digest recorded and checked against the rebuild (`make eco-base-digest`, which fails on a moved shape and a missing layer); the patch and its model and testbench (all 12 runs, 27 of 30 and 19 of 20 mutants); the change as make stages on the rebuilt partition, with 0 cells added, removed or moved and nine metal and via layers changed; both changed levels with SIGNOFF PASS; the own checks, gate-level runs, shift IR, reset and latency benches on the changed layouts and RTL; the change's hand-off with its map, inventories and layer lists; CI applies the patch and runs the patched bench.
+Closed in release 1.3: the timeout rule in the interface and the plan, reviewed (F1 to F5 and G1 to G15 in `doc/design_review.rst`), with the rule moved to the seventh tick of a 64-cycle prescaler after the envelope run with a dead link dropped live hits under the first rule; the release 1.2 GDS digest recorded and checked against the rebuild (`make eco-base-digest`, which fails on a moved shape and a missing layer); the patch and its model and testbench (all 12 runs, 27 of 30 and 19 of 20 mutants); the change as make stages on the rebuilt partition, with 0 cells added, removed or moved and nine metal and via layers changed; both changed levels with SIGNOFF PASS; the own checks, gate-level runs, shift IR, reset and latency benches on the changed layouts and RTL; the change's hand-off with its map, inventories and layer lists; CI applies the patch and runs the patched bench; `make handoff` makes its own shift activity when none is current; all four configurations with SIGNOFF PASS from one clean run.
 
 Closed in release 1.2: the spare-cell recipe, placement rules, outline, timing reserve and metal-only change procedure in the specification (*Spare cells*), reviewed (D1 to D6 and E1 to E8 in `doc/design_review.rst`); insertion at both levels after the first global placement, with the spare flops stitched into the chains, on the ungated clock and on the functional reset; the own check `spares`, seen to fail on a removed island, a loaded spare output and gates away from their islands, and the other own checks taught about spares; the spare inventory in the hand-off; the link gates' enable slack recorded against the 0.5 ns reserve (+0.921 ns or more); tests that kill the three mutant survivors of release 1.1 (27 of 30 at both levels); both levels with SIGNOFF PASS from one clean run.
 
@@ -67,10 +67,10 @@ Open, and why:
 
 - The top's farthest cell is 287 µm from a free spare island, against 250 µm. It is a repair buffer in the channel west of lane 0's lower SRAM, where no island may stand; reaching it would take a 36th island, over the 2% area limit, and a staggered grid (44 islands, 2.44%), islands chosen by reach at 240 µm (36, 2.01%) and at 245 µm (35, 1.95%, released) and a trial that also covered the lane SRAMs' channels (66 islands) all missed one of the two (`runs/release_1_2.rst`). It stands in `signoff/pending`.
 - The partition's four link clock gates end 39 to 253 µm from their islands, since the final global placement moves the gates after the islands are fixed. Fixing the gates to their islands before or after that placement, or moving the islands to the gates, left 4 to 6 overflowed gcell edges. The enables keep +0.921 ns or more of setup slack. It stands in `signoff/pending`.
-- Release 1.3 is not released: its release run from a clean checkout (`make signoff` with the change's steps, `make handoff`, `signoff run --release` on all four configurations) has not been run. Its figures come from whole sign-off runs of the working tree.
-- At the top, sign-off's `frozen` check refuses a start equal to the final layout, and the change leaves the top's DEF exactly as release 1.2's rebuild wrote it, so that check judges the top's ports, netlist and clock tree from the released netlist, and `make eco-top` compares the top's own wiring and placements layer by layer in its GDS instead (`signoff/pending`: `top-change-layout`, a `tool:` row).
+- After the change the partition's reach to a wholly free island is reported (946 µm) but not judged: 23 of its 40 islands are partly used, and the 200 µm rule applies to the islands as placed.
+- At the top, sign-off's `frozen` check refuses a start equal to the final layout, and the change leaves the top's DEF exactly as release 1.2's rebuild wrote it, so that check judges the top's ports, netlist and clock tree from the released netlist, and `make eco-top` compares the top's own wiring and placements layer by layer in its GDS instead (`signoff/pending`: `top-change-layout`, a `tool:` row, tried again with sign-off 1.6d).
+- The partition's rewiring routed 246 nets again; sign-off's `nets_rerouted` counts 256. The ten more were not examined.
 - Link 2's clock gate enable keeps +0.198 ns of setup slack after the change, against +0.921 ns before: the change took 0.72 ns there, more than the 0.5 ns that the plan kept, since the OR term is an inverter and a NAND2. The target (no negative slack) is met.
-- After the change the partition's reach to a wholly free island is not judged: 23 of its 40 islands are partly used, and the 200 µm rule applies to the islands as placed.
 - The partition's global routing ends with one gcell edge over the derated capacity by one track (under SRAM 1's south-east corner), against a target of none. Fences, a compactor column, two grid changes, halos, placement densities, cell padding, routability settings and a wider core were tried in eleven layouts; the best left this one edge, in a different place each time. It keeps free tracks, and detailed routing is clean. It stands in `signoff/pending`.
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
 - The message model's mutant runs end with one miss (`doc/model_check.rst`), as in release 1.0.
