@@ -4,7 +4,7 @@
 POPPY_DIR     ?= build/bench/poppy
 POPPY_TESTS   := workload throughput sustained envelope stall start jumps bist reset errors
 POPPY_SEEDS   := 1 2 3
-POPPY_PERIOD  ?= 8.333
+POPPY_PERIOD  ?= 7.143
 POPPY_THREADS ?= 4
 POPPY_RTL_DIR ?= rtl
 
