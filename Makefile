@@ -4,6 +4,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 PYTHON ?= python3
 
+# Core clock grade of the constraints (constraints/core_grade.sdc): the layouts are built for 140 MHz and
+# signed off at 140 and at 120 MHz
+export CORE_GRADE ?= 140
+
 .PHONY: all help FORCE
 all: place-link_group
 
@@ -16,9 +20,9 @@ help:
 	@echo "make check-link_group      placed design against the floorplan and scan targets"
 	@echo "make ci-flow               what CI runs on the flow"
 	@echo "make signoff               both levels from a clean checkout to GDS, their sign-off and the own checks"
-	@echo "make handoff               hand-off views and IR reports of both levels in build/handoff, and of the"
-	@echo "                           release 1.3 change in build/handoff-timeout"
-	@echo "make eco-partition eco-top the release 1.3 change on release 1.2's rebuilt layouts (flow/eco/eco.mk)"
+	@echo "make handoff               hand-off views and IR reports of both levels in build/handoff"
+	@echo "make grade-designs         the 140 MHz design descriptions from the 120 MHz ones"
+	@echo "make eco-partition eco-top a metal-only change on a released base (flow/eco/eco.mk; ECO_NAME=NAME)"
 
 # ---------------------------------------------------------------------------
 # Link-group partition
@@ -32,8 +36,8 @@ GROUP_REPORTS := $(GROUP_WORK)/reports/ihp-sg13g2/link_group/base
 GROUP_CONFIG := flow/link_group/config.mk
 GROUP_FLOW := flow/link_group
 GROUP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/link_group.json"))["files"]))')
-GROUP_SDC := constraints/link_group_flow.sdc constraints/link_group_ports.sdc
-GROUP_MODE_SDC := $(wildcard constraints/link_group_*.sdc)
+GROUP_SDC := constraints/link_group_flow.sdc constraints/link_group_ports.sdc constraints/core_grade.sdc
+GROUP_MODE_SDC := $(wildcard constraints/link_group_*.sdc) constraints/core_grade.sdc
 
 include tools/flow.mk
 
@@ -44,7 +48,7 @@ include tools/flow.mk
 define content_stamp
 $(GROUP_STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); $$(TOOL_VERSIONS); } > $$@.new 2>&1
+	@{ sha256sum $(2); echo "core grade $(CORE_GRADE)"; $$(TOOL_VERSIONS); } > $$@.new 2>&1
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -147,7 +151,7 @@ trial-link_group: $(GROUP)/place.done
 	cat $(GROUP_REPORTS)/placement_trial.txt
 
 early-link_group: $(GROUP)/place.done
-	signoff run signoff/link_group.toml --early $(GROUP_RESULTS)/3_place.def
+	signoff run signoff/link_group_140.toml --early $(GROUP_RESULTS)/3_place.def
 
 .PHONY: ci-flow
 ci-flow: place-link_group
@@ -166,7 +170,7 @@ TOP_CI := build/ci/top
 ci-top-early:
 	mkdir -p $(TOP_CI)
 	$(tsb_top_gatesyn_standalone) -o $(TOP_CI)/tsb_top.v $(TSB_TOP_RTL) > $(TOP_CI)/synth.log 2>&1 || (tail -20 $(TOP_CI)/synth.log; exit 1)
-	signoff run signoff/tsb_top.toml --early $(TOP_CI)/tsb_top.v --out $(TOP_CI)/signoff-early | tee $(TOP_CI)/early.log
+	signoff run signoff/tsb_top_140.toml --early $(TOP_CI)/tsb_top.v --out $(TOP_CI)/signoff-early | tee $(TOP_CI)/early.log
 	tail -n 1 $(TOP_CI)/early.log | grep -q '^SIGNOFF PARTIAL'
 
 # ---------------------------------------------------------------------------
@@ -199,9 +203,25 @@ include tools/gatesim.mk
 include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------------------
-# Release 1.3: the link-silence timeout as a metal-only change
+# Metal-only changes on a released base (release 1.3's timeout was one; from release 2.0 it is in the RTL)
 
 include flow/eco/eco.mk
+
+# ---------------------------------------------------------------------------
+# Design descriptions of the 140 MHz grade: the 120 MHz ones with the core clock at 7.143 ns
+
+GRADE_DESIGNS := designs/tsb_top_140.json:design.json designs/link_group_140.json:designs/link_group.json
+.PHONY: grade-designs grade-designs-check
+grade-designs:
+	$(foreach pair,$(GRADE_DESIGNS),$(PYTHON) flow/common/grade_design.py $(word 2,$(subst :, ,$(pair))) $(word 1,$(subst :, ,$(pair))) --period 7.143 &&) true
+
+grade-designs-check:
+	$(foreach pair,$(GRADE_DESIGNS),$(PYTHON) flow/common/grade_design.py $(word 2,$(subst :, ,$(pair))) $(word 1,$(subst :, ,$(pair))) --period 7.143 --check &&) true
+	@mkdir -p build/grade-designs
+	sed 's/"period_ns": 7.143/"period_ns": 7.2/' designs/link_group_140.json > build/grade-designs/link_group_140_bad.json
+	@if $(PYTHON) flow/common/grade_design.py designs/link_group.json build/grade-designs/link_group_140_bad.json --period 7.143 --check; then \
+	    echo "the comparison passed a description with another period"; exit 1; fi
+	@echo "the comparison fails on a description with another period"
 
 # ---------------------------------------------------------------------------
 # Sign-off and CI
@@ -212,18 +232,21 @@ include flow/eco/eco.mk
 signoff:
 	THREADS=$(THREADS) tests/signoff_steps.sh
 
+# Each level at 140 MHz, then the same layouts at 120 MHz
 signoff-link_group: views-link_group
+	signoff run signoff/link_group_140.toml
 	signoff run signoff/link_group.toml
 
 signoff-tsb_top: tsb_top-final
+	signoff run signoff/tsb_top_140.toml
 	signoff run signoff/tsb_top.toml
 
 # runs/signoff.csv is written by the sign-off itself, from a whole run of each level on the committed layouts
 record:
+	signoff run signoff/link_group_140.toml --record
 	signoff run signoff/link_group.toml --record
+	signoff run signoff/tsb_top_140.toml --record
 	signoff run signoff/tsb_top.toml --record
-	signoff run signoff/link_group_timeout.toml --record
-	signoff run signoff/tsb_top_timeout.toml --record
 
 # What CI runs: the function checks, the partition's flow through placement with its proof and checks, and the
 # constraint checks of both levels

@@ -61,7 +61,7 @@
       "+test=bist",
       "+test=reset",
       "+test=errors",
-      "+test=start_race",
+      "+test=timeout",
       "+test=protocol"
     ]
   },

@@ -1,7 +1,8 @@
 # Link group, layout flow: functional clock with every mode pin free
 
-create_clock -name clk -period 8.333 [get_ports clk]
-set_clock_uncertainty -setup 0.25 [get_clocks clk]
+source [file join [file dirname [info script]] core_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Mode pins

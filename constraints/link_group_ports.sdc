@@ -28,14 +28,15 @@ set_input_delay {*}$outside -min 0.0 $link_inputs
 # Top interface
 # Every other port is registered here and again at the top, so a path between the levels is flop to flop
 # in one period. The top's side (clock to output, about 1 mm of repeated wire, setup) takes about 2.2 ns
-# at the slow corner; it gets half the period and the partition keeps the other half.
+# at the slow corner; it gets half the period (the grade's registered budget) and the partition keeps the other half.
 set top_inputs [get_ports {rst_n group_id[*] cfg_* close_* seg_credit scan_en test_mode scan_in[*] bist_mode bist_start}]
-set_input_delay {*}$outside -max 4.2 $top_inputs
+set_input_delay {*}$outside -max $registered_budget $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
 
 # Outputs are held tighter than inputs because of scan shift. Group 0's shift edge comes 5 ns before the
 # top's, so its functional outputs reach the top's registers in 5 ns, less the uncertainty and setup. The
-# partition keeps 2.7 ns of the period after its registers' clock, which holds each output register at its pin.
+# partition keeps 2.7 ns of the period after its registers' clock (the grade's group output budget is the rest),
+# which holds each output register at its pin.
 set top_outputs [all_outputs]
-set_output_delay {*}$outside -max 5.6 $top_outputs
+set_output_delay {*}$outside -max $group_output_budget $top_outputs
 set_output_delay {*}$outside -min 0.0 $top_outputs

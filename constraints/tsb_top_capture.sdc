@@ -1,6 +1,7 @@
 # Scan capture at speed
 
-create_clock -name clk -period 8.333 [get_ports clk]
+source [file join [file dirname [info script]] core_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 
 set_case_analysis 1 [get_ports test_mode]  ;# scan test, reset synchronizer bypassed
 set_case_analysis 0 [get_ports scan_en]    ;# capture pulses come on clk, which the muxes select

@@ -13,6 +13,6 @@ set_load 0.010 [all_outputs]
 # The bound is one core clock period. With test_mode high rst_n reaches every
 # register of the top and the groups across the die, and a reset held for its
 # minimum of 4 cycles still has 3 of them with every register cleared.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Hold has no meaning for an asynchronous assertion, which the bound above covers
 set_false_path -hold -from [get_ports rst_n]

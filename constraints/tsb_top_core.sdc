@@ -1,6 +1,6 @@
 # Core clock uncertainty and port budgets, shared by the at-speed modes and the layout flow
 
-set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 source /opt/signoff/sdc.tcl
@@ -33,8 +33,8 @@ set_output_delay {*}$core_edge -max 3.75 [get_ports {lane0_ready lane1_ready}]
 set_output_delay {*}$core_edge -min $hold_side [get_ports {lane0_ready lane1_ready}]
 
 # BIST and scan pins come from the chip's test controller, which registers
-# them on the core clock, so each side takes half the period
-set_input_delay {*}$core_edge -max 4.2 [get_ports {bist_start scan_in[*]}]
+# them on the core clock, so each side takes half the period (the grade's registered budget)
+set_input_delay {*}$core_edge -max $registered_budget [get_ports {bist_start scan_in[*]}]
 set_input_delay {*}$core_edge -min $hold_side [get_ports {bist_start scan_in[*]}]
-set_output_delay {*}$core_edge -max 4.2 [get_ports {bist_done bist_fail[*] scan_out[*]}]
+set_output_delay {*}$core_edge -max $registered_budget [get_ports {bist_done bist_fail[*] scan_out[*]}]
 set_output_delay {*}$core_edge -min $hold_side [get_ports {bist_done bist_fail[*] scan_out[*]}]

@@ -1,6 +1,7 @@
 # Top level, layout flow: core and shift clocks together, scan and mode pins free
 
-create_clock -name clk -period 8.333 [get_ports clk]
+source [file join [file dirname [info script]] core_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Shift clocks with the stagger of the shift mode
 create_clock -name scan_clk_top -period 25.0 -waveform {20.0 32.5} [get_ports scan_clk_top]
@@ -31,7 +32,7 @@ source [file join [file dirname [info script]] tsb_top_core.sdc]
 # the tester holds every clock, so they are timed from the clock edge itself,
 # which keeps the scan_en tree and the reset bypass short without the 4.2 ns
 # of a registered pin.
-set_input_delay {*}$core_edge -max 4.2 [get_ports bist_mode]
+set_input_delay {*}$core_edge -max $registered_budget [get_ports bist_mode]
 set_input_delay {*}$core_edge -min 0.0 [get_ports bist_mode]
 set_input_delay {*}$core_edge 0.0 [get_ports {test_mode scan_en}]
 

@@ -1,6 +1,7 @@
 # Functional mode
 
-create_clock -name clk -period 8.333 [get_ports clk]
+source [file join [file dirname [info script]] core_grade.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 
 set_case_analysis 0 [get_ports test_mode]  ;# no scan test, so the clock muxes pass clk
 set_case_analysis 0 [get_ports scan_en]    ;# no shift, and clock gates follow their enables

@@ -16,6 +16,7 @@ set_case_analysis 1 [get_ports scan_en]    ;# shift, so the muxes pass the teste
 set_case_analysis 0 [get_ports bist_mode]  ;# BIST controllers idle during scan test
 set_case_analysis 0 [get_ports clk]        ;# the tester holds the core clock low while it shifts
 
+source [file join [file dirname [info script]] core_grade.sdc]  ;# the reset bound of the common constraints is one core period
 source [file join [file dirname [info script]] tsb_top_common.sdc]
 
 source /opt/signoff/sdc.tcl

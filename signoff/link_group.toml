@@ -1,4 +1,5 @@
-# Sign-off of the link-group partition
+# Sign-off of the link-group partition at the 120 MHz grade: the layouts that the flow builds for 140 MHz
+# (signoff/link_group_140.toml), judged against the 120 MHz limits, with the constraints of that grade
 include = "signoff/link_group.limits.toml"
 design = "designs/link_group.json"
 patience = 2
@@ -57,18 +58,22 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_b
 [[mode]]
 name = "func"
 sdc = ["constraints/link_group_func.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/link_group_shift.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/link_group_capture.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/link_group_bist.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[inserted]]
 hold = { scan_en = 0 }

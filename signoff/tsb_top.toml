@@ -1,4 +1,5 @@
-# Sign-off of the top level, tsb_top
+# Sign-off of the top level, tsb_top, at the 120 MHz grade: the layouts that the flow builds for 140 MHz
+# (signoff/tsb_top_140.toml), judged against the 120 MHz limits, with the constraints of that grade
 include = ["signoff/tsb_top.limits.toml", "signoff/tsb_top.sources.toml"]
 design = "design.json"
 patience = 4
@@ -94,22 +95,27 @@ name = "link_group"
 lef = "$group_views/link_group.lef"
 gds = "$group_gds"
 lib = { slow = "$group_views/link_group_slow.lib", typical = "$group_views/link_group_typ.lib", fast = "$group_views/link_group_fast.lib" }
+report = "build/signoff/link_group/report.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tsb_top_func.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsb_top_shift.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/tsb_top_capture.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/tsb_top_bist.sdc"]
+vars = { CORE_GRADE = "120" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_group0/scan_in*" = 0 }

@@ -24,7 +24,12 @@ step() {
     fi
 }
 
-# A sign-off step passes on PASS, on PARTIAL (checks left out by --only) and on OPEN (every miss is in signoff/pending)
+grade_120_design() {
+    verdict "$log_dir/group-120-design.out" signoff run signoff/link_group.toml --only lock,design --out "$log_dir/signoff-group-120-design" &&
+        verdict "$log_dir/top-120-design.out" signoff run signoff/tsb_top.toml --only lock,design --out "$log_dir/signoff-top-120-design"
+}
+
+# A sign-off step passes on PASS, on PARTIAL (checks left out by --only) and on OPEN (every miss is in tb/pending)
 verdict() {
     local log=$1
     shift
@@ -34,18 +39,18 @@ verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-step top-function        verdict "$log_dir/top-function.out" signoff run signoff/tsb_top.toml --only "$CI_FUNCTION_CHECKS" --out "$log_dir/signoff-top-function"
-step group-lock-design   verdict "$log_dir/group-lock-design.out" signoff run signoff/link_group.toml --only lock,design --out "$log_dir/signoff-group-design"
+# The 140 MHz design descriptions are the 120 MHz ones with the core clock at 7.143 ns
+step grade-designs       make --no-print-directory grade-designs-check
+# Function of the whole block with the bench at 140 MHz; the partition's bench at 140 MHz; the lock and the
+# design descriptions of the 120 MHz levels, which judge the same layouts
+step top-function        verdict "$log_dir/top-function.out" signoff run signoff/tsb_top_140.toml --only "$CI_FUNCTION_CHECKS" --out "$log_dir/signoff-top-function"
+step group-function      verdict "$log_dir/group-function.out" signoff run signoff/link_group_140.toml --only lock,design,bench --out "$log_dir/signoff-group-function"
+step grade-120-design    grade_120_design
+# The partition's flow through placement at 140 MHz with its proof, constraint and floorplan checks; the
+# top's constraint check before layout; the four-state reset run
 step group-flow          make --no-print-directory ci-flow
 step top-early           make --no-print-directory ci-top-early
 step reset-four-state    make --no-print-directory -f tools/poppy.mk POPPY_DIR=build/ci/poppy poppy-reset-x
-
-# Release 1.3: the patch on a copy of the sources, and the patched bench on the patched RTL
-change_function() {
-    make --no-print-directory eco-src &&
-        verdict "$log_dir/change-function.out" signoff run signoff/link_group_timeout.toml --only lock,design,bench --out "$log_dir/signoff-change-function"
-}
-step change-function     change_function
 
 echo "ci steps:${failures:- none failed}"
 echo "$passed passed, $failed failed"

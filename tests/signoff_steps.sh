@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds release 1.2's base at both levels and signs it off, checks it against the recorded GDS digest, makes
-# the release 1.3 change on it and signs off the change at both levels, then runs the project's own checks on
-# the changed layouts.
+# Builds both levels from a clean checkout to GDS for the 140 MHz grade, signs off each level at 140 MHz and
+# the same layouts at 120 MHz, then runs the project's own checks and the gate-level runs on the final layouts.
 # Every step runs even after a failure; the summary keeps the commit, each step's time and the verdict lines.
 set -u
 cd "$(dirname "$0")/.."
@@ -57,39 +56,31 @@ verdict_is_pass() {
     esac
 }
 
-# Release 1.2's base
+# Both levels, partition first
 step partition-to-views   make --no-print-directory THREADS="$threads" views-link_group
 step top-to-gds           make --no-print-directory TSB_TOP_THREADS="$threads" tsb_top-layout
-step signoff-link_group   signoff_level link_group
-step signoff-tsb_top      signoff_level tsb_top
-step base-digest          make --no-print-directory eco-base-digest
 
-# The change, rewired on the base's routed partition, then both levels signed off again
-eco=build/eco/timeout
-step change-partition     make --no-print-directory THREADS="$threads" eco-partition
-step change-top           make --no-print-directory THREADS="$threads" eco-top
-step signoff-link_group_timeout signoff_level link_group_timeout
-step signoff-tsb_top_timeout    signoff_level tsb_top_timeout
+# The 140 MHz grade, then the 120 MHz grade on the same layouts
+step signoff-link_group_140 signoff_level link_group_140
+step signoff-link_group     signoff_level link_group
+step signoff-tsb_top_140    signoff_level tsb_top_140
+step signoff-tsb_top        signoff_level tsb_top
 
-# Own checks on the changed layouts and netlists, with the changed RTL where they simulate it
-own=(OWN_CHECKS_BUILD=$eco/own-checks OWN_GROUP_FINAL=$eco/final OWN_GROUP_VIEWS=$eco/views
-     OWN_TOP_FINAL=$eco/top/final OWN_GROUP_MAP=$eco/bind/map.tsv)
-gates=(GATESIM_DIR=$eco/gatesim GATESIM_GROUP_V=$eco/final/link_group.v)
-step own-checks           make --no-print-directory "${own[@]}" own-checks
-step gatesim-scan-group   make --no-print-directory "${gates[@]}" gatesim-scan-group
-step gatesim-scan-top     make --no-print-directory "${gates[@]}" gatesim-scan
-step gatesim-bist         make --no-print-directory "${gates[@]}" gatesim-bist
-step gatesim-bist-stuck   make --no-print-directory "${gates[@]}" gatesim-bist-bad
-step gatesim-shift        make --no-print-directory "${gates[@]}" gatesim-shift-activity
-step shift-ir             make --no-print-directory SHIFT_IR_BUILD=$eco/shift-ir SHIFT_GROUP_FINAL=$eco/final \
-                              SHIFT_GROUP_VIEWS=$eco/views SHIFT_TOP_FINAL=$eco/top/final \
-                              SHIFT_ACTIVITY=$eco/gatesim/shift_toggle.vcd shift-ir
-step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=$log_dir/poppy POPPY_RTL_DIR=$eco/src/rtl poppy-reset-x
-step latency-hit          make --no-print-directory LATENCY_DIR=$eco/latency LATENCY_RTL_DIR=$eco/src/rtl latency-hit
+# Own checks on the final layouts and netlists, at 140 MHz
+own=build/own-checks
+step own-checks           make --no-print-directory own-checks
+step gatesim-scan-group   make --no-print-directory gatesim-scan-group
+step gatesim-scan-top     make --no-print-directory gatesim-scan
+step gatesim-bist         make --no-print-directory gatesim-bist
+step gatesim-bist-stuck   make --no-print-directory gatesim-bist-bad
+step gatesim-shift        make --no-print-directory gatesim-shift-activity
+step shift-ir             make --no-print-directory shift-ir
+step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=$log_dir/poppy poppy-reset-x
+step latency-hit          make --no-print-directory latency-hit
 
 {
     echo "figures of the own checks:"
-    for figure in $eco/own-checks/results/*.figure; do
+    for figure in $own/results/*.figure; do
         [ -r "$figure" ] && echo "    $(basename "$figure" .figure): $(cat "$figure")"
     done
     grep -h -E "^(latency|FIGURE)" "$log_dir/latency-hit.log" 2>/dev/null | sed 's/^/    /'

@@ -210,9 +210,11 @@ own-check-spares-bad:
 
 # The spare check with a change's map on the released partition, where every spare that the map binds is
 # still tied: this passes only if the check fails for that reason
-SPARES_MAP_BAD ?= build/eco/timeout/bind/map.tsv
+# (a change's bind/map.tsv under build/eco; release 1.3's was build/eco/timeout/bind/map.tsv)
+SPARES_MAP_BAD ?=
 .PHONY: own-check-spares-map-bad
 own-check-spares-map-bad:
+	@if [ -z "$(SPARES_MAP_BAD)" ]; then echo "give SPARES_MAP_BAD, a change's spare map"; exit 1; fi
 	@mkdir -p $(OWN_CHECKS_BUILD)/spares_bad
 	@log=$(OWN_CHECKS_BUILD)/spares_bad/map.log; \
 	if CHECK_MAP=$(SPARES_MAP_BAD) CHECK_CONFIG=$(GROUP_CONFIG) CHECK_DEF=$(GROUP)/final/link_group.def CHECK_TOP=link_group \

@@ -1,11 +1,19 @@
-# Release 1.3: the link-silence timeout as a metal-only change on release 1.2's base layers
+# A metal-only change on a released base's layers
 #
-#   make eco-base-digest     the rebuilt release 1.2 GDS of both levels against the recorded digest
+# Release 1.3 (the link-silence timeout on release 1.2's base) was built by these stages at its own commit.
+# From release 2.0 the timeout is part of the RTL, and these stages wait for the next change on the 2.0 base:
+# it sets ECO_NAME=NAME and brings eco/NAME.patch, eco/NAME_points.tsv, eco/NAME_cones.v and eco/NAME_cones.sdc;
+# ECO_BASE names the release whose recorded GDS digests (runs/handoff/ECO_BASE_*_gds.tsv) the base must equal.
+#
+#   make eco-base-digest     the rebuilt base GDS of both levels against the recorded digest
 #   make eco-src             the patched copy of the RTL, model and testbench
 #   make eco-partition       synthesis, changed logic, cones, binding, rewiring, final views of the partition
 #   make eco-top             the top's GDS with the changed partition, and its timing on the new views
 
-ECO_NAME := timeout
+ECO_NAME ?=
+ECO_BASE ?= release_2_0
+
+ifneq ($(ECO_NAME),)
 ECO := build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/$(ECO_NAME).patch
@@ -40,15 +48,15 @@ $(eval $(call eco_stamp,rewire,$(ECO_STAMPS)/bind.sha256 $(GROUP_RESULTS)/6_fina
 $(eval $(call eco_stamp,views,$(ECO_STAMPS)/rewire.sha256 $(GROUP_FLOW)/views.tcl $(GROUP_MODE_SDC),$(ECO)/final.done))
 
 # ---------------------------------------------------------------------------
-# Release 1.2's base against its recorded digest, before any edit
+# The base against its recorded digest, before any edit
 
 .PHONY: eco-base-digest eco-base-digest-bad
 eco-base-digest: $(GROUP)/final.done $(TSB_TOP_BUILD)/layout.done
 	@mkdir -p $(ECO)/digest
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(GROUP)/final/link_group.gds --lyp $(ECO_LYP) -o $(ECO)/digest/link_group.tsv
-	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_link_group_gds.tsv $(ECO)/digest/link_group.tsv --same
+	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/$(ECO_BASE)_link_group_gds.tsv $(ECO)/digest/link_group.tsv --same
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(TSB_TOP_FINAL)/tsb_top.gds --lyp $(ECO_LYP) -o $(ECO)/digest/tsb_top.tsv
-	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_tsb_top_gds.tsv $(ECO)/digest/tsb_top.tsv --same
+	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/$(ECO_BASE)_tsb_top_gds.tsv $(ECO)/digest/tsb_top.tsv --same
 	touch $(ECO)/digest/base.done
 
 # The same comparison must fail on a base with one Metal3 shape moved and on a digest with a layer missing
@@ -56,10 +64,10 @@ eco-base-digest-bad: $(GROUP)/final.done
 	@mkdir -p $(ECO)/digest-bad
 	$(PYTHON_EXE) tests/cases/digest_bad_gds.py $(GROUP)/final/link_group.gds $(ECO)/digest-bad/moved.gds
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO)/digest-bad/moved.gds --lyp $(ECO_LYP) -o $(ECO)/digest-bad/moved.tsv
-	if $(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_link_group_gds.tsv $(ECO)/digest-bad/moved.tsv --same; then \
+	if $(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/$(ECO_BASE)_link_group_gds.tsv $(ECO)/digest-bad/moved.tsv --same; then \
 	    echo "the digest comparison passed a moved shape"; exit 1; fi
-	grep -v "Metal3.drawing" $(ECO_DIGESTS)/release_1_2_link_group_gds.tsv > $(ECO)/digest-bad/missing.tsv
-	if $(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_link_group_gds.tsv $(ECO)/digest-bad/missing.tsv --same; then \
+	grep -v "Metal3.drawing" $(ECO_DIGESTS)/$(ECO_BASE)_link_group_gds.tsv > $(ECO)/digest-bad/missing.tsv
+	if $(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/$(ECO_BASE)_link_group_gds.tsv $(ECO)/digest-bad/missing.tsv --same; then \
 	    echo "the digest comparison passed a missing layer"; exit 1; fi
 	@echo "the digest comparison fails on both bad inputs"
 
@@ -117,7 +125,7 @@ $(ECO)/bind.done: $(ECO_STAMPS)/bind.sha256
 	    --map $(ECO)/bind/map.tsv --connections $(ECO)/bind/connections.tcl | tee $(ECO)/bind/summary.txt
 	touch $@
 
-# Metal and vias only, on the rebuilt routed database of release 1.2
+# Metal and vias only, on the rebuilt routed database of the base
 $(ECO)/rewire.done: $(ECO_STAMPS)/rewire.sha256
 	rm -rf $@ $(ECO_WORK) $(ECO)/final.done $(ECO)/views.done
 	mkdir -p $(ECO_RESULTS)
@@ -132,7 +140,7 @@ $(ECO)/final.done: $(ECO)/rewire.done
 	mkdir -p $(ECO)/final
 	for kind in def gds v odb sdc spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO)/final/link_group.$$kind; done
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO)/final/link_group.gds --lyp $(ECO_LYP) -o $(ECO)/final/link_group_gds.tsv
-	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_link_group_gds.tsv $(ECO)/final/link_group_gds.tsv \
+	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/$(ECO_BASE)_link_group_gds.tsv $(ECO)/final/link_group_gds.tsv \
 	    --may-change $(ECO_LAYERS) -o $(ECO)/final/link_group_layers.tsv
 	touch $@
 
@@ -149,7 +157,7 @@ $(ECO)/views.done: private GROUP_RESULTS = $(ECO_RESULTS)
 $(ECO)/views.done: private GROUP_REPORTS = $(ECO_REPORTS)
 
 # ---------------------------------------------------------------------------
-# Top: its own layout is release 1.2's; only its GDS takes the changed partition
+# Top: its own layout is the base's; only its GDS takes the changed partition
 
 ECO_TOP := $(ECO)/top
 .PHONY: eco-top
@@ -164,9 +172,9 @@ $(ECO_TOP)/top.done: $(ECO)/views.done $(TSB_TOP_BUILD)/layout.done
 	for kind in def v sdc spef odb; do cp $(TSB_TOP_FINAL)/tsb_top.$$kind $(ECO_TOP)/final/; done
 	cp -r $(TSB_TOP_FINAL)/parasitics $(ECO_TOP)/final/
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO_TOP)/final/tsb_top.gds --lyp $(ECO_LYP) -o $(ECO_TOP)/final/tsb_top_gds.tsv
-	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/release_1_2_tsb_top_gds.tsv $(ECO_TOP)/final/tsb_top_gds.tsv \
+	$(PYTHON) flow/handoff/digest_compare.py $(ECO_DIGESTS)/$(ECO_BASE)_tsb_top_gds.tsv $(ECO_TOP)/final/tsb_top_gds.tsv \
 	    --may-change $(ECO_LAYERS) -o $(ECO_TOP)/final/tsb_top_layers.tsv
-	@echo "the top's own wiring and placements, the partitions taken as placed blocks, against release 1.2's rebuild"
+	@echo "the top's own wiring and placements, the partitions taken as placed blocks, against the base's rebuild"
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(TSB_TOP_FINAL)/tsb_top.gds --opaque link_group -o $(ECO_TOP)/final/base_own_gds.tsv
 	$(PYTHON_EXE) flow/handoff/gds_digest.py $(ECO_TOP)/final/tsb_top.gds --opaque link_group -o $(ECO_TOP)/final/tsb_top_own_gds.tsv
 	$(PYTHON) flow/handoff/digest_compare.py $(ECO_TOP)/final/base_own_gds.tsv $(ECO_TOP)/final/tsb_top_own_gds.tsv --same
@@ -174,7 +182,7 @@ $(ECO_TOP)/top.done: $(ECO)/views.done $(TSB_TOP_BUILD)/layout.done
 
 # ---------------------------------------------------------------------------
 # Hand-off of the change: the views of both levels from the changed layouts, the map, the inventories, the
-# GDS layers that changed against release 1.2, and the partition's abstract against release 1.2's
+# GDS layers that changed against the base, and the partition's abstract against the base's
 
 HANDOFF_CHANGE := build/handoff-$(ECO_NAME)
 .PHONY: handoff-change
@@ -192,7 +200,14 @@ handoff-change:
 	cp $(ECO_TOP)/final/tsb_top_layers.tsv $(HANDOFF_CHANGE)/change/tsb_top_gds_layers.tsv
 	cp $(ECO_PATCH) $(HANDOFF_CHANGE)/change/
 	if cmp -s <(grep -v '^#' $(ECO)/views/link_group.lef) <(grep -v '^#' $(GROUP)/views/link_group.lef); then \
-	    echo "the partition's abstract equals release 1.2's" > $(HANDOFF_CHANGE)/change/lef_comparison.txt; \
+	    echo "the partition's abstract equals the base's" > $(HANDOFF_CHANGE)/change/lef_comparison.txt; \
 	else diff <(grep -v '^#' $(GROUP)/views/link_group.lef) <(grep -v '^#' $(ECO)/views/link_group.lef) \
-	    > $(HANDOFF_CHANGE)/change/lef_comparison.txt; echo "the partition's abstract differs from release 1.2's"; exit 1; fi
+	    > $(HANDOFF_CHANGE)/change/lef_comparison.txt; echo "the partition's abstract differs from the base's"; exit 1; fi
 	cat $(HANDOFF_CHANGE)/change/lef_comparison.txt
+
+else
+# With no change named, every stage of a change stops with the reason
+.PHONY: eco-base-digest eco-base-digest-bad eco-src eco-synth eco-diff eco-cones eco-bind eco-rewire eco-final eco-views eco-partition eco-top handoff-change
+eco-base-digest eco-base-digest-bad eco-src eco-synth eco-diff eco-cones eco-bind eco-rewire eco-final eco-views eco-partition eco-top handoff-change:
+	@echo "$@: no metal-only change is named; give ECO_NAME=NAME with eco/NAME.patch and its points and cones"; exit 1
+endif

@@ -25,7 +25,7 @@ HANDOFF_CELL_GDS ?= $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds
 # Activity: the top bench's workload on the final netlists, and the full-toggle shift dump of the gate-level runs.
 # The workload's window is the one that its run prints; these figures stand in where it prints none.
 HANDOFF_BENCH ?= model/tsb_model.sv tb/tsb_tb.sv
-HANDOFF_BENCH_PERIOD ?= 8.333
+HANDOFF_BENCH_PERIOD ?= 7.143
 HANDOFF_WINDOW_FROM_NS ?= 4000
 HANDOFF_WINDOW_TO_NS ?= 23900
 HANDOFF_SHIFT_VCD ?= build/gatesim/shift_toggle.vcd

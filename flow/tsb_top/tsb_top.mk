@@ -15,7 +15,7 @@ endif
 TSB_TOP_RTL = $(sort $(wildcard rtl/*.v))
 TSB_TOP_GROUP_VIEWS = $(TSB_GROUP_VIEWS)/link_group.lef $(TSB_GROUP_VIEWS)/link_group_slow.lib \
 	$(TSB_GROUP_VIEWS)/link_group_typ.lib $(TSB_GROUP_VIEWS)/link_group_fast.lib
-TSB_TOP_SDC = constraints/tsb_top_func.sdc constraints/tsb_top_common.sdc constraints/tsb_top_core.sdc
+TSB_TOP_SDC = constraints/tsb_top_func.sdc constraints/tsb_top_common.sdc constraints/tsb_top_core.sdc constraints/core_grade.sdc
 TSB_TOP_MODES = func shift capture bist
 
 .PHONY: tsb_top-synth tsb_top-floorplan tsb_top-sources tsb_top-place tsb_top-cts tsb_top-grt \
@@ -30,12 +30,12 @@ tsb_top-synth: $(TSB_TOP_BUILD)/synth/tsb_top.v
 TSB_TOP_STAMPS = $(TSB_TOP_BUILD)/stamps
 TSB_TOP_LAYOUT_INPUTS = $(TSB_TOP_BUILD)/synth/tsb_top.v $(TSB_TOP_GROUP_VIEWS) $(TSB_GROUP_GDS) \
 	$(sort $(wildcard flow/tsb_top/*.tcl)) flow/common/layer_rc.tcl flow/common/spares.tcl flow/tsb_top/config.mk flow/tsb_top/tsb_top.mk \
-	$(sort $(wildcard constraints/tsb_top_*.sdc)) tools/tsb_top.mk
+	$(sort $(wildcard constraints/tsb_top_*.sdc)) constraints/core_grade.sdc tools/tsb_top.mk
 
 define tsb_top_stamp
 $(TSB_TOP_STAMPS)/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); $$(TOOL_VERSIONS); } > $$@.new 2>&1
+	@{ sha256sum $(2); echo "core grade $(CORE_GRADE)"; $$(TOOL_VERSIONS); } > $$@.new 2>&1
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "tsb_top $(1): inputs changed"; fi
 endef
 

@@ -2,15 +2,17 @@
 
 Analcime-TSB is the time-slice builder of a 16-link detector front-end concentrator: the whole data path of one readout board.
 It takes 32-bit words from 16 links, sorts every self-triggered hit by its global epoch into a bucket of its link's SRAM, closes an epoch once all 16 links have passed it, and sends each closed epoch as one microslice with a CRC-32 trailer on one of two 64-bit output lanes.
-It is built in IHP SG13G2 for 120 MHz at the slow corner, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
+It is built in IHP SG13G2 at the slow corner, for 120 MHz in releases 1.0 to 1.3 and for 140 MHz in release 2.0, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
 
 ![Top level as routed in release 1.2 and kept in release 1.3: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-**Release 1.3** is commit d9ce907, the current release. It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch`) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). On a clean checkout of that commit, `make signoff` rebuilt release 1.2's base, checked its GDS against the recorded digest, made the change and signed off all four configurations in 109 minutes, `make handoff` built the views of the base and of the change with its spare map and layer lists, and `signoff run --release` gave SIGNOFF PASS on `link_group`, `tsb_top`, `link_group_timeout` and `tsb_top_timeout`, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). It is rebuilt from a checkout of d9ce907 with `make signoff` and `make handoff`. The own checks in `make signoff` fail on the spare check alone, on release 1.2's two spare misses, so release 1.3 is not signed off against every target, although every configuration gives SIGNOFF PASS.
+**Release 2.0**, in progress on main, is the 140 MHz speed grade (specification, *Release 2.0*): a new set of all layers with the link-silence timeout in the RTL, the same ports, cycle behaviour, outlines and top pins as release 1.3, signed off at 140 MHz (`link_group_140`, `tsb_top_140`) and, on the same layouts, at 120 MHz (`link_group`, `tsb_top`). Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`, the testbench and model are locked at that content, and the flow builds both levels for 140 MHz, with the constraints of either grade chosen by `CORE_GRADE` (`constraints/core_grade.sdc`). Nothing of release 2.0 is signed off yet: the 140 MHz trial through clock tree synthesis and its fixes come next.
 
-**Release 1.2** is commit 89349d1. It adds islands of spare cells, so that a logic fix after the base layers are frozen can be made in metal and vias alone (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm), and 35 at the top, whose die is unchanged. The function at the ports is as released before. It is rebuilt from a checkout of 89349d1 with `make signoff`. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (29 checks) and `tsb_top` (30 checks), `make handoff` built every hand-off view with the spare inventories, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_2.rst`). Three targets that the sign-off command does not judge are missed and listed in `signoff/pending`: the top's farthest cell is 287 µm from a spare island (limit 250 µm), the partition's four link clock gates end 39 to 253 µm from their islands, and the partition's global routing keeps release 1.1's one overflowed gcell edge. The own checks in `make signoff` therefore fail on the spare check, and release 1.2 is not signed off against every target, although both levels give SIGNOFF PASS.
+**Release 1.3** is commit d9ce907, the current release. It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch` at that commit) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). On a clean checkout of that commit, `make signoff` rebuilt release 1.2's base, checked its GDS against the recorded digest, made the change and signed off all four configurations in 109 minutes, `make handoff` built the views of the base and of the change with its spare map and layer lists, and `signoff run --release` gave SIGNOFF PASS on `link_group`, `tsb_top`, `link_group_timeout` and `tsb_top_timeout`, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). It is rebuilt from a checkout of d9ce907 with `make signoff` and `make handoff`. The own checks in `make signoff` fail on the spare check alone, on release 1.2's two spare misses, so release 1.3 is not signed off against every target, although every configuration gives SIGNOFF PASS.
 
-**Release 1.1** is commit 93a122d, rebuilt from a checkout of that commit with `make signoff`. It recovers area: the storage banks' clocks are gated in place of their enable multiplexers, and the partition is wider and shorter, so that the die is 20% smaller than release 1.0's (11.43 mm² against 14.29 mm²) with every figure that release 1.0 met still met. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks), with every own check and final-netlist simulation passing, `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_1.rst`). One target of the specification that the sign-off command does not judge is missed: the partition's global routing ends with one gcell edge over its derated capacity by one track (listed in `signoff/pending`). Release 1.1 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
+**Release 1.2** is commit 89349d1. It adds islands of spare cells, so that a logic fix after the base layers are frozen can be made in metal and vias alone (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm), and 35 at the top, whose die is unchanged. The function at the ports is as released before. It is rebuilt from a checkout of 89349d1 with `make signoff`. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (29 checks) and `tsb_top` (30 checks), `make handoff` built every hand-off view with the spare inventories, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_2.rst`). Three targets that the sign-off command does not judge are missed and listed in `tb/pending`: the top's farthest cell is 287 µm from a spare island (limit 250 µm), the partition's four link clock gates end 39 to 253 µm from their islands, and the partition's global routing keeps release 1.1's one overflowed gcell edge. The own checks in `make signoff` therefore fail on the spare check, and release 1.2 is not signed off against every target, although both levels give SIGNOFF PASS.
+
+**Release 1.1** is commit 93a122d, rebuilt from a checkout of that commit with `make signoff`. It recovers area: the storage banks' clocks are gated in place of their enable multiplexers, and the partition is wider and shorter, so that the die is 20% smaller than release 1.0's (11.43 mm² against 14.29 mm²) with every figure that release 1.0 met still met. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (30 checks) and on `tsb_top` (31 checks), with every own check and final-netlist simulation passing, `make handoff` built every hand-off view, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_1.rst`). One target of the specification that the sign-off command does not judge is missed: the partition's global routing ends with one gcell edge over its derated capacity by one track (listed in `tb/pending`). Release 1.1 is therefore not signed off against every target, although both levels give SIGNOFF PASS.
 
 **Release 1.0** is commit 2daf893, signed off in a die of 4778.4 x 2990.0 µm (run record `runs/release_1_0.rst`). It is rebuilt from a checkout of that commit with `make signoff`.
 
@@ -65,13 +67,14 @@ Closed in release 1.1: the outline derived on whole rows and sites (specificatio
 
 Open, and why:
 
-- The top's farthest cell is 287 µm from a free spare island, against 250 µm. It is a repair buffer in the channel west of lane 0's lower SRAM, where no island may stand; reaching it would take a 36th island, over the 2% area limit, and a staggered grid (44 islands, 2.44%), islands chosen by reach at 240 µm (36, 2.01%) and at 245 µm (35, 1.95%, released) and a trial that also covered the lane SRAMs' channels (66 islands) all missed one of the two (`runs/release_1_2.rst`). It stands in `signoff/pending`.
-- The partition's four link clock gates end 39 to 253 µm from their islands, since the final global placement moves the gates after the islands are fixed. Fixing the gates to their islands before or after that placement, or moving the islands to the gates, left 4 to 6 overflowed gcell edges. The enables keep +0.921 ns or more of setup slack. It stands in `signoff/pending`.
+- Release 2.0 has its sources, lock and configurations; its specification, the 140 MHz trial, the fixes, the layouts and their sign-off, the hand-off and the release run are still to come, so no figure below is of release 2.0. The items that follow are release 1.3's.
+- The top's farthest cell is 287 µm from a free spare island, against 250 µm. It is a repair buffer in the channel west of lane 0's lower SRAM, where no island may stand; reaching it would take a 36th island, over the 2% area limit, and a staggered grid (44 islands, 2.44%), islands chosen by reach at 240 µm (36, 2.01%) and at 245 µm (35, 1.95%, released) and a trial that also covered the lane SRAMs' channels (66 islands) all missed one of the two (`runs/release_1_2.rst`). It stands in `tb/pending`.
+- The partition's four link clock gates end 39 to 253 µm from their islands, since the final global placement moves the gates after the islands are fixed. Fixing the gates to their islands before or after that placement, or moving the islands to the gates, left 4 to 6 overflowed gcell edges. The enables keep +0.921 ns or more of setup slack. It stands in `tb/pending`.
 - After the change the partition's reach to a wholly free island is reported (946 µm) but not judged: 23 of its 40 islands are partly used, and the 200 µm rule applies to the islands as placed.
-- At the top, sign-off's `frozen` check refuses a start equal to the final layout, and the change leaves the top's DEF exactly as release 1.2's rebuild wrote it, so that check judges the top's ports, netlist and clock tree from the released netlist, and `make eco-top` compares the top's own wiring and placements layer by layer in its GDS instead (`signoff/pending`: `top-change-layout`, a `tool:` row, tried again with sign-off 1.6d).
+- At the top, sign-off's `frozen` check refuses a start equal to the final layout, and the change leaves the top's DEF exactly as release 1.2's rebuild wrote it, so that check judges the top's ports, netlist and clock tree from the released netlist, and `make eco-top` compares the top's own wiring and placements layer by layer in its GDS instead (`tb/pending`: `top-change-layout`, a `tool:` row, tried again with sign-off 1.6d).
 - The partition's rewiring routed 246 nets again; sign-off's `nets_rerouted` counts 256. The ten more were not examined.
 - Link 2's clock gate enable keeps +0.198 ns of setup slack after the change, against +0.921 ns before: the change took 0.72 ns there, more than the 0.5 ns that the plan kept, since the OR term is an inverter and a NAND2. The target (no negative slack) is met.
-- The partition's global routing ends with one gcell edge over the derated capacity by one track (under SRAM 1's south-east corner), against a target of none. Fences, a compactor column, two grid changes, halos, placement densities, cell padding, routability settings and a wider core were tried in eleven layouts; the best left this one edge, in a different place each time. It keeps free tracks, and detailed routing is clean. It stands in `signoff/pending`.
+- The partition's global routing ends with one gcell edge over the derated capacity by one track (under SRAM 1's south-east corner), against a target of none. Fences, a compactor column, two grid changes, halos, placement densities, cell padding, routability settings and a wider core were tried in eleven layouts; the best left this one edge, in a different place each time. It keeps free tracks, and detailed routing is clean. It stands in `tb/pending`.
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
 - The message model's mutant runs end with one miss (`doc/model_check.rst`), as in release 1.0.
 - The block is about 120,000 placed cells against the plan's 78,000 (sizes by unit and their causes in the specification).
@@ -89,17 +92,18 @@ Open, and why:
 ## Building
 
 The installed tools are used in place: the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout and the IHP SG13G2 kit.
-The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF PASS counts as signed off.
+The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF PASS counts as signed off. Open items of the sign-off and of the own checks are listed in `tb/pending`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by CI: the function checks with mutants, the partition's flow through placement with its equivalence proof and floorplan check, the constraint checks of both levels, and the four-state reset check |
+| `make ci` | the test command, run by CI: the 140 MHz design descriptions against their generator, the function checks with mutants at 140 MHz, the partition's bench at 140 MHz, the lock and design checks of the 120 MHz levels, the partition's flow through placement at 140 MHz with its equivalence proof and floorplan check, the constraint checks of both levels at 140 MHz, and the four-state reset check |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make views-link_group` | the partition from RTL to GDS and its timing views |
 | `make tsb_top-layout` | the top from RTL to GDS on the partition's views, with timing and a picture |
-| `make signoff` | release 1.2's base at both levels from a clean checkout to GDS with `signoff run` on each, its GDS against the recorded digest, the release 1.3 change on it with `signoff run` on `link_group_timeout` and `tsb_top_timeout`, then the own checks, the final-netlist simulations with the stuck-cell BIST case, shift IR, the four-state reset check and hit latency on the changed layouts and RTL; summary in `build/signoff-run/summary.txt` |
-| `make eco-partition`, `make eco-top` | the release 1.3 change alone, on release 1.2's rebuilt layouts (`flow/eco/eco.mk`) |
-| `make handoff` | the hand-off views and IR reports of both levels in `build/handoff`, and those of the release 1.3 change with its map, inventories and layer lists in `build/handoff-timeout` |
+| `make signoff` | both levels from a clean checkout to GDS for 140 MHz, `signoff run` on `link_group_140`, `link_group`, `tsb_top_140` and `tsb_top`, then the own checks, the final-netlist simulations with the stuck-cell BIST case, shift IR, the four-state reset check and hit latency; summary in `build/signoff-run/summary.txt` |
+| `make eco-partition`, `make eco-top` | a metal-only change on a released base, named by `ECO_NAME` (`flow/eco/eco.mk`); release 1.3's timeout was one, and is rebuilt from its commit |
+| `make handoff` | the hand-off views and IR reports of both levels in `build/handoff` |
+| `make grade-designs` | `designs/tsb_top_140.json` and `designs/link_group_140.json` from the 120 MHz descriptions |
 | `make own-checks` | flat timing, hold-buffer area, utilization, chain lengths, shift-edge spacing and the clock tree's balance of gated and ungated sinks on the final layouts |
 | `make trial-link_group` | the paths across the partition's band, where its units sit and the density under the SRAM row, on the placed partition |
 | `make model` | the protocol models, outside CI |
