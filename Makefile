@@ -195,6 +195,7 @@ bench: bench-all
 
 include flow/checks/own_checks.mk
 include flow/checks/shift_ir.mk
+include flow/checks/path_classes.mk
 include tools/gatesim.mk
 
 # ---------------------------------------------------------------------------

@@ -120,7 +120,7 @@ tsb_top-picture: tsb_top-final
 	    || { tail -5 $(TSB_TOP_BUILD)/picture.log; exit 1; }
 
 tsb_top-early: $(TSB_TOP_BUILD)/synth/tsb_top.v
-	signoff run signoff/tsb_top.toml --early $<
+	signoff run signoff/tsb_top_140.toml --early $<
 
 tsb_top-clean:
 	rm -rf $(TSB_TOP_BUILD)/synth $(TSB_TOP_BUILD)/orfs $(TSB_TOP_FINAL) $(TSB_TOP_BUILD)/timing
