@@ -4,7 +4,7 @@ Analcime-TSB interface
 Analcime-TSB sorts the hits of 16 front-end links by epoch and sends each closed epoch as one microslice on one of two 64-bit output lanes.
 This document gives what the block shows at its ports and keeps in its registers, fully enough to build a testbench from it alone.
 The top level is ``tsb_top``, and the hardened link-group partition ``link_group`` is placed in it four times as ``u_group0`` to ``u_group3``.
-All times are in cycles of ``clk`` (120 MHz, 8.333 ns) unless stated.
+All times are in cycles of ``clk`` unless stated. The block comes in two speed grades with the same ports and cycle behaviour: 140 MHz (7.143 ns, release 2.0) and 120 MHz (8.333 ns, releases 1.0 to 1.3); the release 2.0 layouts meet both.
 An epoch is a 16-bit number; epochs compare modulo 2^16, so ``a`` is before ``b`` when ``(b - a) mod 2^16`` lies in 1 to 32767.
 
 Top-level ports
@@ -13,7 +13,7 @@ Top-level ports
 =================  =====  ======  ==========================================================
 Port               Dir    Width   Meaning
 =================  =====  ======  ==========================================================
-``clk``            in     1       core clock, 120 MHz
+``clk``            in     1       core clock, 140 MHz (120 MHz in the slower grade)
 ``rst_n``          in     1       reset, low active, asserted asynchronously
 ``link_data``      in     512     link k on bits 32k+31 to 32k
 ``link_valid``     in     16      one word on link k in this cycle

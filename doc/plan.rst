@@ -1138,6 +1138,123 @@ The rewiring moves 429 pins and routes 246 nets again (140 of them new), and the
 The layout keeps every cell, master, place and orientation, and its GDS differs from release 1.2's only on Metal1 to Metal5 and Via1 to Via4 (run record *Release 1.3*).
 The link gates' enables keep +0.547, +0.657, +0.198 and +0.615 ns of setup slack at slow (links 0 to 3), against +0.975, +1.109, +0.921 and +0.943 ns before. Link 2's took 0.72 ns, more than the 0.5 ns that the plan kept, because the OR term is an inverter and a NAND2 and the enable's old cone arrives late.
 
+Release 2.0: the 140 MHz speed grade
+------------------------------------
+
+Release 2.0 is the faster speed grade: the block closed at 140 MHz (7.143 ns) at the slow corner, as a new set of all layers that drops into the chip in place of release 1.3.
+At the same occupancy per cycle a 140 MHz word clock gives each link 16.7% more bandwidth.
+What stays: the ports, their function and their cycle behaviour (release 1.3's, with the link-silence timeout now in ``rtl/``), the outlines of release 1.2 at both levels (partition 3011.04 x 582.12 µm, top 4275.84 x 2672.46 µm), the top's pins exactly (place, layer, shape and order), and every target of release 1.3 in ns or cycles.
+The partition's pins may move for a path that a report shows, since only the top sees them; the integration notes list each move.
+
+Grades.
+One set of layouts serves both grades: the flow builds them for 140 MHz, and each level is signed off twice, at 140 MHz (``link_group_140``, ``tsb_top_140``) and at 120 MHz (``link_group``, ``tsb_top``).
+The constraints take the grade from ``CORE_GRADE`` (``constraints/core_grade.sdc``), and only the core clock and the budgets that follow the period change with it.
+
+====================================  ===============  ===============
+Core clock ``clk``                    140 MHz grade    120 MHz grade
+====================================  ===============  ===============
+period                                7.143 ns         8.333 ns
+setup uncertainty (3% of the period)  0.214 ns         0.25 ns
+hold uncertainty                      0.05 ns          0.05 ns
+OCV, cells and nets                   5%               5%
+shift clocks                          25 ns, 0.75 ns   25 ns, 0.75 ns
+====================================  ===============  ===============
+
+Capture and BIST run on ``clk`` at the grade's period, as in release 1.3.
+
+Path classes and their budgets.
+Each class has a budget at the slow corner and is reported on its own, for each level, mode and corner, by ``make path-classes`` (``flow/checks/path_classes.tcl``).
+Every class must meet setup and hold with the grade's uncertainty; the link gates must keep a reserve.
+
+=========================  ==========================================================  ==================================================
+Class                      Where it runs                                               Budget at slow, 140 MHz
+=========================  ==========================================================  ==================================================
+SRAM read                  a macro's ``DOUT`` straight into a read-data scan flop      clock to ``DOUT`` 6.56 to 6.72 ns (6.89 to 7.06 ns
+                           (``sg13g2_sdfrbp_1``), no logic                             with 5% OCV), the flop's setup 0.27 to 0.35 ns,
+                                                                                       uncertainty 0.214 ns and about 20 ps of wire need
+                                                                                       the macro's clock at least 0.55 ns before the
+                                                                                       flops' (clock tree plan below)
+SRAM enable                ``A_MEN``, ``A_WEN``, ``B_MEN`` (setup +0.32 to +0.45 ns)   driven from flops through the wrapper's BIST
+                                                                                       multiplexer alone; they lose the macro's early
+                                                                                       clock, at most 1.2 ns, and keep at least 5.2 ns
+                                                                                       for clock to output and wire
+SRAM address and data      ``A_ADDR``, ``A_DIN``, ``A_BM``, ``B_ADDR``, BIST pins      setup about -0.7 ns; hold 0.85 to 1.0 ns at slow,
+                                                                                       met at fast with the flow's 0.1 ns hold margin
+link gate enable           ``g_link[*].u_link.u_clock_gate``                           at least +0.8 ns at slow on every path, the reset
+                                                                                       term included (reserve for one metal-only OR
+                                                                                       term; release 1.3's cost 0.72 ns)
+bank gate enable           every other ``clock_gate`` of the partition and the top     met against the gate's own, earlier clock
+fill-pointer loop          a bucket writer's registered SRAM address, data and write   met, as a gate-enable path: ``store`` depends on
+                           enable, ``bucket_busy``, and the enables of its eight       ``late``, the 16-bit compare of the hit's epoch
+                           row gates (``store && bucket == slot``)                     with the closed-up-to epoch from the compactor
+band                       between a link and the compactor or the progress unit       met; the compactor's gather and count look-up and
+                                                                                       the close path cross 1.1 to 1.4 mm
+boundary                   partition ports against their budgets; at the top, paths    partition side within its budget (below), and
+                           into and out of the groups' timing views                    flat timing across both levels met
+ports                      the top's ports                                             the specification's 3.3 ns (``link_``), 4.2 ns
+                                                                                       (``dl_``) and 3.75 ns (lane data and valid) in
+                                                                                       func, capture and BIST; the project's own below
+=========================  ==========================================================  ==================================================
+
+Where a class misses, the fix goes at its cause.
+RTL may restructure logic inside a cycle, duplicate registers or move logic between stages, never change a cycle at the ports, and each change names the path that called for it.
+For the fill-pointer loop the fix allowed in advance is a copy of the closed-up-to epoch at each writer, with the compare done a stage earlier against both candidate epochs and selected by the close (review finding H3).
+
+Projections.
+The period is 1.190 ns shorter and the uncertainty 0.036 ns smaller.
+From release 1.2's sign-off slacks that gives about -0.54 ns in the partition, +0.15 ns at the top and -0.47 ns flat; from release 1.3's, which carry the timeout on spares, -0.94, -0.32 and -0.71 ns (review finding H4).
+Both projections keep release 1.2's cells; the layouts of release 2.0 are repaired against the 140 MHz clock.
+The first trial at 140 MHz, with the timeout synthesized and the release 1.2 floorplans, sets the baseline (run record, release 2.0 trial).
+
+Clock tree plan.
+Each level has one tree from its ``clk`` pin, built by the tree builder with sinks in clusters of eight and with the skew that timing asks for (no skew bound), then the constraints are read again on the built tree and timing is repaired.
+
+- SRAM clock pins (``A_CLK``, ``B_CLK`` of each macro) come early: at least 0.55 ns before the mean clock of that macro's read-data flops at the slow corner, midway between early and late arrival, and at most 1.2 ns, which the enable pins' budget allows. At the fast corner the macro's clock-to-``DOUT`` is about half, and no least earliness is asked; the early clock only adds to the hold margin at the macro's inputs. ``make path-classes`` writes the earliness of each macro's two clock pins at each corner (rows ``macro_early_A`` and ``macro_early_B``), and the trial and the release record them per macro.
+- Clock gates come early by the depth of the tree below them: a link gate, which clocks its whole link column, about 1.4 ns at slow in the first trial. Their enables are timed against that earlier edge by sign-off's gating check and by the project's clock-balance check.
+- The read-data flops, and every other register, are balanced among themselves; ports count from the mean register arrival (``at_mean_arrival``), as in release 1.3.
+- At the top, the lane SRAMs come early against their read-data flops in the same way, and the groups' clock pins are balanced against the top's registers with the groups' internal latency from their timing views.
+
+If a macro falls under 0.55 ns at slow, the first attempt is to take its clock pins from a higher buffer of the tree after the tree is built, as a scripted step of the clock tree stage.
+
+Partition port budgets.
+The partition's own budgets are derived again for 7.143 ns, in ``constraints/core_grade.sdc`` and ``constraints/link_group_ports.sdc``, counted outside the partition from the mean clock arrival at its registers.
+
+======================================================  ==============  ==============  ================================================
+Ports                                                   140 MHz grade   120 MHz grade   Derivation
+======================================================  ==============  ==============  ================================================
+``link_data``, ``link_valid``                           3.5 ns          3.5 ns          the top's 3.3 ns input budget, plus its port
+                                                                                        buffer and 45 µm of wire
+``rst_n``                                               2.0 ns          4.2 ns          driven at the top by a copy of the reset
+                                                                                        synchronizer's second stage beside each group's
+                                                                                        pin: clock to output, about 200 µm and the scan
+                                                                                        bypass multiplexer, about 0.8 ns at slow, and
+                                                                                        1.2 ns for the top's register clock against the
+                                                                                        group's mean
+other inputs (registered at the top)                    3.6 ns          4.2 ns          half the period, rounded up to 0.05 ns
+outputs                                                 4.44 ns         5.6 ns          the partition keeps 2.7 ns after its registers'
+                                                                                        clock, since group 0's outputs reach the top's
+                                                                                        registers 5 ns after its shift edge
+======================================================  ==============  ==============  ================================================
+
+A boundary path is flop to flop across both levels, and its two sides add up to the period: the top's side takes at most the partition's outside budget.
+The flat timing of both levels together (the project's flat-timing check, every mode at both corners) shows that the sum fits every boundary path.
+The reset is the one input whose budget is cut below half the period, because its term in each link gate's enable (``!rst_n`` in ``link_active``, which keeps the column's clock running in reset) otherwise left the link gates short of their 0.8 ns reserve: that term ends at a gate whose clock comes about 1.4 ns before the partition's mean.
+
+Top port budgets.
+The specification's budgets are unchanged in ns (3.3, 4.2 and 3.75 ns in func, capture and BIST).
+The project's own follow the period where they are half of it: ``bist_start``, ``scan_in``, ``bist_done``, ``bist_fail`` and ``scan_out`` take 3.6 ns, and ``rst_n`` is bounded by one core period (7.143 ns).
+The serializer's ``lane*_credit`` and ``lane*_ready`` keep the lane data budget of 3.75 ns, and shift keeps 5 ns on every pin.
+
+Power and IR drop at 140 MHz.
+Dynamic power scales with the clock: the functional peak of release 1.3 (block 127.3 mW, partition 25.83 mW a copy) becomes about 148 mW and 30 mW, before the cells that repair adds.
+The functional IR sum of release 1.2 (0.42% of the 2% at 1.25 times simulated power) then becomes about 0.49%.
+Shift runs at 40 MHz in both grades, so its drop stays about 0.75%, the worst sum.
+Sign-off judges the functional drop at each level from the bench's workload at ``+period_ns=7.143``; the shift drop is the project's own check, on the same taps.
+
+Targets of release 2.0.
+SIGNOFF PASS for ``link_group_140``, ``tsb_top_140``, ``link_group`` and ``tsb_top`` on the same final layouts; flat setup and hold met at 140 MHz; each link gate's enable at least +0.8 ns at slow; the top's pins equal to release 1.2's, by a comparison of the LEF pins; the worst path of each level, mode and corner recorded with its class; no gcell edge over the derated capacity at either level, or the best figure listed; and every target of release 1.3: hit latency at most 7 cycles and close latency at most 24, 16 and 4.00 words a cycle, shift at 40 MHz with edges 3 ns apart, 40 chains within 10%, IR drop, hold buffers under 10% of cell area, utilization of the partition at most 55%, spare islands by release 1.2's recipe, DRC, LVS and antenna, BIST and scan on the final netlists, coverage and mutants.
+A class that three different, well-founded attempts cannot close at 140 MHz stays open in ``tb/pending`` with its best figure and cause; the clock is never lowered, no budget eased and no port cycle changed to close it.
+
 Power and IR drop
 -----------------
 
