@@ -53,3 +53,16 @@ path-classes-link_group path-classes-tsb_top: path-classes-%:
 	$(PYTHON) flow/checks/path_summary.py $(PATH_BUILD)/$*/*.tsv --modes "$(PATH_MODES)" --corners "$(PATH_CORNERS)" \
 	    -o $(PATH_BUILD)/$*.tsv | tee $(PATH_BUILD)/$*_summary.txt || status=1; \
 	exit $$status
+
+# The summary must fail on a table that is missing and on a row it cannot read
+.PHONY: path-classes-bad
+path-classes-bad:
+	@mkdir -p $(PATH_BUILD)/bad
+	@if $(PYTHON) flow/checks/path_summary.py $(PATH_BUILD)/link_group/*.tsv --modes "$(PATH_MODES) scan" --corners "$(PATH_CORNERS)" \
+	    -o $(PATH_BUILD)/bad/missing.tsv > $(PATH_BUILD)/bad/missing.log; then echo "the summary passed a missing mode"; exit 1; fi
+	@grep -q "no table for mode scan" $(PATH_BUILD)/bad/missing.log || { echo "the summary failed, but not on the missing mode"; exit 1; }
+	@printf 'level\tmode\tcorner\tclass\tcheck\tslack_ns\tstartpoint\tendpoint\nlink_group\tfunc\tslow\tall\tsetup\n' > $(PATH_BUILD)/bad/short.tsv
+	@if $(PYTHON) flow/checks/path_summary.py $(PATH_BUILD)/bad/short.tsv --modes func --corners slow \
+	    -o $(PATH_BUILD)/bad/short_out.tsv > $(PATH_BUILD)/bad/short.log; then echo "the summary passed a short row"; exit 1; fi
+	@grep -q "unreadable row" $(PATH_BUILD)/bad/short.log || { echo "the summary failed, but not on the short row"; exit 1; }
+	@echo "the path summary fails on a missing mode and on a short row"
