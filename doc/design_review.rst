@@ -7,6 +7,7 @@ A review of the first signed-off pass added C1 to C5, each with the run that cov
 Release 1.1 changed the outline and gated the storage banks' clocks. A review of its outline added A1 to A4, and a review of its specification, against the requirements alone, added B1 to B3.
 Release 1.2 adds spare cells. The review of its plan added D1 to D6, and a review of the specification's *Spare cells* section, against the requirements and the specification alone, added E1 to E8.
 Release 1.3 adds the link-silence timeout as a metal-only change. The review of its plan added F1 to F5, and a review of the specification (*Analcime-TSB interface*, section Epoch resynchronization, and the plan's section *Release 1.3: link-silence timeout*), against the requirements and the specification alone, added G1 to G15.
+Release 2.0 is the 140 MHz speed grade. The review of its plan added H1 to H5, and a review of the specification (the plan's section *Release 2.0: the 140 MHz speed grade*), against the requirements and the specification alone, with the budgets worked by hand from the kit's Liberty, added H6 to H14.
 The plan and the specification were fixed for every finding, and no requirement was eased.
 Runs are the testbench's, named by their plusargs (``test=NAME``).
 
@@ -398,3 +399,87 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - The interface states that the joined bits give the state at the close.
      - Reading.
      - Stated in the interface.
+   * - H1
+     - The SRAM read skew was sized with a plain flop's setup; read data land in scan flops (setup 0.27 to 0.35 ns at slow), so the worst macro needs its clock about 0.55 ns early, and the enable pins (setup +0.32 to +0.45 ns) lose that much.
+     - serious
+     - The plan derives the earliness from the scan flop's Liberty with clock OCV, per macro and corner, and times the enable pins from flops against it.
+     - The trial's path table (SRAM read, SRAM enable and SRAM input classes) and sign-off slack at 140 MHz.
+     - Trial: each macro's clock 0.65 to 0.79 ns before its read-data flops at slow, SRAM read +0.158 ns after the tree and enables +3.95 ns or more (run record *Release 2.0, trial at 140 MHz*). Sign-off at 140 MHz on the final layouts is still to come.
+   * - H2
+     - The 0.5 ns link-gate reserve is smaller than the change it is kept for (release 1.3's OR term took 0.72 ns on link 2).
+     - serious
+     - Each link gate's enable keeps at least +0.8 ns at slow at 140 MHz.
+     - The own clock-balance check's gate-enable figures at slow.
+     - The clock-balance check now fails a link gate under the reserve, and fails all four under a 7 ns reserve (``make own-check-clock-balance-bad``). The trial's reset term left link gate 1 at +0.247 ns routed; with the fix of H8 the rebuilt partition keeps +0.872 ns or more. The release run is still to come.
+   * - H3
+     - The fill-pointer loop ends at the bucket-row clock gates' enables, a gate-enable path that an early macro clock does not help.
+     - serious
+     - The plan names it as its own class, with the closed-epoch copy at each writer allowed in advance.
+     - The trial's path table (fill-pointer class) and sign-off slack.
+     - The class met in the trial (+0.819 ns after the tree, the compactor's close into a row gate's enable) and after the rebuild (+1.026 ns routed), so no RTL change was made for it.
+   * - H4
+     - The slack projections started from release 1.2, without the timeout.
+     - minor
+     - The plan quotes both bases and takes the baseline from the first 140 MHz trial.
+     - The trial's record.
+     - Trial baseline: partition +0.158 ns and top +0.297 ns after the tree, flat +0.215 ns routed, against -0.54 / -0.94, +0.15 / -0.32 and -0.47 / -0.71 ns projected, since the trial's layouts were repaired against the 140 MHz clock.
+   * - H5
+     - Pin moves at the top contradicted the drop-in aim.
+     - minor
+     - The top's pins stay exactly as in release 1.2; only partition pins may move, each listed.
+     - An own comparison of the top's LEF pins with release 1.2's.
+     - ``make handoff`` compares the top's abstract with the pin table of release 1.2's hand-off (``runs/handoff/release_1_2_tsb_top_pins.tsv``, 729 pins); release 1.3's abstract compares equal, and a copy with ``link_data[77]`` moved by 0.48 µm fails (``make handoff-checks-bad``). The release 2.0 abstract is still to be compared.
+   * - H6
+     - The 120 MHz grade kept a 4.2 ns reset budget against 2.0 ns at 140 MHz, which leaves the partition 1.046 ns less inside at 120 MHz, and the 120 MHz output budget was 6 ps tighter inside than the 140 MHz one, so a layout repaired at 140 MHz can fail the 120 MHz sign-off.
+     - serious
+     - Both grades take 2.0 ns for the reset, the 120 MHz outputs 5.59 ns, and no 120 MHz budget may leave less time inside than the 140 MHz one.
+     - ``make grade-budgets`` in CI; sign-off of both grades on the same layouts.
+     - Changed in the grade file and the 120 MHz configuration. The budget check passes and fails on a 120 MHz reset budget of 4.2 ns. Sign-off at 120 MHz on the final layouts is still to come.
+   * - H7
+     - The macros' BIST clock pins were left out of the early-clock plan, though the Liberty times DOUT from B_CLK alone and BIST reads on B_BIST_CLK; the BIST enables were filed with address and data; the plan still gave BIST at 120 MHz.
+     - serious
+     - A macro's four clock pins form one sink group within 0.02 ns of each other at every corner, each held to the earliness floor; the BIST enables join the enable class; BIST runs at the grade's rate.
+     - Path-class rows for all four pins of every macro, which fail on a pin under the floor or pins apart.
+     - The path classes report and judge all four pins; on the rebuilt partition they lie within 0.02 ns at both corners. The tables fail on a 5 ns floor (``make path-classes-bad``).
+   * - H8
+     - The link-gate reserve had neither a projection nor a way to close: from release 1.2's slacks the gates project to -0.05 to -0.23 ns at 140 MHz, from release 1.3's to -0.50 to -0.96 ns.
+     - serious
+     - The plan gives the projection and the fixes in order: every term of ``link_active`` from a flop if a register term is worst, the reset budget and a synchronizer copy at each group if the reset is.
+     - Path-class rows for the link gates, every path and register paths apart, in the trial.
+     - The trial found the reset term worst (+0.247 ns routed) and register terms at +1.30 ns or more, so the second fix was made: a copy of the synchronizer's last stage for each group, placed by the group's pin, and a reset budget of 2.0 ns. The rebuilt partition keeps +0.872 ns (reset) and +1.475 ns (registers).
+   * - H9
+     - The release's targets said utilization at most 55%, where the requirements set 53%.
+     - serious
+     - The target is the requirements' 53%, judged by the project's check within 51 to 55% as in releases 1.1 to 1.3; the outline is kept, and a miss is listed with its figure.
+     - The own utilization check on the final partition.
+     - Stated in the specification. The figure of the final layout is still to come.
+   * - H10
+     - The early-clock floor was measured midway against the flops' mean, which can pass while the path fails; small errors in the SRAM rows (fast clock to DOUT, enable setup up to 0.54 ns, B_REN, a BIST multiplexer that the wrapper does not have).
+     - minor
+     - The floor is 0.65 ns midway, and the strict figure (earliest flop's early arrival less the pin's late arrival) is recorded beside it; the SRAM read class times the path itself; the rows are corrected.
+     - Path-class rows against sign-off's SRAM read slack.
+     - The rebuilt partition: midway 0.693 to 0.860 ns, strict 0.491 to 0.658 ns at slow, SRAM read +0.221 ns; the rows are corrected.
+   * - H11
+     - The reset budget's 1.2 ns allowance rested on nothing, the one bypass multiplexer at the pins conflicted with a copy at each group, and the capture timing of rst_n was unstated.
+     - minor
+     - Each copy and its multiplexer stand within 200 µm of the group's pin; the allowance is judged by flat timing of the link gates' reset term; in capture rst_n is a one-period bound from the pin.
+     - A placement check of the copies' distances, and flat timing.
+     - The top's row script now fixes each copy and multiplexer on the row nearest its group's pin; the project's reset-copy check measures the distances (group 0's copy had been 1,334 µm away when left to placement).
+   * - H12
+     - The clock tree plan set no skew bound while the port budgets count from the mean register arrival.
+     - minor
+     - Port registers keep within sign-off's limits of the mean; the skew that timing asks for goes to macros, gates and inner registers alone.
+     - Sign-off's clock check and the own clock-balance check.
+     - Stated in the specification; the partition's registers alone spread 0.221 ns at slow in the trial.
+   * - H13
+     - The power and IR estimates at 140 MHz scale figures whose SRAM shares look low against the Liberty's energy per access, and the IR figures mixed their bases.
+     - minor
+     - The specification marks the scaled figures as estimates, names sign-off's power, taken from the workload at 7.143 ns with the macros' Liberty power, as the measure, and states each level's share and the sum's base.
+     - Sign-off power and IR at 140 MHz.
+     - Stated. The macro rows of the power reports were not compared with the Liberty by hand; that stays open.
+   * - H14
+     - Stale text: the plan gave 120 MHz as the only clock, and the open items went to a testbench list rather than sign-off's.
+     - minor
+     - Both grades are named. The list of open items is ``tb/pending`` because the locked list lives there and sign-off accepts one list only.
+     - Reading.
+     - Reworded.

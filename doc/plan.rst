@@ -4,7 +4,7 @@ Analcime-TSB time-slice builder
 Analcime-TSB is the whole data path of the front-end concentrator on one readout board.
 It takes 16 links of 32-bit words, which are self-triggered hits and epoch markers.
 We sort every hit by its global epoch into a bucket of its link's SRAM, close an epoch once all 16 links have moved past it, and send every closed epoch as one microslice on one of two 64-bit output lanes.
-An epoch is 128 cycles of the 120 MHz core clock.
+An epoch is 128 cycles of the core clock (140 MHz from release 2.0, 120 MHz before).
 
 The block is built in IHP SG13G2 as a top level, ``tsb_top``, around four hardened copies of the link-group partition, ``link_group``, placed as ``u_group0`` (north) to ``u_group3`` (south).
 Group g takes links 4g to 4g+3.
@@ -220,7 +220,7 @@ The inputs need care in the other direction, since address hold is about 0.85 ns
 Clocks and modes
 ----------------
 
-There is one functional clock, ``clk`` at 120 MHz, and no asynchronous crossing.
+There is one functional clock, ``clk``, at 140 MHz in release 2.0 and 120 MHz in the slower grade and in releases 1.0 to 1.3, and no asynchronous crossing; the table gives the 120 MHz periods, and section *Release 2.0* the 140 MHz ones.
 Timing is closed at the slow corner (1.08 V, 125 °C) with 5% OCV, setup uncertainty of 3% of the period and 50 ps of hold uncertainty.
 Hold is also met at the fast corner.
 
@@ -281,7 +281,7 @@ The partition therefore keeps only 2.7 ns of the period for an output after its 
 In release 1.1 the gated banks deepened the partition's tree by about 0.35 ns, and the top clocks its lane SRAMs about 0.8 ns before its flops, so group 0's last edge came 2.95 ns before the top's first at the slow corner.
 One delay cell (``sg13g2_dlygate4sd3_1``) on the ``scan_clk_top`` input ahead of the top's clock mux moves only the top's shift edges, since the functional clock enters the mux on its other input.
 
-Capture and BIST run every group on ``clk`` at 120 MHz, so their timing is the functional timing.
+Capture and BIST run every group on ``clk`` at the grade's rate, so their timing is the functional timing.
 
 Clock gating of storage banks.
 The kit has no flop with an enable, so a register that holds its value takes an ``a22oi`` and an inverter a bit (about 16 µm²) to feed its own output back.
@@ -1174,15 +1174,17 @@ SRAM read                  a macro's ``DOUT`` straight into a read-data scan flo
                                                                                        uncertainty 0.214 ns and about 20 ps of wire need
                                                                                        the macro's clock at least 0.55 ns before the
                                                                                        flops' (clock tree plan below)
-SRAM enable                ``A_MEN``, ``A_WEN``, ``B_MEN`` (setup +0.32 to +0.45 ns)   driven from flops through the wrapper's BIST
-                                                                                       multiplexer alone; they lose the macro's early
-                                                                                       clock, at most 1.2 ns, and keep at least 5.2 ns
-                                                                                       for clock to output and wire
-SRAM address and data      ``A_ADDR``, ``A_DIN``, ``A_BM``, ``B_ADDR``, BIST pins      setup about -0.7 ns; hold 0.85 to 1.0 ns at slow,
-                                                                                       met at fast with the flow's 0.1 ns hold margin
-link gate enable           ``g_link[*].u_link.u_clock_gate``                           at least +0.8 ns at slow on every path, the reset
-                                                                                       term included (reserve for one metal-only OR
-                                                                                       term; release 1.3's cost 0.72 ns)
+SRAM enable                ``A_MEN``, ``A_WEN``, ``A_REN``, ``B_MEN``, ``B_REN`` and   driven straight from flops (the macro chooses its
+                           their BIST twins (setup +0.2 to +0.54 ns)                   BIST port on ``A_BIST_EN`` and ``B_BIST_EN``);
+                                                                                       they lose the macro's early clock, at most
+                                                                                       1.2 ns, and keep at least 5.19 ns for clock to
+                                                                                       output and wire
+SRAM address and data      ``A_ADDR``, ``A_DIN``, ``A_BM``, ``B_ADDR`` and their BIST  setup -0.59 to -0.92 ns; hold 0.85 to 1.03 ns at
+                           twins                                                       slow, 0.28 to 0.42 ns at fast, met with the flow's
+                                                                                       0.1 ns hold margin
+link gate enable           ``g_link[*].u_link.u_clock_gate``                           at least +0.8 ns at slow at 140 MHz on every
+                                                                                       path, the reset term included (reserve for one
+                                                                                       metal-only OR term; release 1.3's cost 0.72 ns)
 bank gate enable           every other ``clock_gate`` of the partition and the top     met against the gate's own, earlier clock
 fill-pointer loop          a bucket writer's registered SRAM address, data and write   met, as a gate-enable path: ``store`` depends on
                            enable, ``bucket_busy``, and the enables of its eight       ``late``, the 16-bit compare of the hit's epoch
@@ -1204,14 +1206,17 @@ Projections.
 The period is 1.190 ns shorter and the uncertainty 0.036 ns smaller.
 From release 1.2's sign-off slacks that gives about -0.54 ns in the partition, +0.15 ns at the top and -0.47 ns flat; from release 1.3's, which carry the timeout on spares, -0.94, -0.32 and -0.71 ns (review finding H4).
 Both projections keep release 1.2's cells; the layouts of release 2.0 are repaired against the 140 MHz clock.
+The link gates, the class furthest from its target, project to -0.05 to -0.23 ns from release 1.2 and -0.50 to -0.96 ns from release 1.3, so they must gain 0.85 to 1.76 ns to keep the 0.8 ns reserve (review finding H8).
+A gate's clock comes about 1.4 ns before the mean register, and the enable's worst term decides: if it is a register term, the first fix is to take every term of ``link_active`` from a flop, so that the enable is one OR tree at the gate; if it is the reset, the partition's reset budget and a synchronizer copy at each group (below).
+The trial found the reset term the worst (+0.247 ns routed) and the register terms at +1.30 ns or more, so the second fix was taken.
 The first trial at 140 MHz, with the timeout synthesized and the release 1.2 floorplans, sets the baseline (run record, release 2.0 trial).
 
 Clock tree plan.
 Each level has one tree from its ``clk`` pin, built by the tree builder with sinks in clusters of eight and with the skew that timing asks for (no skew bound), then the constraints are read again on the built tree and timing is repaired.
 
-- SRAM clock pins (``A_CLK``, ``B_CLK`` of each macro) come early: at least 0.55 ns before the mean clock of that macro's read-data flops at the slow corner, midway between early and late arrival, and at most 1.2 ns, which the enable pins' budget allows. At the fast corner the macro's clock-to-``DOUT`` is about half, and no least earliness is asked; the early clock only adds to the hold margin at the macro's inputs. ``make path-classes`` writes the earliness of each macro's two clock pins at each corner (rows ``macro_early_A`` and ``macro_early_B``), and the trial and the release record them per macro.
+- SRAM clock pins come early. Each macro's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``, all on ``clk``) form one sink group: they lie within 0.02 ns of each other at every corner, since the Liberty times ``DOUT`` from ``B_CLK`` alone while BIST reads on ``B_BIST_CLK``. At slow they come at least 0.65 ns before the mean clock of the macro's read-data flops, midway between early and late arrival (0.50 ns from the worst clock to ``DOUT`` with OCV, the flops' setup, the uncertainty and the wire; the rest for the spread of the flops and the OCV of the unshared tree), and at most 1.2 ns, which the enable pins' budget allows. The strict figure, the earliest flop's early arrival less the pin's late arrival with no credit for the shared tree, is recorded beside it; the SRAM read class times the path itself. At the fast corner the macro's clock to ``DOUT`` is about 36% of the slow one's, and no least earliness is asked; the early clock only adds to the hold margin at the macro's inputs. ``make path-classes`` writes both figures for each pin of each macro at each corner (rows ``macro_early_PIN`` and ``macro_early_strict_PIN``) and fails on a pin under the floor or a macro whose pins lie apart.
 - Clock gates come early by the depth of the tree below them: a link gate, which clocks its whole link column, about 1.4 ns at slow in the first trial. Their enables are timed against that earlier edge by sign-off's gating check and by the project's clock-balance check.
-- The read-data flops, and every other register, are balanced among themselves; ports count from the mean register arrival (``at_mean_arrival``), as in release 1.3.
+- The read-data flops, and every other register, are balanced among themselves; ports count from the mean register arrival (``at_mean_arrival``), as in release 1.3. Registers on port paths keep within sign-off's limits of the mean at every corner (2% of the period or 300 ps, 3% or 500 ps beside macros); the skew that timing asks for goes to macros, clock gates and inner registers alone. Sign-off's clock check and the project's clock-balance check (the spread of the registers alone) measure it.
 - At the top, the lane SRAMs come early against their read-data flops in the same way, and the groups' clock pins are balanced against the top's registers with the groups' internal latency from their timing views.
 
 If a macro falls under 0.55 ns at slow, the first attempt is to take its clock pins from a higher buffer of the tree after the tree is built, as a scripted step of the clock tree stage.
@@ -1224,21 +1229,26 @@ Ports                                                   140 MHz grade   120 MHz 
 ======================================================  ==============  ==============  ================================================
 ``link_data``, ``link_valid``                           3.5 ns          3.5 ns          the top's 3.3 ns input budget, plus its port
                                                                                         buffer and 45 µm of wire
-``rst_n``                                               2.0 ns          4.2 ns          driven at the top by a copy of the reset
+``rst_n``                                               2.0 ns          2.0 ns          driven at the top by a copy of the reset
                                                                                         synchronizer's second stage beside each group's
-                                                                                        pin: clock to output, about 200 µm and the scan
+                                                                                        pin: clock to output, at most 200 µm and the scan
                                                                                         bypass multiplexer, about 0.8 ns at slow, and
                                                                                         1.2 ns for the top's register clock against the
-                                                                                        group's mean
+                                                                                        group's mean; the top's side does not scale, so
+                                                                                        both grades take 2.0 ns
 other inputs (registered at the top)                    3.6 ns          4.2 ns          half the period, rounded up to 0.05 ns
-outputs                                                 4.44 ns         5.6 ns          the partition keeps 2.7 ns after its registers'
+outputs                                                 4.44 ns         5.59 ns         the partition keeps 2.7 ns after its registers'
                                                                                         clock, since group 0's outputs reach the top's
                                                                                         registers 5 ns after its shift edge
 ======================================================  ==============  ==============  ================================================
 
+One layout serves both grades only if no 120 MHz budget leaves the partition less time inside (the period less the budget and the uncertainty) than the 140 MHz one; ``make grade-budgets`` checks that in CI (review finding H6).
 A boundary path is flop to flop across both levels, and its two sides add up to the period: the top's side takes at most the partition's outside budget.
 The flat timing of both levels together (the project's flat-timing check, every mode at both corners) shows that the sum fits every boundary path.
-The reset is the one input whose budget is cut below half the period, because its term in each link gate's enable (``!rst_n`` in ``link_active``, which keeps the column's clock running in reset) otherwise left the link gates short of their 0.8 ns reserve: that term ends at a gate whose clock comes about 1.4 ns before the partition's mean.
+The reset's budget is cut below half the period because its term in each link gate's enable (``!rst_n`` in ``link_active``, which keeps the column's clock running in reset) otherwise left the link gates short of their 0.8 ns reserve: that term ends at a gate whose clock comes about 1.4 ns before the partition's mean.
+Each copy of the synchronizer's second stage, and its scan bypass multiplexer, stands within 200 µm of its group's ``rst_n`` pin; the top's own bypass stays in the clock multiplexers' row at the pins, as section *Floorplan* places it.
+The 1.2 ns allowance for the top's register clock against the group's mean is judged where it acts: flat timing of both levels keeps each link gate's reset term at the 0.8 ns reserve or better.
+In capture, ``test_mode`` passes ``rst_n`` through the bypass multiplexers, and the reset is timed as a bound of one core period from the pin to every reset pin of both levels (*Analcime-TSB integration*), not as a flop-to-flop path.
 
 Top port budgets.
 The specification's budgets are unchanged in ns (3.3, 4.2 and 3.75 ns in func, capture and BIST).
@@ -1249,11 +1259,11 @@ Power and IR drop at 140 MHz.
 Dynamic power scales with the clock: the functional peak of release 1.3 (block 127.3 mW, partition 25.83 mW a copy) becomes about 148 mW and 30 mW, before the cells that repair adds.
 The functional IR sum of release 1.2 (0.42% of the 2% at 1.25 times simulated power) then becomes about 0.49%.
 Shift runs at 40 MHz in both grades, so its drop stays about 0.75%, the worst sum.
-Sign-off judges the functional drop at each level from the bench's workload at ``+period_ns=7.143``; the shift drop is the project's own check, on the same taps.
+These are estimates. Sign-off measures the functional power of each level from the bench's workload at ``+period_ns=7.143``, the SRAMs by their Liberty power, and judges each level's drop at simulated power against its 0.8% share; the sum of both levels' drops times 1.25 is then held against the 2% of the specification. The shift drop is the project's own check, on the same taps.
 
 Targets of release 2.0.
-SIGNOFF PASS for ``link_group_140``, ``tsb_top_140``, ``link_group`` and ``tsb_top`` on the same final layouts; flat setup and hold met at 140 MHz; each link gate's enable at least +0.8 ns at slow; the top's pins equal to release 1.2's, by a comparison of the LEF pins; the worst path of each level, mode and corner recorded with its class; no gcell edge over the derated capacity at either level, or the best figure listed; and every target of release 1.3: hit latency at most 7 cycles and close latency at most 24, 16 and 4.00 words a cycle, shift at 40 MHz with edges 3 ns apart, 40 chains within 10%, IR drop, hold buffers under 10% of cell area, utilization of the partition at most 55%, spare islands by release 1.2's recipe, DRC, LVS and antenna, BIST and scan on the final netlists, coverage and mutants.
-A class that three different, well-founded attempts cannot close at 140 MHz stays open in ``tb/pending`` with its best figure and cause; the clock is never lowered, no budget eased and no port cycle changed to close it.
+SIGNOFF PASS for ``link_group_140``, ``tsb_top_140``, ``link_group`` and ``tsb_top`` on the same final layouts; flat setup and hold met at 140 MHz; each link gate's enable at least +0.8 ns at slow; the top's pins equal to release 1.2's, by a comparison of the LEF pins; the worst path of each level, mode and corner recorded with its class; no gcell edge over the derated capacity at either level, or the best figure listed; and every target of release 1.3: hit latency at most 7 cycles and close latency at most 24, 16 and 4.00 words a cycle, shift at 40 MHz with edges 3 ns apart, 40 chains within 10%, IR drop, hold buffers under 10% of cell area, utilization of the partition 53% (the project's check allows 51 to 55%, as in releases 1.1 to 1.3), spare islands by release 1.2's recipe, DRC, LVS and antenna, BIST and scan on the final netlists, coverage and mutants.
+A class that three different, well-founded attempts cannot close at 140 MHz stays open in the list of open items with its best figure and cause (``tb/pending``: the locked list of open items lives there, and sign-off accepts one list only); the clock is never lowered, no budget eased and no port cycle changed to close it.
 
 Power and IR drop
 -----------------
@@ -1280,7 +1290,7 @@ From release 1.2 the chains also hold the spare flops (*Spare cells*).
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``, which gets a buffer tree of its own.
 No chain ends on the first stage of the reset synchronizer.
 
-Each of the five BIST controllers (one per group, one at the top) runs March C- on its SRAMs through their BIST ports at 120 MHz, all in parallel.
+Each of the five BIST controllers (one per group, one at the top) runs March C- on its SRAMs through their BIST ports at the core clock's rate (140 MHz in release 2.0), all in parallel.
 The top reports ``bist_done`` and one ``bist_fail`` bit per macro.
 
 Verification
