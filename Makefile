@@ -212,7 +212,7 @@ include flow/eco/eco.mk
 # Design descriptions of the 140 MHz grade: the 120 MHz ones with the core clock at 7.143 ns
 
 GRADE_DESIGNS := designs/tsb_top_140.json:design.json designs/link_group_140.json:designs/link_group.json
-.PHONY: grade-designs grade-designs-check
+.PHONY: grade-designs grade-designs-check grade-budgets
 grade-designs:
 	$(foreach pair,$(GRADE_DESIGNS),$(PYTHON) flow/common/grade_design.py $(word 2,$(subst :, ,$(pair))) $(word 1,$(subst :, ,$(pair))) --period 7.143 &&) true
 
@@ -223,6 +223,16 @@ grade-designs-check:
 	@if $(PYTHON) flow/common/grade_design.py designs/link_group.json build/grade-designs/link_group_140_bad.json --period 7.143 --check; then \
 	    echo "the comparison passed a description with another period"; exit 1; fi
 	@echo "the comparison fails on a description with another period"
+
+# No budget of the 120 MHz grade may leave the partition less time inside than the 140 MHz grade; the check
+# must refuse a grade file whose 120 MHz reset budget is the old 4.2 ns
+grade-budgets:
+	$(PYTHON) flow/common/grade_budgets.py constraints/core_grade.sdc
+	@mkdir -p build/grade-designs
+	$(PYTHON) tests/cases/grade_budget_bad.py constraints/core_grade.sdc build/grade-designs/core_grade_bad.sdc
+	@if $(PYTHON) flow/common/grade_budgets.py build/grade-designs/core_grade_bad.sdc; then \
+	    echo "the grade budget check passed a 120 MHz reset budget of 4.2 ns"; exit 1; fi
+	@echo "the grade budget check fails on a 120 MHz reset budget of 4.2 ns"
 
 # ---------------------------------------------------------------------------
 # Sign-off and CI

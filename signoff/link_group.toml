@@ -9,18 +9,19 @@ synth = "build/flow-group/synth/link_group.v"
 def = "build/flow-group/final/link_group.def"
 gds = "build/flow-group/final/link_group.gds"
 
-# Port budgets, derived in the constraints: link words keep the top's 3.3 ns and its short wire, every
-# other port is flop to flop through the top and gets half the period outside
+# Port budgets, derived in the constraints: link words keep the top's 3.3 ns and its short wire, the reset
+# the 140 MHz grade's 2.0 ns, since the top drives it from a synchronizer copy beside the pin, and every other
+# port is flop to flop through the top and gets half the period outside
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 2.0]
 output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 4.2]
+name = "link_*"
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "group_id*"

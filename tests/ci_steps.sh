@@ -39,8 +39,9 @@ verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# The 140 MHz design descriptions are the 120 MHz ones with the core clock at 7.143 ns
-step grade-designs       make --no-print-directory grade-designs-check
+# The 140 MHz design descriptions are the 120 MHz ones with the core clock at 7.143 ns, and no 120 MHz
+# budget leaves the partition less time than the 140 MHz one
+step grade-designs       make --no-print-directory grade-designs-check grade-budgets
 # Function of the whole block with the bench at 140 MHz; the partition's bench at 140 MHz; the lock and the
 # design descriptions of the 120 MHz levels, which judge the same layouts
 step top-function        verdict "$log_dir/top-function.out" signoff run signoff/tsb_top_140.toml --only "$CI_FUNCTION_CHECKS" --out "$log_dir/signoff-top-function"
