@@ -29,9 +29,15 @@ set_input_delay {*}$outside -min 0.0 $link_inputs
 # Every other port is registered here and again at the top, so a path between the levels is flop to flop
 # in one period. The top's side (clock to output, about 1 mm of repeated wire, setup) takes about 2.2 ns
 # at the slow corner; it gets half the period (the grade's registered budget) and the partition keeps the other half.
-set top_inputs [get_ports {rst_n group_id[*] cfg_* close_* seg_credit scan_en test_mode scan_in[*] bist_mode bist_start}]
+set top_inputs [get_ports {group_id[*] cfg_* close_* seg_credit scan_en test_mode scan_in[*] bist_mode bist_start}]
 set_input_delay {*}$outside -max $registered_budget $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
+
+# Reset: the top drives each group's rst_n from its own copy of the reset synchronizer's last stage, beside the
+# pin, so the top's side is clock to output and a short wire. The grade's reset budget leaves the rest of the
+# period to the partition, where rst_n ends in the enables of the link clock gates, whose clock comes early.
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Outputs are held tighter than inputs because of scan shift. Group 0's shift edge comes 5 ns before the
 # top's, so its functional outputs reach the top's registers in 5 ns, less the uncertainty and setup. The

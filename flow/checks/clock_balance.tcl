@@ -273,6 +273,23 @@ foreach kind {setup hold} {
     if {$slack < 0.0} { fail [format "gate enable %s slack %.3f ns at %s" $kind $slack $to] }
 }
 
+# Link gates keep a setup reserve at slow for one more term in a later metal-only change (0.8 ns at 140 MHz;
+# BALANCE_LINK_RESERVE sets another)
+set reserve [expr {[info exists ::env(BALANCE_LINK_RESERVE)] ? $::env(BALANCE_LINK_RESERVE) : 0.8}]
+if {$level eq "link_group" && $corner eq "slow"} {
+    set link_gates [lsort -dictionary [lsearch -all -inline -glob [dict keys $gates] {g_link\[*\].u_link.u_clock_gate.*}]]
+    if {[llength $link_gates] != 4} { fail "expected 4 link clock gates, found [llength $link_gates]" }
+    foreach gate $link_gates {
+        if {![dict exists $slacks setup $gate/GATE]} {
+            fail "no setup path into $gate/GATE"
+            continue
+        }
+        lassign [dict get $slacks setup $gate/GATE] slack from
+        puts [format "link gate %s %s setup %.3f ns from %s, reserve %.3f ns" $level $gate $slack $from $reserve]
+        if {$slack < $reserve} { fail [format "link gate %s keeps %.3f ns of setup slack, under the %.3f ns reserve" $gate $slack $reserve] }
+    }
+}
+
 if {[llength $failures]} {
     puts "CLOCK BALANCE FAILED: [llength $failures] misses"
     exit 1

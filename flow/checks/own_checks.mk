@@ -9,7 +9,7 @@ OWN_GROUP_VIEWS ?= $(GROUP)/views
 OWN_TOP_FINAL ?= $(TSB_TOP_BUILD)/final
 OWN_GROUP_MAP ?=
 OWN_CHECKS_MODES ?= func shift capture bist
-OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges clock-balance spares
+OWN_CHECKS := flat-timing hold-buffers utilization chain-lengths shift-edges clock-balance reset-copies spares
 
 ifndef checks_flat_timing
 include tools/checks.mk
@@ -100,6 +100,30 @@ own-check-utilization:
 	sed -n 's/^utilization \([0-9.]*\) (target \([0-9.]*\), band \(.*\))/\1 against \2 (band \3)/p' $$log > $(call own_checks_figure,utilization); \
 	exit $$status
 
+# Each group's reset copy and its bypass multiplexer by the group's rst_n pin at the top
+own_checks_reset = RESET_DEF=$(OWN_TOP_FINAL)/tsb_top.def RESET_LEFS="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef" \
+	$(own_checks_openroad) flow/checks/reset_copies.tcl
+own-check-reset-copies:
+	@mkdir -p $(OWN_CHECKS_BUILD)/reset_copies $(OWN_CHECKS_BUILD)/results
+	@rm -f $(call own_checks_figure,reset-copies)
+	@log=$(OWN_CHECKS_BUILD)/reset_copies/tsb_top.log; \
+	$(own_checks_reset) > $$log 2>&1; status=$$?; \
+	grep -E "^(group|FAIL|RESET COPIES)" $$log; \
+	awk '$$1 == "group" { d = ($$5 > $$9 ? $$5 : $$9); if (d > worst) worst = d; n++ } \
+	    END { if (n == 4) printf "farthest copy or multiplexer %.0f um from its group's rst_n pin (limit 200 um)\n", worst }' $$log \
+	    > $(call own_checks_figure,reset-copies); \
+	exit $$status
+
+# The same check must fail when the reach is shorter than every copy's distance
+.PHONY: own-check-reset-copies-bad
+own-check-reset-copies-bad:
+	@mkdir -p $(OWN_CHECKS_BUILD)/reset_copies
+	@log=$(OWN_CHECKS_BUILD)/reset_copies/bad.log; \
+	if RESET_REACH=0.1 $(own_checks_reset) > $$log 2>&1; then echo "the reset copy check passed a 0.1 um reach"; exit 1; fi; \
+	count=$$(grep -c "from its rst_n pin, over 0 um" $$log); \
+	if [ $$count -ne 8 ]; then echo "the check failed, but not on the eight cells ($$count)"; tail -3 $$log; exit 1; fi; \
+	echo "the reset copy check fails on all eight cells at a 0.1 um reach"
+
 # Scan chain lengths at each level, traced in the final netlists
 own-check-chain-lengths:
 	@mkdir -p $(OWN_CHECKS_BUILD)/chains $(OWN_CHECKS_BUILD)/results
@@ -144,7 +168,7 @@ own-check-clock-balance:
 	        lefs="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef"; libs="$$libs $(OWN_GROUP_VIEWS)/link_group_$$corner.lib"; fi; \
 	    BALANCE_LEVEL=$$level BALANCE_CORNER=$$corner BALANCE_LIBS="$$libs" BALANCE_LEFS="$$lefs" BALANCE_DEF=$$def BALANCE_SPEF=$$spef \
 	        $(own_checks_openroad) flow/checks/clock_balance.tcl > $$log 2>&1 || status=1; \
-	    grep -E "^(sinks|spares|class|spread|enables|FAIL|CLOCK BALANCE)" $$log || { echo "$$log: no result"; status=1; }; \
+	    grep -E "^(sinks|spares|class|spread|enables|link gate|FAIL|CLOCK BALANCE)" $$log || { echo "$$log: no result"; status=1; }; \
 	done; done; \
 	awk '$$1 == "spares" && $$3 == "slow:" && $$4 + 0 { spares[$$2] = " (" $$4 " spares)" } \
 	    $$1 == "class" && $$3 == "slow" { depth[$$2, $$4] = ($$6 == "none" ? "none" : $$7 (($$4 + 0) ? "" : spares[$$2]) " mean " $$11 (($$4 + 0) ? " (" $$18 ")" : " ns")); \
@@ -163,6 +187,9 @@ own-check-clock-balance:
 	                enable[level, "setup"] " slow, hold " enable[level, "hold"] " fast" } \
 	        if (failed) exit 1; print line }' \
 	    $(OWN_CHECKS_BUILD)/clock_balance/*.log > $(call own_checks_figure,clock-balance) || status=1; \
+	links=$$(awk '$$1 == "link" && $$2 == "gate" { printf "%s%+.3f", (n++ ? ", " : ""), $$6 }' $(OWN_CHECKS_BUILD)/clock_balance/link_group_slow.log); \
+	if [ -z "$$links" ]; then echo "no link gate slacks in the partition's slow log"; status=1; \
+	else sed -i "s/\$$/; link gates $$links ns at slow/" $(call own_checks_figure,clock-balance); fi; \
 	cat $(call own_checks_figure,clock-balance); \
 	exit $$status
 
@@ -223,3 +250,16 @@ own-check-spares-map-bad:
 	count=$$(grep -c "of used spare_.* is still tied\|D of a used flop is still tied" $$log); \
 	if [ $$count -eq 0 ]; then echo "the spare check failed, but not on the tied spares"; tail -5 $$log; exit 1; fi; \
 	echo "the spare check fails on the released partition with the change's map ($$count pins still tied)"
+
+# The link gates' reserve must fail when the reserve exceeds every link gate's slack
+.PHONY: own-check-clock-balance-bad
+own-check-clock-balance-bad:
+	@mkdir -p $(OWN_CHECKS_BUILD)/clock_balance_bad
+	@log=$(OWN_CHECKS_BUILD)/clock_balance_bad/link_group_slow.log; \
+	if BALANCE_LINK_RESERVE=7.0 BALANCE_LEVEL=link_group BALANCE_CORNER=slow BALANCE_LIBS="$(own_checks_slow_libs)" \
+	    BALANCE_LEFS="$(own_checks_lefs)" BALANCE_DEF=$(OWN_GROUP_FINAL)/link_group.def BALANCE_SPEF=$(OWN_GROUP_VIEWS)/link_group_slow.spef \
+	    $(own_checks_openroad) flow/checks/clock_balance.tcl > $$log 2>&1; then \
+	    echo "the clock balance check passed link gates under a 7 ns reserve"; exit 1; fi; \
+	count=$$(grep -c "under the 7.000 ns reserve" $$log); \
+	if [ $$count -ne 4 ]; then echo "the check failed, but not on the four link gates' reserve ($$count)"; tail -5 $$log; exit 1; fi; \
+	echo "the clock balance check fails on all four link gates under a 7 ns reserve"
