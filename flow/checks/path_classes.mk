@@ -54,7 +54,8 @@ path-classes-link_group path-classes-tsb_top: path-classes-%:
 	    -o $(PATH_BUILD)/$*.tsv | tee $(PATH_BUILD)/$*_summary.txt || status=1; \
 	exit $$status
 
-# The summary must fail on a table that is missing and on a row it cannot read
+# The summary must fail on a table that is missing and on a row it cannot read, and the tables on SRAM clocks
+# under their floor (the partition's final layout, or its tree with PATH_STAGE=cts)
 .PHONY: path-classes-bad
 path-classes-bad:
 	@mkdir -p $(PATH_BUILD)/bad
@@ -66,3 +67,9 @@ path-classes-bad:
 	    -o $(PATH_BUILD)/bad/short_out.tsv > $(PATH_BUILD)/bad/short.log; then echo "the summary passed a short row"; exit 1; fi
 	@grep -q "unreadable row" $(PATH_BUILD)/bad/short.log || { echo "the summary failed, but not on the short row"; exit 1; }
 	@echo "the path summary fails on a missing mode and on a short row"
+	@if env $(call path_source_link_group,slow) PC_LEFS="$(path_lefs_link_group)" PC_LEVEL=link_group PC_MODE=func PC_CORNER=slow \
+	    PC_LIBS="$(call path_libs_link_group,slow)" PC_OUT=$(PATH_BUILD)/bad/floor.tsv PC_EARLY_FLOOR=5.0 \
+	    $(path_shell_$(PATH_STAGE)) flow/checks/path_classes.tcl > $(PATH_BUILD)/bad/floor.log 2>&1; then \
+	    echo "the path classes passed SRAM clocks under a 5 ns floor"; exit 1; fi
+	@grep -q "under the 5.0 ns floor" $(PATH_BUILD)/bad/floor.log || { echo "the path classes failed, but not on the floor"; tail -3 $(PATH_BUILD)/bad/floor.log; exit 1; }
+	@echo "the path classes fail on SRAM clocks under a 5 ns floor"

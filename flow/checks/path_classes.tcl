@@ -121,7 +121,7 @@ proc input_pins {cells skip} {
 set srams [cells_of_master $sram_master]
 set gates [cells_of_master sg13g2_*lgcp*]
 set registers [all_registers -cells]
-set sram_enable_pins {A_MEN A_WEN A_REN B_MEN B_WEN B_REN}
+set sram_enable_pins {A_MEN A_WEN A_REN B_MEN B_WEN B_REN A_BIST_MEN A_BIST_WEN A_BIST_REN B_BIST_MEN B_BIST_WEN B_BIST_REN}
 set sram_outputs [pins_named $srams *DOUT*]
 set sram_enables {}
 foreach name $sram_enable_pins {
@@ -222,45 +222,70 @@ foreach entry $classes {
     }
 }
 
-# How early each SRAM's clock comes: the mean clock arrival at its read-data flops less the arrival at the
-# macro's functional clock pins, midway between early and late, rising edge. Rows of class macro_early_A and
-# macro_early_B, check "early", in ns (positive: the macro's clock comes first).
-proc mid_arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+# How early each SRAM's clock comes, against its read-data flops, at each of the macro's four clock pins
+# (A_CLK, B_CLK and the BIST port's two), rising edge, in ns (positive: the macro comes first):
+#   macro_early_PIN          the flops' mean arrival less the pin's, each midway between early and late
+#   macro_early_strict_PIN   the earliest flop's early arrival less the pin's late arrival, with no credit for
+#                            the shared part of the tree (the SRAM read class times the path itself)
+# At slow the midway figure must reach PC_EARLY_FLOOR (0.65 ns: the worst clock to DOUT with OCV, the flops'
+# setup, the uncertainty and the wire need 0.50 ns, and the spread of the flops and the tree's OCV take the
+# rest); at every corner a macro's four pins must lie within PC_PIN_SPREAD of each other (0.02 ns), since the
+# Liberty times DOUT from B_CLK alone while BIST reads on B_BIST_CLK.
+set early_floor [expr {[info exists ::env(PC_EARLY_FLOOR)] ? $::env(PC_EARLY_FLOOR) : 0.65}]
+set pin_spread [expr {[info exists ::env(PC_PIN_SPREAD)] ? $::env(PC_PIN_SPREAD) : 0.02}]
+proc pin_arrival {pin kind} {
+    set time [get_property $pin arrival_${kind}_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
         return ""
     }
-    expr {($early + $late) / 2}
+    return $time
 }
 if {$mode ne "shift"} {
     foreach sram $srams {
         set name [get_full_name $sram]
         set prefix [regsub {\.u_macro$} $name {}]
-        set arrivals {}
         set stem "$prefix.read_data"
+        set first ""
+        set mids {}
         foreach flop $registers {
             if {![string equal -length [string length $stem] $stem [get_full_name $flop]]} continue
             foreach pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"] {
-                set time [mid_arrival $pin]
-                if {$time ne ""} { lappend arrivals $time }
+                set early [pin_arrival $pin min]
+                set late [pin_arrival $pin max]
+                if {$early eq "" || $late eq ""} continue
+                lappend mids [expr {($early + $late) / 2}]
+                if {$first eq "" || $early < $first} { set first $early }
             }
         }
-        if {[llength $arrivals] == 0} {
+        if {[llength $mids] == 0} {
             fail "no clock arrival at the read-data flops of $name"
             continue
         }
-        set flops [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        foreach port {A B} {
-            set pin [get_pins $name/${port}_CLK]
-            set time [mid_arrival $pin]
-            if {$time eq ""} {
-                fail "no clock arrival at $name/${port}_CLK"
+        set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+        set lates {}
+        foreach port {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+            set pin [get_pins $name/$port]
+            set early [pin_arrival $pin min]
+            set late [pin_arrival $pin max]
+            if {$early eq "" || $late eq ""} {
+                fail "no clock arrival at $name/$port"
                 continue
             }
-            set early [format %.3f [expr {$flops - $time}]]
-            puts $out "$level\t$mode\t$pc_corner\tmacro_early_$port\tearly\t$early\t$name/${port}_CLK\t$prefix.read_data ([llength $arrivals] flops)"
-            puts [format "%-20s %-5s %8s  %s against %d read-data flops" macro_early_$port early $early $name/${port}_CLK [llength $arrivals]]
+            lappend lates $late
+            set midway [format %.3f [expr {$mean - ($early + $late) / 2}]]
+            set strict [format %.3f [expr {$first - $late}]]
+            puts $out "$level\t$mode\t$pc_corner\tmacro_early_$port\tearly\t$midway\t$name/$port\t$stem ([llength $mids] flops, mean)"
+            puts $out "$level\t$mode\t$pc_corner\tmacro_early_strict_$port\tearly\t$strict\t$name/$port\t$stem ([llength $mids] flops, earliest)"
+            puts [format "%-26s %-5s %8s  strict %8s  %s" macro_early_$port early $midway $strict $name/$port]
+            if {$pc_corner eq "slow" && $midway < $early_floor} {
+                fail "$name/$port comes $midway ns before its read-data flops at slow, under the $early_floor ns floor"
+            }
+        }
+        if {[llength $lates] == 4} {
+            set spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+            if {$spread > $pin_spread} {
+                fail [format "the clock pins of %s lie %.3f ns apart, over %.3f ns" $name $spread $pin_spread]
+            }
         }
     }
 }
