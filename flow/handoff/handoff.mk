@@ -29,6 +29,8 @@ HANDOFF_BENCH_PERIOD ?= 7.143
 HANDOFF_WINDOW_FROM_NS ?= 4000
 HANDOFF_WINDOW_TO_NS ?= 23900
 HANDOFF_SHIFT_VCD ?= build/gatesim/shift_toggle.vcd
+# The chip's routes end on the top's pins: each must keep release 1.2's place, layer, shape and order
+HANDOFF_TOP_PINS ?= runs/handoff/release_1_2_tsb_top_pins.tsv
 HANDOFF_SHIFT_NOTE ?= build/gatesim/shift_toggle.txt
 
 # Drop maps: width in pixels and the heat map's tile in um at each level
@@ -195,6 +197,9 @@ handoff-top-views:
 	@$(call handoff_run,$(HANDOFF_WORK)/views/tsb_top_lef.log,$(PYTHON) flow/handoff/check_lef.py \
 	    --lef $(HANDOFF_TOP)/tsb_top.lef --netlist $(HANDOFF_TOP)/tsb_top.v --module tsb_top --supply-layer TopMetal2)
 	@cat $(HANDOFF_WORK)/views/tsb_top_lef.log
+	@$(call handoff_run,$(HANDOFF_WORK)/views/tsb_top_pins.log,$(PYTHON) flow/handoff/lef_pins.py compare \
+	    $(HANDOFF_TOP_PINS) $(HANDOFF_TOP)/tsb_top.lef)
+	@cat $(HANDOFF_WORK)/views/tsb_top_pins.log
 
 # Constraints of each mode as the layout reads them after the clock tree, written out whole
 # $(call handoff_mode_sdc,LEVEL,DATABASE,FOLDER,SLOW LIBS)
@@ -359,7 +364,8 @@ handoff-manifest:
 	@cat $(HANDOFF_BUILD)/MANIFEST | head -20
 
 # The checks of the views on broken copies, each of which must fail for its fault: the partition's GDS with the
-# SRAM cell emptied, the top's LEF without one link pin, and a dump cut to a window that it does not reach
+# SRAM cell emptied, the top's LEF without one link pin, the top's LEF with one link pin moved against release
+# 1.2's pins, and a dump cut to a window that it does not reach
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 .PHONY: handoff-checks-bad
 handoff-checks-bad:
@@ -380,6 +386,12 @@ handoff-checks-bad:
 	elif grep -q "port link_data\[77\] has no pin" $(HANDOFF_BAD)/lef.log; then \
 	    echo "LEF check without link_data[77]: fails as it must"; grep "LEF FAULT" $(HANDOFF_BAD)/lef.log; \
 	else echo "LEF check without link_data[77]: failed for another reason, see $(HANDOFF_BAD)/lef.log"; exit 1; fi
+	@$(PYTHON) flow/handoff/lef_pins.py move $(HANDOFF_TOP)/tsb_top.lef $(HANDOFF_BAD)/tsb_top_moved.lef 'link_data[77]' 0.48
+	@if $(PYTHON) flow/handoff/lef_pins.py compare $(HANDOFF_TOP_PINS) $(HANDOFF_BAD)/tsb_top_moved.lef > $(HANDOFF_BAD)/pins.log 2>&1; then \
+	    echo "pin comparison with link_data[77] moved: passed, which it must not"; exit 1; \
+	elif grep -q "pin link_data\[77\]: shapes" $(HANDOFF_BAD)/pins.log; then \
+	    echo "pin comparison with link_data[77] moved: fails as it must"; cat $(HANDOFF_BAD)/pins.log; \
+	else echo "pin comparison with link_data[77] moved: failed for another reason, see $(HANDOFF_BAD)/pins.log"; exit 1; fi
 	@if $(PYTHON) flow/handoff/cut_vcd.py $(HANDOFF_WORKLOAD)/window.vcd $(HANDOFF_BAD)/short.vcd \
 	        --from-time $$(awk '/^#/ { print substr($$0, 2); exit }' $(HANDOFF_WORKLOAD)/window.vcd) \
 	        --to-time 999999999999 > $(HANDOFF_BAD)/vcd.log 2>&1; then \
