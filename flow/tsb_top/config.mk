@@ -64,7 +64,10 @@ export SPARE_BIN = 40
 export SPARE_DISTANCE = 250
 
 # Placement
-export PLACE_DENSITY = 0.60
+# At 140 MHz repair grew the lane framers' CRC trees, and at a target density of 0.60 the bins over them ended
+# 75 to 78% full, with gcell edges over the derated capacity there after global routing. The top's rows are
+# about 15% full overall, so a lower target spreads those clusters at little cost in wire.
+export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
