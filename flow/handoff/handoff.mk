@@ -204,17 +204,17 @@ handoff-top-views:
 # Constraints of each mode as the layout reads them after the clock tree, written out whole
 # $(call handoff_mode_sdc,LEVEL,DATABASE,FOLDER,SLOW LIBS)
 define handoff_mode_sdc
-	@for mode in $(handoff_modes); do \
-	    sdc=$(3)/$(1)_$$mode.sdc; \
-	    $(call handoff_run,$(HANDOFF_WORK)/sdc/$(1)_$$mode.log,HANDOFF_ODB=$(2) HANDOFF_SPEF=$(3)/$(1)_slow.spef \
+	@for grade in 140 120; do for mode in $(handoff_modes); do \
+	    sdc=$(3)/$(1)_$$mode.sdc; if [ $$grade = 120 ]; then sdc=$(3)/$(1)_$${mode}_120.sdc; fi; \
+	    $(call handoff_run,$(HANDOFF_WORK)/sdc/$(1)_$${mode}_$$grade.log,CORE_GRADE=$$grade HANDOFF_ODB=$(2) HANDOFF_SPEF=$(3)/$(1)_slow.spef \
 	        HANDOFF_SDC=constraints/$(1)_$$mode.sdc HANDOFF_OUT=$$sdc.written HANDOFF_LIBS="$(4)" \
 	        $(handoff_timer) flow/handoff/mode_sdc.tcl); \
 	    if grep -n -E '^\s*source\b' $$sdc.written; then echo "HANDOFF FAILED: $$sdc.written sources a file"; exit 1; fi; \
-	    { echo "# $(1), mode $$mode: constraints of the signed-off layout as its timing reads them after the clock tree."; \
+	    { echo "# $(1), mode $$mode, $$grade MHz grade: constraints of the signed-off layout as its timing reads them after the clock tree."; \
 	      echo "# Port budgets count from the clock pin of the register nearest the mean clock arrival (-reference_pin)."; \
 	      grep -v '^# generated-by\|^# libraries' $$sdc.written; } > $$sdc && rm $$sdc.written; \
 	    echo "$$sdc: $$(grep -c -E '^set_(input|output)_delay' $$sdc) port delays, $$(grep -c '^create_clock' $$sdc) clocks"; \
-	done
+	done; done
 endef
 
 handoff-sdc:

@@ -15,15 +15,20 @@ MADE_BY = [
     (r"(\w+)\.lef", "write_abstract_lef -bloat_occupied_layers on the final database (flow/handoff/timing_view.tcl), "
                     "checked against the netlist's ports and the supply pins (flow/handoff/check_lef.py)"),
     (r"(\w+)_(slow|typ|fast)\.lib", "write_timing_model at the {second} corner alone, on that corner's SPEF, from "
-                                    "{constraints} without set_driving_cell (flow/handoff/timing_view.tcl)"),
+                                    "{constraints} at the 140 MHz grade without set_driving_cell "
+                                    "(flow/handoff/timing_view.tcl); its arcs serve both grades"),
     (r"(\w+)_power\.v", "write_verilog -include_pwr_gnd on the final database, fill cells left out and decap and "
                         "antenna cells kept, for LVS at the chip"),
     (r"(\w+)\.v", "write_verilog on the final database, fill, decap and antenna cells left out; the same "
                   "instances as the signed-off netlist"),
     (r"(\w+)_(slow|typ|fast)\.spef", "extract_parasitics with the kit's OpenRCX rules on the final DEF "
                                      "(flow/handoff/extract.tcl), {scaling}"),
-    (r"(\w+)_(func|shift|capture|bist)\.sdc", "write_sdc after reading constraints/{level}_{second}.sdc on the "
-                                              "final layout with the clock tree built (flow/handoff/mode_sdc.tcl)"),
+    (r"(\w+)_(func|shift|capture|bist)\.sdc", "write_sdc after reading constraints/{level}_{second}.sdc at the "
+                                              "140 MHz grade on the final layout with the clock tree built "
+                                              "(flow/handoff/mode_sdc.tcl)"),
+    (r"(\w+)_(func|shift|capture|bist)_120\.sdc", "write_sdc after reading constraints/{level}_{second}.sdc at the "
+                                                  "120 MHz grade on the final layout with the clock tree built "
+                                                  "(flow/handoff/mode_sdc.tcl)"),
     (r"view_check\.rpt", "the top's timing view in a board-side wrapper against flat timing of the routed top "
                          "(flow/handoff/port_slack.tcl, view_table.py)"),
     (r"ir_(func|shift)\.rpt", "power and static drop at the typical corner (flow/handoff/ir.tcl, ir_summary.py)"),
