@@ -64,10 +64,10 @@ export SPARE_BIN = 40
 export SPARE_DISTANCE = 250
 
 # Placement
-# At 140 MHz repair grew the lane framers' CRC trees, and at a target density of 0.60 the bins over them ended
-# 75 to 78% full, with gcell edges over the derated capacity there after global routing. The top's rows are
-# about 15% full overall, so a lower target spreads those clusters at little cost in wire.
-export PLACE_DENSITY = 0.50
+# 0.60, as in release 1.2. At 0.50 global routing of the 140 MHz top ended with no gcell edge over the derated
+# capacity, but the spread logic needed 39 spare islands (2.18% of the cell area, over the recipe's 2%) and
+# left a clock buffer 502 um from the nearest one.
+export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
