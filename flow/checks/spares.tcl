@@ -269,6 +269,9 @@ proc scan_sinks {net} {
                 foreach output [signal_pins $inst OUTPUT] {
                     if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }
+            } elseif {![is_spare $inst] && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                # An antenna diode that the router added on a chain net is no load of the chain's logic
+                continue
             } else {
                 lappend bad [pin_name $iterm]
             }
@@ -379,8 +382,9 @@ foreach island [lsort -dictionary [dict keys $islands]] {
             if {[llength $bad] && ![is_used $name]} { miss "$name/Q drives [join [lsort -unique $bad] ", "] off the scan chain" }
             if {!$good} { miss "$name/Q reaches no scan data pin and no scan_out" }
         }
-        if {[dict get $pins SCE] ne "NULL" && [root_of [dict get $pins SCE]] ne [list $scan_enable 0]} {
-            miss "$name/SCE is on [root_text [root_of [dict get $pins SCE]]], not on scan_en"
+        # The scan_en tree may hold the delay cells of hold repair, as the chains' data nets do
+        if {[dict get $pins SCE] ne "NULL" && [root_of [dict get $pins SCE] {buf_|inv_|dlygate}] ne [list $scan_enable 0]} {
+            miss "$name/SCE is on [root_text [root_of [dict get $pins SCE] {buf_|inv_|dlygate}]], not on scan_en"
         }
         if {[dict get $pins CLK] ne "NULL" && [root_of [dict get $pins CLK]] ne $clock_root} {
             miss "$name/CLK is on [root_text [root_of [dict get $pins CLK]]], not on the ungated clock [root_text $clock_root]"
