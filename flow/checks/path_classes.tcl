@@ -195,17 +195,24 @@ proc worst {delay arguments} {
 }
 
 # The worst setup path of each class in full goes beside the table, as PC_OUT with .paths added
-set paths_file [open $::env(PC_OUT).paths w]
+set paths_name $::env(PC_OUT).paths
+close [open $paths_name w]
 foreach entry $classes {
     lassign $entry name arguments
-    puts $paths_file "==== $name, setup"
-    if {[catch { sta::with_output_to_variable text { report_checks -path_delay max -fields {slew cap fanout} -digits 3 {*}$arguments } } message]} {
-        fail "$name: $message"
-        continue
-    }
-    puts $paths_file $text
+    set stream [open $paths_name a]
+    puts $stream "==== $name, setup"
+    close $stream
+    sta::redirect_file_append_begin $paths_name
+    set status [catch { report_checks -path_delay max -fields {slew cap fanout} -digits 3 {*}$arguments } message]
+    sta::redirect_file_end
+    if {$status} { fail "$name: $message" }
 }
-close $paths_file
+set stream [open $paths_name]
+set reports [regexp -all -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)} [read $stream]]
+close $stream
+if {$reports < [llength $classes] - 2} {
+    fail "only $reports of [llength $classes] classes have a path report in $paths_name"
+}
 
 set out [open $::env(PC_OUT) w]
 puts $out "level\tmode\tcorner\tclass\tcheck\tslack_ns\tstartpoint\tendpoint"
