@@ -13,3 +13,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] link_group_ports.sdc]
+
+# Link gate reserve
+# Each link gate's enable keeps 0.8 ns of setup slack at slow for one more term in a later metal-only change.
+# Layout repairs the enables against that reserve, given here as extra setup uncertainty at the gates' clock
+# pins; the sign-off constraints of each mode leave it out, and the clock-balance check judges the reserve.
+set link_gate_clocks [get_pins *.u_link.u_clock_gate.u_cell/CLK]
+if {[llength $link_gate_clocks] != 4} {
+    error "expected the clock pins of four link gates, found [llength $link_gate_clocks]"
+}
+set_clock_uncertainty -setup [expr {$core_setup_uncertainty + 0.8}] $link_gate_clocks
