@@ -54,8 +54,8 @@ endef
 
 $(eval $(call content_stamp,synth,$(GROUP_RTL) tools/synth_link_group.tcl tools/flow.mk $(GROUP_SDC)))
 $(eval $(call content_stamp,floorplan,$(GROUP_SYNTH)/link_group.v $(GROUP_CONFIG) flow/common/layer_rc.tcl flow/common/spares.tcl $(addprefix $(GROUP_FLOW)/,outline.tcl make_tracks.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl),$(GROUP_SYNTH)/link_group.v))
-$(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl first_placement.tcl spares.tcl scan_stitch.tcl place_repair.tcl placed.tcl) flow/common/spares.tcl,$(GROUP)/floorplan.done))
-$(eval $(call content_stamp,cts,$(GROUP_STAMPS)/place.sha256 $(GROUP_FLOW)/cts_repair.tcl,$(GROUP)/place.done))
+$(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl first_placement.tcl spares.tcl scan_stitch.tcl place_repair.tcl placed.tcl) flow/common/spares.tcl runs/handoff/release_1_2_link_group_pins.tsv,$(GROUP)/floorplan.done))
+$(eval $(call content_stamp,cts,$(GROUP_STAMPS)/place.sha256 $(GROUP_FLOW)/cts_repair.tcl $(GROUP_FLOW)/macro_clocks.tcl,$(GROUP)/place.done))
 $(eval $(call content_stamp,route,$(GROUP_STAMPS)/cts.sha256 $(GROUP_FLOW)/fastroute.tcl,$(GROUP)/cts.done))
 $(eval $(call content_stamp,final,$(GROUP_STAMPS)/route.sha256,$(GROUP)/route.done))
 $(eval $(call content_stamp,views,$(GROUP_STAMPS)/final.sha256 $(GROUP_FLOW)/views.tcl $(GROUP_MODE_SDC),$(GROUP)/final.done))
@@ -140,9 +140,10 @@ equiv-link_group: $(GROUP)/place.done
 
 CHECK_DEF ?= $(GROUP_RESULTS)/3_place.def
 CHECK_CONFIG ?= $(GROUP_CONFIG)
+CHECK_PINS ?= runs/handoff/release_1_2_link_group_pins.tsv
 check-link_group: $(GROUP)/place.done
 	GROUP_DEF=$(CHECK_DEF) GROUP_CONFIG=$(CHECK_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
-	    openroad -no_init -exit flow/checks/check_link_group.tcl
+	    CHECK_PINS=$(CHECK_PINS) openroad -no_init -exit flow/checks/check_link_group.tcl
 
 # Paths across the band, unit positions and density at the SRAM seams of the placed partition
 .PHONY: trial-link_group

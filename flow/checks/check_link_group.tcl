@@ -129,6 +129,32 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Pins of release 1.2: every signal pin in the place, layer and shape of the table (CHECK_PINS)
+if {[info exists ::env(CHECK_PINS)]} {
+    set table [open $::env(CHECK_PINS)]
+    set listed 0
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match "order\t*" $line]} continue
+        lassign [split $line \t] order name direction use shapes
+        if {$use in {POWER GROUND}} continue
+        incr listed
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { miss "pin $name of the table is no port"; continue }
+        set found {}
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                lappend found [format "%s %.3f %.3f %.3f %.3f" [[$shape getTechLayer] getName] \
+                    [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+            }
+        }
+        if {[join $found "; "] ne $shapes} { miss "pin $name is at $found, not at $shapes as in release 1.2" }
+    }
+    close $table
+    puts "pins against release 1.2: $listed signal pins compared"
+} else {
+    miss "CHECK_PINS is not set"
+}
+
 # Supply: straps only on the grid's layers, and pins on TopMetal1
 foreach name {VDD VSS} {
     set net [$block findNet $name]

@@ -31,6 +31,8 @@ HANDOFF_WINDOW_TO_NS ?= 23900
 HANDOFF_SHIFT_VCD ?= build/gatesim/shift_toggle.vcd
 # The chip's routes end on the top's pins: each must keep release 1.2's place, layer, shape and order
 HANDOFF_TOP_PINS ?= runs/handoff/release_1_2_tsb_top_pins.tsv
+# The partition's pins are placed from release 1.2's table too (flow/link_group/pin_placement.tcl)
+HANDOFF_GROUP_PINS ?= runs/handoff/release_1_2_link_group_pins.tsv
 HANDOFF_SHIFT_NOTE ?= build/gatesim/shift_toggle.txt
 
 # Drop maps: width in pixels and the heat map's tile in um at each level
@@ -200,6 +202,9 @@ handoff-top-views:
 	@$(call handoff_run,$(HANDOFF_WORK)/views/tsb_top_pins.log,$(PYTHON) flow/handoff/lef_pins.py compare \
 	    $(HANDOFF_TOP_PINS) $(HANDOFF_TOP)/tsb_top.lef)
 	@cat $(HANDOFF_WORK)/views/tsb_top_pins.log
+	@$(call handoff_run,$(HANDOFF_WORK)/views/link_group_pins.log,$(PYTHON) flow/handoff/lef_pins.py compare \
+	    $(HANDOFF_GROUP_PINS) $(HANDOFF_GROUP)/link_group.lef)
+	@cat $(HANDOFF_WORK)/views/link_group_pins.log
 
 # Constraints of each mode as the layout reads them after the clock tree, written out whole
 # $(call handoff_mode_sdc,LEVEL,DATABASE,FOLDER,SLOW LIBS)

@@ -69,6 +69,8 @@ export SPARE_EDGE_GAP = 100
 
 # Pins: link words on the west edge, everything else on the east, both in the logic band
 export PRE_IO_PLACEMENT_TCL = $(GROUP_FLOW)pin_placement.tcl
+# Every signal pin where release 1.2's abstract has it
+export PARTITION_PINS = $(abspath $(GROUP_FLOW)../../runs/handoff/release_1_2_link_group_pins.tsv)
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
@@ -90,6 +92,9 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(abspath $(GROUP_FLOW)../../constraints/link_group_flow.sdc)
 export POST_CTS_TCL = $(GROUP_FLOW)cts_repair.tcl
+# Each SRAM's clock pins come at least 0.65 ns before its read-data flops at slow (path classes); the tree step
+# moves a macro that comes short up the tree until it reaches 0.75 ns on placement wires
+export MACRO_EARLY_TARGET = 0.75
 
 # Hold into the SRAMs needs margin at the fast corner
 export HOLD_SLACK_MARGIN = 0.1

@@ -6,6 +6,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

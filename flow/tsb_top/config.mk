@@ -81,6 +81,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSB_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TSB_FLOW)/cts_repair.tcl
+# Each lane SRAM's clock pins come at least 0.65 ns before its read-data flops at slow (path classes); the
+# partition's tree step moves a macro that comes short up the tree until it reaches 0.75 ns on placement wires
+export MACRO_EARLY_TARGET = 0.75
 
 # Shift edges: the top's own shift clock is delayed ahead of its mux (shift_delay.tcl)
 export PRE_CTS_TCL = $(TSB_FLOW)/shift_delay.tcl

@@ -6,6 +6,9 @@ read_sdc $::env(TSB_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The lane SRAMs' clocks come early by the partition's rule (MACRO_EARLY_TARGET)
+source [file join [file dirname [info script]] ../link_group/macro_clocks.tcl]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,8 @@ tsb_top-synth: $(TSB_TOP_BUILD)/synth/tsb_top.v
 # belong to one build folder.
 TSB_TOP_STAMPS = $(TSB_TOP_BUILD)/stamps
 TSB_TOP_LAYOUT_INPUTS = $(TSB_TOP_BUILD)/synth/tsb_top.v $(TSB_TOP_GROUP_VIEWS) $(TSB_GROUP_GDS) \
-	$(sort $(wildcard flow/tsb_top/*.tcl)) flow/common/layer_rc.tcl flow/common/spares.tcl flow/tsb_top/config.mk flow/tsb_top/tsb_top.mk \
+	$(sort $(wildcard flow/tsb_top/*.tcl)) flow/common/layer_rc.tcl flow/common/spares.tcl flow/link_group/macro_clocks.tcl \
+	flow/tsb_top/config.mk flow/tsb_top/tsb_top.mk \
 	$(sort $(wildcard constraints/tsb_top_*.sdc)) constraints/core_grade.sdc tools/tsb_top.mk
 
 define tsb_top_stamp
