@@ -110,7 +110,7 @@ own-check-reset-copies:
 	$(own_checks_reset) > $$log 2>&1; status=$$?; \
 	grep -E "^(group|FAIL|RESET COPIES)" $$log; \
 	awk '$$1 == "group" { d = ($$5 > $$9 ? $$5 : $$9); if (d > worst) worst = d; n++ } \
-	    END { if (n == 4) printf "farthest copy or multiplexer %.0f um from its group's rst_n pin (limit 200 um)\n", worst }' $$log \
+	    END { if (n == 4) printf "farthest copy or multiplexer %.0f um from the rst_n pin of its group (limit 200 um)\n", worst }' $$log \
 	    > $(call own_checks_figure,reset-copies); \
 	exit $$status
 
