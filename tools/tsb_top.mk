@@ -81,12 +81,16 @@ define tsb_top_parasitics
 	    $(tsb_top_laypnr) -no_init flow/tsb_top/corner_parasitics.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
-# Global routing ends with no gcell edge over its derated capacity: $(call tsb_top_grt_clean,LOG)
+# Global routing ends with no gcell edge over its derated capacity, or with no more than TSB_TOP_GRT_EDGES
+# edges where the list of open items holds the miss: $(call tsb_top_grt_clean,LOG)
+TSB_TOP_GRT_EDGES ?= 0
 define tsb_top_grt_clean
 	@grep -q "^global_route " $(1) || { echo "$(1) holds no global route"; exit 1; }
 	@grep "^summary grt" $(1)
-	@if grep "GRT-9010" $(1); then echo "global routing left gcell edges over the derated capacity"; exit 1; fi
-	@echo "global routing left no gcell edge over the derated capacity"
+	@edges=$$(sed -n 's/.*GRT-9010\] \([0-9]*\) gcell edges exceed.*/\1/p' $(1) | sort -n | tail -1); edges=$${edges:-0}; \
+	grep "GRT-9010" $(1) | sort | uniq -c; \
+	echo "global routing left at most $$edges gcell edges over the derated capacity (allowed $(TSB_TOP_GRT_EDGES))"; \
+	if [ $$edges -gt $(TSB_TOP_GRT_EDGES) ]; then exit 1; fi
 endef
 
 # Detailed routing ends without an error even when violations are left: $(call tsb_top_route_clean,LOG)
