@@ -93,8 +93,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(abspath $(GROUP_FLOW)../../constraints/link_group_flow.sdc)
 export POST_CTS_TCL = $(GROUP_FLOW)cts_repair.tcl
 # Each SRAM's clock pins come at least 0.65 ns before its read-data flops at slow (path classes); the tree step
-# moves a macro that comes short up the tree until it reaches 0.75 ns on placement wires
-export MACRO_EARLY_TARGET = 0.75
+# moves a macro that comes short up the tree until it reaches 0.60 ns on placement wires. Routed, the macros
+# came about 0.35 ns earlier than placement wires showed: a target of 0.75 ns gave 1.13 to 1.24 ns, over
+# the 1.2 ns that the enable pins' budget allows.
+export MACRO_EARLY_TARGET = 0.60
+# Repair aims 0.2 ns above each bound: on one layout it left +0.100 ns on global-route wires where sign-off's
+# extraction found -0.209 ns (a compactor gate's enable)
+export SETUP_SLACK_MARGIN = 0.2
 
 # Hold into the SRAMs needs margin at the fast corner
 export HOLD_SLACK_MARGIN = 0.1

@@ -2,9 +2,9 @@
 # Each SRAM's clock pins must come at least MACRO_EARLY_FLOOR before the mean clock of its read-data flops at
 # slow, midway between early and late arrival (specification, Release 2.0, clock tree plan). The tree builder
 # spends skew on timing and usually brings them 0.65 to 0.86 ns early, but not always, and may put a macro's
-# four clock pins on different leaves. The four pins first join B_CLK's net; a macro that comes short then has
-# them moved to the net above their driver, one level at a time, until it reaches MACRO_EARLY_TARGET, which
-# leaves room for the routed wires. A buffer left with no load goes.
+# four clock pins on different leaves. The four pins get one buffer of their own, and a macro that comes short
+# has that buffer moved up the tree, a level at a time, onto a net with room under the fanout limit of 8, until
+# it reaches MACRO_EARLY_TARGET, which leaves room for the routed wires. A buffer left with no load goes.
 
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
@@ -53,47 +53,67 @@ proc drop_if_unloaded {net} {
 # The macros are listed first, since buffers go while the loop runs
 set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $sram_master} continue; set inst }]
 if {[llength $srams] != 4} { error "expected four SRAMs, found [llength $srams]" }
-foreach inst $srams {
-    # The four clock pins first join B_CLK's net, so that they come at one time
-    set read_net [[$inst findITerm B_CLK] getNet]
-    foreach pin $clock_pins {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq $read_net} continue
-        $iterm disconnect
-        $iterm connect $read_net
-        puts "macro clock: [$inst getName]/$pin joins B_CLK's net"
-        drop_if_unloaded $net
+# Loads of a net, and the driving instance of a net
+proc loads_of {net} {
+    llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    # The database escapes the brackets of flattened names; the timer's names have none
+    return ""
+}
+proc is_tree_buffer {inst} {
+    expr {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+set max_fanout 8
+
+foreach inst $srams {
+    # The timer's names have no escapes
     set name [string map {\\ {}} [$inst getName]]
-    set early [earliness $name]
-    set moves 0
-    while {$early < $early_target && $moves < 4} {
-        set leaf [[$inst findITerm B_CLK] getNet]
-        foreach pin $clock_pins {
-            if {[[$inst findITerm $pin] getNet] ne $leaf} { error "the clock pins of $name are on different nets" }
-        }
-        set driver ""
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            puts "macro clock: $name stays at [format %.3f $early] ns, since its clock net is not driven by a tree buffer"
-            break
-        }
-        set parent [[$driver findITerm A] getNet]
+    # The four clock pins come at one time from one buffer of their own: a buffer is added before B_CLK
+    # unless its leaf drives the four pins alone, and the other three pins join its net
+    set read_net [[$inst findITerm B_CLK] getNet]
+    set own [driver_of $read_net]
+    set alone [expr {[loads_of $read_net] == [llength $clock_pins] && [is_tree_buffer $own]}]
+    foreach pin $clock_pins {
+        if {[[$inst findITerm $pin] getNet] ne $read_net} { set alone 0 }
+    }
+    if {!$alone} {
+        set added [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/B_CLK] -buffer_name macro_clock]
+        set own [$block findInst [get_full_name $added]]
+        set own_net [[$own findITerm X] getNet]
         foreach pin $clock_pins {
             set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq $own_net} continue
             $iterm disconnect
-            $iterm connect $parent
+            $iterm connect $own_net
+            drop_if_unloaded $net
         }
-        drop_if_unloaded $leaf
         estimate_parasitics -placement
-        set before $early
-        set early [earliness $name]
-        incr moves
-        puts [format "macro clock: %s moved up one level, %.3f to %.3f ns early" $name $before $early]
+        puts [format "macro clock: %s has its own buffer %s, %.3f ns early" $name [$own getName] [earliness $name]]
     }
-    puts [format "macro clock: %s %.3f ns early at slow (target %.3f ns)" $name $early $early_target]
+    set moves 0
+    while {[set early [earliness $name]] < $early_target && $moves < 6} {
+        set from [[$own findITerm A] getNet]
+        set upper [driver_of $from]
+        set target ""
+        while {[is_tree_buffer $upper]} {
+            set candidate [[$upper findITerm A] getNet]
+            if {[loads_of $candidate] < $max_fanout} { set target $candidate; break }
+            set upper [driver_of $candidate]
+        }
+        if {$target eq ""} {
+            puts "macro clock: $name has no net with room further up the tree"
+            break
+        }
+        [$own findITerm A] disconnect
+        [$own findITerm A] connect $target
+        drop_if_unloaded $from
+        estimate_parasitics -placement
+        incr moves
+        puts [format "macro clock: %s moved up to %s, %.3f to %.3f ns early" $name [$target getName] $early [earliness $name]]
+    }
+    puts [format "macro clock: %s %.3f ns early at slow (target %.3f ns)" $name [earliness $name] $early_target]
 }
