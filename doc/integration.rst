@@ -2,9 +2,21 @@ Analcime-TSB integration notes
 ==============================
 
 Analcime-TSB is delivered to the chip as one hard block, ``tsb_top``, which holds the whole data path of the concentrator: four copies of the hardened link-group partition ``link_group``, the top's own logic and 20 two-port SRAMs.
-It runs on one 120 MHz clock, takes the 16 front-end links on its west edge, and sends two 64-bit lanes and takes the downlink on its east edge, beside the serializer.
+It runs on one core clock, 140 MHz from release 2.0 and 120 MHz in releases 1.0 to 1.3, takes the 16 front-end links on its west edge, and sends two 64-bit lanes and takes the downlink on its east edge, beside the serializer.
 Formats and rules at the ports are given in *Analcime-TSB interface*, and the design itself in *Analcime-TSB time-slice builder*.
 These notes give what the chip needs to place, supply, time and test the block.
+
+Release 2.0: what changes for the chip
+--------------------------------------
+
+Release 2.0 is the 140 MHz speed grade, a new set of all layers that takes release 1.3's place in the chip.
+
+* Clock: ``clk`` at 7.143 ns, with 0.214 ns of setup uncertainty. The same layouts are also signed off at 120 MHz (8.333 ns, 0.25 ns), so one block serves both grades; the hand-off gives each mode's constraints at both grades (``*_MODE.sdc`` at 140 MHz, ``*_MODE_120.sdc`` at 120 MHz).
+* Ports, their function and cycle behaviour are release 1.3's, with the link-silence timeout now in the RTL. The specification's port budgets stay in ns (3.3 ns on ``link_``, 4.2 ns on ``dl_``, 3.75 ns on lane data and valid) and now hold in ``capture`` and ``bist`` as well; the project's budgets that are half the period become 3.6 ns (``bist_start``, ``scan_in``, ``bist_done``, ``bist_fail``, ``scan_out``), and ``rst_n`` is bounded by one period, 7.143 ns.
+* Outline and pins: the top's die (4275.84 x 2672.46 µm) and every one of its pins are release 1.2's, in place, layer, shape and order; ``make handoff`` compares the abstract with release 1.2's pin table and stops on any difference. The partitions' pins are release 1.2's too, so no partition pin moved.
+* Skew: each SRAM's clock now comes well ahead of its read-data flops at both levels (at least 0.65 ns at slow, midway between early and late arrival), which the Liberty models carry in their internal arcs. The block's ports still count from the mean clock arrival at its registers, as the next sections describe.
+* Reset: each group's reset now comes from its own copy of the reset synchronizer's last stage, beside the group; the release of reset at the ports comes on the same edge as before.
+* Power rises with the clock; the IR reports of the hand-off are at 140 MHz power.
 
 Outline and levels
 ------------------
@@ -114,7 +126,7 @@ Clocks and port budgets
 ==================  ========  ===============  ===========  =============================================
 Clock               Period    Rise, fall (ns)  Modes        Drives
 ==================  ========  ===============  ===========  =============================================
-``clk``             8.333 ns  0, 4.167         func,        every register of both levels, through the
+``clk``             7.143 ns  0, 3.571         func,        every register of both levels, through the
                                                capture,     clock muxes
                                                bist
 ``scan_clk_g3``     25 ns     0, 12.5          shift        ``u_group3``
@@ -125,7 +137,7 @@ Clock               Period    Rise, fall (ns)  Modes        Drives
 ==================  ========  ===============  ===========  =============================================
 
 The five shift clocks come from the tester, each on its own pin, and are held low outside shift.
-Timing is closed with 5% OCV, 0.25 ns of setup and 0.05 ns of hold uncertainty on ``clk``, and 0.75 ns and 0.05 ns on the shift clocks.
+Timing is closed with 5% OCV, 0.214 ns of setup and 0.05 ns of hold uncertainty on ``clk`` at 140 MHz (0.25 ns at 120 MHz, with ``clk`` at 8.333 ns), and 0.75 ns and 0.05 ns on the shift clocks.
 In every mode each input is driven by ``sg13g2_buf_4`` and each output drives 10 fF.
 Every output is driven by a register, and every link input goes straight into a register with no logic in front of it.
 
@@ -144,7 +156,7 @@ Clock                         Slow corner (ns)     Fast corner (ns)
 For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.94 to 3.25 ns after it reaches the ``clk`` pin.
 An output budget of 3.75 ns means the block drives the pin by 4.58 ns after that edge.
 
-Budgets are given as the least and the most delay outside the block, as input or output delays.
+Budgets are given as the least and the most delay outside the block, as input or output delays, at 140 MHz; at 120 MHz the project's own half-period budgets are 4.2 ns and the reset's bound 8.333 ns.
 ``capture`` and ``bist`` use the ``func`` budgets, and in ``shift`` every port has 5.0 ns on the tester's side.
 The link, downlink and lane data budgets in ``func`` are the specification's, and the others are ours.
 
@@ -157,10 +169,10 @@ Ports                               Dir  func, capture, bist  shift
 ``lane0_credit``, ``lane1_credit``  in   0 to 3.75 ns         0 to 5.0 ns, ``scan_clk_top``
 ``laneN_data``, ``laneN_valid``     out  0 to 3.75 ns         0 to 5.0 ns, ``scan_clk_top``
 ``lane0_ready``, ``lane1_ready``    out  0 to 3.75 ns         0 to 5.0 ns, ``scan_clk_top``
-``bist_start``, ``scan_in``         in   0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_top``
-``bist_done``, ``bist_fail``        out  0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_top``
-``scan_out``                        out  0 to 4.2 ns          0 to 5.0 ns, ``scan_clk_g3`` at the pin
-``rst_n``                           in   at most 8.333 ns     at most 8.333 ns
+``bist_start``, ``scan_in``         in   0 to 3.6 ns          0 to 5.0 ns, ``scan_clk_top``
+``bist_done``, ``bist_fail``        out  0 to 3.6 ns          0 to 5.0 ns, ``scan_clk_top``
+``scan_out``                        out  0 to 3.6 ns          0 to 5.0 ns, ``scan_clk_g3`` at the pin
+``rst_n``                           in   at most 7.143 ns     at most 7.143 ns
 ==================================  ===  ===================  =========================================
 
 ``rst_n`` is bounded from the pin to every reset pin and has no hold check, since it is asserted asynchronously.

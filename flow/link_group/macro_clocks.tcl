@@ -4,7 +4,8 @@
 # spends skew on timing and usually brings them 0.65 to 0.86 ns early, but not always, and may put a macro's
 # four clock pins on different leaves. The four pins get one buffer of their own, and a macro that comes short
 # has that buffer moved up the tree, a level at a time, onto a net with room under the fanout limit of 8, until
-# it reaches MACRO_EARLY_TARGET, which leaves room for the routed wires. A buffer left with no load goes.
+# it reaches MACRO_EARLY_TARGET, which leaves room for the routed wires. A buffer left with no load goes, and
+# so does the one above it if it then drives nothing.
 
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
@@ -44,9 +45,12 @@ proc drop_if_unloaded {net} {
     }
     if {$loads == 0 && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         set gone [$driver getName]
+        set above [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         puts "macro clock: removed $gone, which drove a macro's clock pins alone"
+        # The net above may now drive nothing either
+        if {$above ne "NULL"} { drop_if_unloaded $above }
     }
 }
 

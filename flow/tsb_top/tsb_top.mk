@@ -7,10 +7,6 @@ TSB_TOP_RESULTS = $(TSB_TOP_BUILD)/orfs/results/ihp-sg13g2/tsb_top/base
 TSB_TOP_REPORTS = $(TSB_TOP_BUILD)/orfs/reports/ihp-sg13g2/tsb_top/base
 TSB_TOP_LOGS = $(TSB_TOP_BUILD)/orfs/logs/ihp-sg13g2/tsb_top/base
 TSB_TOP_FINAL = $(TSB_TOP_BUILD)/final
-# The 140 MHz top ends global routing with one gcell edge over the derated capacity by one track, under the
-# lane framers' CRC trees, on which detailed routing has no violation; the miss stands in tb/pending
-# (top-global-route-overflow), and no more may appear unseen
-TSB_TOP_GRT_EDGES ?= 1
 
 ifndef tsb_top_gatesyn
 include tools/tsb_top.mk
