@@ -19,11 +19,12 @@ set_clock_groups -physically_exclusive -group [get_clocks clk] -group $shift_clo
 
 source [file join [file dirname [info script]] tsb_top_common.sdc]
 
-# Hold repair pads the ports registered at the top by 0.1 ns beyond their budgets. It reads estimated
-# wires, and on the extracted layout those port paths came out 0.06 ns below its aim; in flat timing an
+# Hold repair pads the ports registered at the top by 0.2 ns beyond their budgets. It reads estimated
+# wires, and on the extracted layout those port paths came out 0.06 ns below its aim at 120 MHz and 0.115 ns
+# below at 140 MHz (scan_in[2] into the first scan flop, -0.015 ns flat with a 0.1 ns aim); in flat timing an
 # output loses about 0.06 ns more, since the register that the budget counts from is then inside a group
 # and shares no clock buffer with the top's launching register.
-set port_hold_margin 0.1
+set port_hold_margin 0.2
 source [file join [file dirname [info script]] tsb_top_core.sdc]
 
 # Mode pins are left free here, so that placement, the tree and hold repair

@@ -62,6 +62,8 @@ export SPARE_MACRO_CLEARANCE = 40
 export SPARE_REACH = 245
 export SPARE_BIN = 40
 export SPARE_DISTANCE = 250
+# The islands take at most 2% of the cell area; reach asked for 33 to 39 islands over the layouts of 140 MHz
+export SPARE_SHARE_MAX = 0.02
 
 # Placement
 # 0.60, as in release 1.2. At 0.50 global routing of the 140 MHz top ended with no gcell edge over the derated

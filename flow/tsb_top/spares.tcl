@@ -175,13 +175,42 @@ for {set which [expr {[llength $places] - 1}]} {$which >= 0} {incr which -1} {
 }
 puts "Spares: [llength $places] places over the strip, [llength $kept] kept"
 
+# The islands may take at most SPARE_SHARE_MAX of the cell area, counted now, before the tree and repair add
+# cells; where reach asks for more, the places that reach the fewest cells go, and the reach miss is reported
+set island_area 0.0
+foreach {role master} [concat $::spares::flop_row $::spares::gate_row] {
+    set cell [[ord::get_db] findMaster $master]
+    set island_area [expr {$island_area + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set most [expr {int(floor($::env(SPARE_SHARE_MAX) * $cell_area / $island_area))}]
+set room [expr {$most - $island_number}]
+puts [format "Spares: at most %d islands of %.1f um2 in %.0f um2 of cells, %d of them over the strip" $most $island_area $cell_area $room]
+if {[llength $kept] > $room} {
+    set counts [lmap place $kept {
+        lassign $place px py
+        set count 0
+        foreach centre $far {
+            if {abs([lindex $centre 0] - $px) + abs([lindex $centre 1] - $py) <= $reach} { incr count }
+        }
+        list $count $place
+    }]
+    set kept [lmap entry [lrange [lsort -integer -decreasing -index 0 $counts] 0 [expr {$room - 1}]] { lindex $entry 1 }]
+    puts "Spares: [llength $kept] places kept under the share"
+}
+
 set number 0
 foreach place $kept {
     ::spares::island [format s%02d $number] {*}$place [expr {2 * $reach}]
     incr number
 }
 set far [lmap centre $far { if {[reached {*}$centre]} continue; set centre }]
-while {[llength $far] && $number < 60} {
+while {[llength $far] && $number < 60 && $number < $room} {
     lassign [choose $far $reach $bin] place count
     ::spares::island [format s%02d $number] {*}$place [expr {2 * $reach}]
     incr number
