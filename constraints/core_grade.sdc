@@ -7,10 +7,10 @@
 #   core_setup_uncertainty  3% of the period (ns); hold uncertainty is 50 ps in both grades
 #   registered_budget       ports registered on both sides of a boundary (top and partition, the chip's test
 #                           controller and the top): half the period outside, rounded up to 0.05 ns
-#   reset_budget            the partition's rst_n: the top drives it from a copy of the reset synchronizer's
-#                           last stage beside each group's pin (about 0.8 ns at slow), and its term in the link
-#                           gates' enables ends at gates whose clock comes early; the top's side does not scale
-#                           with the period, so both grades take the same
+#   reset_budget            the partition's rst_n: the top drives it from the reset synchronizer's last stage
+#                           through a bypass multiplexer beside each group's pin (about 1.3 ns at slow), and its
+#                           term in the link gates' enables ends at gates whose clock comes early; the top's side
+#                           does not scale with the period, so both grades take the same
 #
 # The same layouts meet both grades only if no budget of the 120 MHz grade leaves the partition less time
 # inside than the 140 MHz grade does; flow/common/grade_budgets.py checks that in CI.

@@ -33,9 +33,10 @@ set top_inputs [get_ports {group_id[*] cfg_* close_* seg_credit scan_en test_mod
 set_input_delay {*}$outside -max $registered_budget $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
 
-# Reset: the top drives each group's rst_n from its own copy of the reset synchronizer's last stage, beside the
-# pin, so the top's side is clock to output and a short wire. The grade's reset budget leaves the rest of the
-# period to the partition, where rst_n ends in the enables of the link clock gates, whose clock comes early.
+# Reset: the top drives each group's rst_n from the reset synchronizer's last stage through a bypass multiplexer
+# of the group's own beside the pin, so the top's side is clock to output, a repeated wire and the multiplexer.
+# The grade's reset budget leaves the rest of the period to the partition, where rst_n ends in the enables of
+# the link clock gates, whose clock comes early.
 set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 

@@ -1207,7 +1207,7 @@ The period is 1.190 ns shorter and the uncertainty 0.036 ns smaller.
 From release 1.2's sign-off slacks that gives about -0.54 ns in the partition, +0.15 ns at the top and -0.47 ns flat; from release 1.3's, which carry the timeout on spares, -0.94, -0.32 and -0.71 ns (review finding H4).
 Both projections keep release 1.2's cells; the layouts of release 2.0 are repaired against the 140 MHz clock.
 The link gates, the class furthest from its target, project to -0.05 to -0.23 ns from release 1.2 and -0.50 to -0.96 ns from release 1.3, so they must gain 0.85 to 1.76 ns to keep the 0.8 ns reserve (review finding H8).
-A gate's clock comes about 1.4 ns before the mean register, and the enable's worst term decides: if it is a register term, the first fix is to take every term of ``link_active`` from a flop, so that the enable is one OR tree at the gate; if it is the reset, the partition's reset budget and a synchronizer copy at each group (below).
+A gate's clock comes about 1.4 ns before the mean register, and the enable's worst term decides: if it is a register term, the first fix is to take every term of ``link_active`` from a flop, so that the enable is one OR tree at the gate; if it is the reset, the partition's reset budget and a bypass multiplexer of each group's own beside its pin (below).
 The trial found the reset term the worst (+0.247 ns routed) and the register terms at +1.30 ns or more, so the second fix was taken.
 The first trial at 140 MHz, with the timeout synthesized and the release 1.2 floorplans, sets the baseline (run record, release 2.0 trial).
 
@@ -1229,11 +1229,12 @@ Ports                                                   140 MHz grade   120 MHz 
 ======================================================  ==============  ==============  ================================================
 ``link_data``, ``link_valid``                           3.5 ns          3.5 ns          the top's 3.3 ns input budget, plus its port
                                                                                         buffer and 45 µm of wire
-``rst_n``                                               2.0 ns          2.0 ns          driven at the top by a copy of the reset
-                                                                                        synchronizer's second stage beside each group's
-                                                                                        pin: clock to output, at most 200 µm and the scan
-                                                                                        bypass multiplexer, about 0.8 ns at slow, and
-                                                                                        1.2 ns for the top's register clock against the
+``rst_n``                                               2.0 ns          2.0 ns          driven at the top from the reset synchronizer's
+                                                                                        second stage through a scan bypass multiplexer
+                                                                                        of each group's own, beside its pin: clock to
+                                                                                        output, up to about 1.3 mm of repeated wire and
+                                                                                        the multiplexer, about 1.3 ns at slow, and
+                                                                                        0.7 ns for the top's register clock against the
                                                                                         group's mean; the top's side does not scale, so
                                                                                         both grades take 2.0 ns
 other inputs (registered at the top)                    3.6 ns          4.2 ns          half the period, rounded up to 0.05 ns
@@ -1246,8 +1247,9 @@ One layout serves both grades only if no 120 MHz budget leaves the partition les
 A boundary path is flop to flop across both levels, and its two sides add up to the period: the top's side takes at most the partition's outside budget.
 The flat timing of both levels together (the project's flat-timing check, every mode at both corners) shows that the sum fits every boundary path.
 The reset's budget is cut below half the period because its term in each link gate's enable (``!rst_n`` in ``link_active``, which keeps the column's clock running in reset) otherwise left the link gates short of their 0.8 ns reserve: that term ends at a gate whose clock comes about 1.4 ns before the partition's mean.
-Each copy of the synchronizer's second stage, and its scan bypass multiplexer, stands within 200 µm of its group's ``rst_n`` pin; the top's own bypass stays in the clock multiplexers' row at the pins, as section *Floorplan* places it.
-The 1.2 ns allowance for the top's register clock against the group's mean is judged where it acts: flat timing of both levels keeps each link gate's reset term at the 0.8 ns reserve or better.
+Each group's scan bypass multiplexer stands within 200 µm of its ``rst_n`` pin; the top's own bypass stays in the clock multiplexers' row at the pins, as section *Floorplan* places it.
+The synchronizer's first stage feeds its second stage alone, and the second stage alone drives the five multiplexers, so that every group and the top leave reset on one edge (a copy of the second stage for each group, tried first, would have let a metastable first stage resolve differently in the copies, which sign-off's crossing check refused).
+The 0.7 ns allowance for the top's register clock against the group's mean is judged where it acts: flat timing of both levels keeps each link gate's reset term at the 0.8 ns reserve or better.
 In capture, ``test_mode`` passes ``rst_n`` through the bypass multiplexers, and the reset is timed as a bound of one core period from the pin to every reset pin of both levels (*Analcime-TSB integration*), not as a flop-to-flop path.
 
 Top port budgets.

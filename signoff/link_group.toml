@@ -10,7 +10,7 @@ def = "build/flow-group/final/link_group.def"
 gds = "build/flow-group/final/link_group.gds"
 
 # Port budgets, derived in the constraints: link words keep the top's 3.3 ns and its short wire, the reset
-# the 140 MHz grade's 2.0 ns, since the top drives it from a synchronizer copy beside the pin, and every other
+# the 140 MHz grade's 2.0 ns, since the top drives it through a bypass multiplexer beside the pin, and every other
 # port is flop to flop through the top and gets half the period outside
 [[timing.port]]
 name = "*"

@@ -100,7 +100,7 @@ own-check-utilization:
 	sed -n 's/^utilization \([0-9.]*\) (target \([0-9.]*\), band \(.*\))/\1 against \2 (band \3)/p' $$log > $(call own_checks_figure,utilization); \
 	exit $$status
 
-# Each group's reset copy and its bypass multiplexer by the group's rst_n pin at the top
+# Each group's reset multiplexer by the group's rst_n pin at the top
 own_checks_reset = RESET_DEF=$(OWN_TOP_FINAL)/tsb_top.def RESET_LEFS="$(own_checks_lefs) $(OWN_GROUP_VIEWS)/link_group.lef" \
 	$(own_checks_openroad) flow/checks/reset_copies.tcl
 own-check-reset-copies:
@@ -108,9 +108,9 @@ own-check-reset-copies:
 	@rm -f $(call own_checks_figure,reset-copies)
 	@log=$(OWN_CHECKS_BUILD)/reset_copies/tsb_top.log; \
 	$(own_checks_reset) > $$log 2>&1; status=$$?; \
-	grep -E "^(group|FAIL|RESET COPIES)" $$log; \
-	awk '$$1 == "group" { d = ($$5 > $$9 ? $$5 : $$9); if (d > worst) worst = d; n++ } \
-	    END { if (n == 4) printf "farthest copy or multiplexer %.0f um from the rst_n pin of its group (limit 200 um)\n", worst }' $$log \
+	grep -E "^(group|FAIL|RESET MULTIPLEXERS)" $$log; \
+	awk '$$1 == "group" { if ($$5 > worst) worst = $$5; n++ } \
+	    END { if (n == 4) printf "farthest multiplexer %.0f um from the rst_n pin of its group (limit 200 um)\n", worst }' $$log \
 	    > $(call own_checks_figure,reset-copies); \
 	exit $$status
 
@@ -119,10 +119,10 @@ own-check-reset-copies:
 own-check-reset-copies-bad:
 	@mkdir -p $(OWN_CHECKS_BUILD)/reset_copies
 	@log=$(OWN_CHECKS_BUILD)/reset_copies/bad.log; \
-	if RESET_REACH=0.1 $(own_checks_reset) > $$log 2>&1; then echo "the reset copy check passed a 0.1 um reach"; exit 1; fi; \
+	if RESET_REACH=0.1 $(own_checks_reset) > $$log 2>&1; then echo "the reset multiplexer check passed a 0.1 um reach"; exit 1; fi; \
 	count=$$(grep -c "from its rst_n pin, over 0 um" $$log); \
-	if [ $$count -ne 8 ]; then echo "the check failed, but not on the eight cells ($$count)"; tail -3 $$log; exit 1; fi; \
-	echo "the reset copy check fails on all eight cells at a 0.1 um reach"
+	if [ $$count -ne 4 ]; then echo "the check failed, but not on the four multiplexers ($$count)"; tail -3 $$log; exit 1; fi; \
+	echo "the reset multiplexer check fails on all four multiplexers at a 0.1 um reach"
 
 # Scan chain lengths at each level, traced in the final netlists
 own-check-chain-lengths:

@@ -1,11 +1,11 @@
-# Each group's reset copy: the top's copy of the reset synchronizer's last stage and its scan bypass
-# multiplexer for each group stand within a reach of that group's rst_n pin, and drive it alone
+# Each group's reset multiplexer: the scan bypass multiplexer that drives a group's rst_n pin stands within a
+# reach of that pin and takes the reset synchronizer's last stage
 
 set failures {}
 proc fail {text} { lappend ::failures $text; puts "FAIL: $text" }
 foreach name {RESET_DEF RESET_LEFS} {
     if {![info exists ::env($name)]} {
-        puts "RESET COPIES FAILED: $name is not set"
+        puts "RESET MULTIPLEXERS FAILED: $name is not set"
         exit 1
     }
 }
@@ -54,26 +54,29 @@ foreach group {0 1 2 3} {
         }
     }
     if {$mux eq ""} { fail "no bypass multiplexer behind u_group$group/rst_n"; continue }
-    set copy ""
+    # Back from each data input through buffers to the register that drives it
+    set source ""
     foreach input {A0 A1} {
-        set source [[$mux findITerm $input] getNet]
-        if {[string match "u_reset_sync.g_copy*" [$source getName]]} {
-            foreach iterm [$source getITerms] {
-                if {[$iterm isOutputSignal]} { set copy [$iterm getInst] }
+        set net [[$mux findITerm $input] getNet]
+        for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
+            if {$driver eq ""} break
+            if {[string match {u_reset_sync.stage2$*} [$driver getName]]} { set source $driver; break }
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
         }
     }
-    if {$copy eq ""} { fail "the multiplexer [$mux getName] behind u_group$group/rst_n takes no synchronizer copy"; continue }
+    if {$source eq ""} { fail "the multiplexer [$mux getName] behind u_group$group/rst_n takes no synchronizer stage"; continue }
     set mux_distance [distance [centre [$mux getBBox]] $pin_place]
-    set copy_distance [distance [centre [$copy getBBox]] $pin_place]
-    puts [format "group %d: copy %s %.0f um, multiplexer %s %.0f um from the rst_n pin" $group [$copy getName] $copy_distance [$mux getName] $mux_distance]
-    foreach {what length} [list copy $copy_distance multiplexer $mux_distance] {
-        if {$length > $reach} { fail [format "u_group%d's %s is %.0f um from its rst_n pin, over %.0f um" $group $what $length $reach] }
-    }
+    puts [format "group %d: multiplexer %s %.0f um from the rst_n pin" $group [$mux getName] $mux_distance]
+    if {$mux_distance > $reach} { fail [format "u_group%d's multiplexer is %.0f um from its rst_n pin, over %.0f um" $group $mux_distance $reach] }
 }
 
 if {[llength $failures]} {
-    puts "RESET COPIES FAILED: [llength $failures] misses"
+    puts "RESET MULTIPLEXERS FAILED: [llength $failures] misses"
     exit 1
 }
-puts "RESET COPIES PASSED"
+puts "RESET MULTIPLEXERS PASSED"

@@ -183,28 +183,32 @@ foreach inst $muxes {
 # west of them, so that the tree starts at the rst_n pin. Left to placement it went to the middle of its
 # loads in the south of the strip, and rst_n reached the registers of u_group0 2 ns later than from the pin,
 # beyond the one-period bound.
-# Each group's reset has a bypass of its own behind its copy of the synchronizer's last stage; those four are
-# left to placement, which puts them by their group's pin, where the copy's path to the link gates wants them.
+# Each group's reset has a bypass of its own, which the row script places by the group's rst_n pin; the
+# multiplexer that drives a group's pin is one of those.
 set reset_muxes {}
 set group_muxes {}
 foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![string match {sg13g2_mux2_*} [[$inst getMaster] getName]]} continue
-    set own 0
-    foreach input [$inst getITerms] {
-        set net [$input getNet]
-        if {$net ne "NULL" && [$net getName] eq "u_reset_sync.stage2"} { set own 1 }
+    set drives_group 0
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq "link_group" && [[$load getMTerm] getName] eq "rst_n"} { set drives_group 1 }
+        }
     }
-    if {$own} { lappend reset_muxes $inst } else { lappend group_muxes $inst }
+    if {$drives_group} { lappend group_muxes $inst } else { lappend reset_muxes $inst }
 }
-if {[llength $reset_muxes] != 1 || [llength $group_muxes] != 4} {
-    error "expected on rst_n the top's bypass mux and four of the groups, found [llength $reset_muxes] and [llength $group_muxes]"
+# Synthesis may give the top's own reset logic more than one bypass of the same function; each goes into the row
+if {[llength $reset_muxes] < 1 || [llength $reset_muxes] > 3 || [llength $group_muxes] != 4} {
+    error "expected on rst_n one to three bypass muxes of the top's own and four of the groups, found [llength $reset_muxes] and [llength $group_muxes]"
 }
-set reset_mux [lindex $reset_muxes 0]
-set mux_x [expr {$mux_x - [[$reset_mux getMaster] getWidth] - 2 * $site_width}]
-$reset_mux setOrient $mux_orient
-$reset_mux setLocation [expr {round($mux_x)}] [expr {round($mux_y)}]
-$reset_mux setPlacementStatus FIRM
+foreach reset_mux $reset_muxes {
+    set mux_x [expr {$mux_x - [[$reset_mux getMaster] getWidth] - 2 * $site_width}]
+    $reset_mux setOrient $mux_orient
+    $reset_mux setLocation [expr {round($mux_x)}] [expr {round($mux_y)}]
+    $reset_mux setPlacementStatus FIRM
+}
 
 # Every port must have been placed above
 foreach bterm [$block getBTerms] {

@@ -61,11 +61,11 @@ foreach row [$block getRows] {
 }
 puts "moved $moved rows to start 12 um east of the group stack"
 
-# Reset copies
-# Each group's rst_n comes from its own copy of the reset synchronizer's last stage through its own scan bypass
-# multiplexer. Both stand on the row nearest the group's rst_n pin, at the first sites east of the stack, so
-# that the reset's term in the group's link gate enables starts beside the pin. Left to placement, group 0's
-# copy went 1,334 um away, where the partition's reset budget of 2.0 ns no longer holds.
+# Reset multiplexers
+# Each group's rst_n comes from the reset synchronizer's last stage through a scan bypass multiplexer of its own,
+# which stands on the row nearest the group's rst_n pin, at the first sites east of the stack, so that the
+# reset's term in the group's link gate enables starts beside the pin. Left to placement, group 0's reset source
+# went 1,334 um away, where the partition's reset budget of 2.0 ns no longer holds.
 set dbu [$block getDbUnitsPerMicron]
 set sites_apart 2
 foreach group_inst [lsort -dictionary [lmap inst [$block getInsts] {
@@ -81,17 +81,6 @@ foreach group_inst [lsort -dictionary [lmap inst [$block getInsts] {
     if {$mux eq "" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
         error "[$group_inst getName]/rst_n is not driven by a bypass multiplexer"
     }
-    set copy ""
-    foreach input {A0 A1} {
-        set net [[$mux findITerm $input] getNet]
-        if {![string match "u_reset_sync.g_copy*" [$net getName]]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set copy [$iterm getInst] }
-        }
-    }
-    if {$copy eq ""} {
-        error "the multiplexer before [$group_inst getName]/rst_n takes no synchronizer copy"
-    }
     set best ""
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -105,13 +94,9 @@ foreach group_inst [lsort -dictionary [lmap inst [$block getInsts] {
     if {$best eq ""} {
         error "no row east of the stack beside [$group_inst getName]/rst_n"
     }
-    set x [expr {[[$best getBBox] xMin] + $sites_apart * [$best getSpacing]}]
-    foreach inst [list $mux $copy] {
-        $inst setOrient [$best getOrient]
-        $inst setLocation $x [[$best getBBox] yMin]
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + [[$inst getMaster] getWidth] + $sites_apart * [$best getSpacing]}]
-    }
-    puts [format "reset copy of %s: %s and %s at y %.2f um, %.2f um from the pin" [$group_inst getName] [$mux getName] \
-        [$copy getName] [expr {[[$best getBBox] yMin] / double($dbu)}] [expr {$best_distance / double($dbu)}]]
+    $mux setOrient [$best getOrient]
+    $mux setLocation [expr {[[$best getBBox] xMin] + $sites_apart * [$best getSpacing]}] [[$best getBBox] yMin]
+    $mux setPlacementStatus FIRM
+    puts [format "reset multiplexer of %s: %s at y %.2f um, %.2f um from the pin" [$group_inst getName] [$mux getName] \
+        [expr {[[$best getBBox] yMin] / double($dbu)}] [expr {$best_distance / double($dbu)}]]
 }

@@ -7,12 +7,6 @@ TSB_TOP_RESULTS = $(TSB_TOP_BUILD)/orfs/results/ihp-sg13g2/tsb_top/base
 TSB_TOP_REPORTS = $(TSB_TOP_BUILD)/orfs/reports/ihp-sg13g2/tsb_top/base
 TSB_TOP_LOGS = $(TSB_TOP_BUILD)/orfs/logs/ihp-sg13g2/tsb_top/base
 TSB_TOP_FINAL = $(TSB_TOP_BUILD)/final
-# The 140 MHz top ends global routing with three gcell edges over the derated capacity by one track each; the
-# tightest area is the middle of the strip, where the crossbar from the segment buffers meets lane 0's framer.
-# Over the layouts of the trial and the fixes the count went from 0 to 5 with each change of the partition or
-# the constraints, and detailed routing had no violation on any. The miss stands in tb/pending
-# (top-global-route-overflow), and no more may appear unseen.
-TSB_TOP_GRT_EDGES ?= 3
 
 ifndef tsb_top_gatesyn
 include tools/tsb_top.mk
