@@ -404,19 +404,19 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - The plan derives the earliness from the scan flop's Liberty with clock OCV, per macro and corner, and times the enable pins from flops against it.
      - The trial's path table (SRAM read, SRAM enable and SRAM input classes) and sign-off slack at 140 MHz.
-     - Trial: each macro's clock 0.65 to 0.79 ns before its read-data flops at slow, SRAM read +0.158 ns after the tree and enables +3.95 ns or more (run record *Release 2.0, trial at 140 MHz*). Sign-off at 140 MHz on the final layouts is still to come.
+     - Trial: each macro's clock 0.65 to 0.79 ns before its read-data flops at slow, SRAM read +0.158 ns after the tree. Final layouts of the working tree: midway 0.908 to 0.975 ns (partition) and 1.037 to 1.077 ns (top) at slow, with the tree step of H10; SRAM read +0.466 ns (partition) and +0.615 ns (top) by the path classes; enables +2.217 ns or more. Sign-off at 140 MHz: ``link_group_140`` SIGNOFF PASS; the release run is still to come.
    * - H2
      - The 0.5 ns link-gate reserve is smaller than the change it is kept for (release 1.3's OR term took 0.72 ns on link 2).
      - serious
      - Each link gate's enable keeps at least +0.8 ns at slow at 140 MHz.
      - The own clock-balance check's gate-enable figures at slow.
-     - The clock-balance check now fails a link gate under the reserve, and fails all four under a 7 ns reserve (``make own-check-clock-balance-bad``). The trial's reset term left link gate 1 at +0.247 ns routed; with the fix of H8 the rebuilt partition keeps +0.872 ns or more. The release run is still to come.
+     - The clock-balance check judges each link gate against the reserve and fails all four under a 7 ns reserve (``make own-check-clock-balance-bad``). The trial's reset term left link gate 1 at +0.247 ns routed; the final partition keeps +1.326, +1.309, +1.556 and +1.626 ns at slow (links 0 to 3). The release run is still to come.
    * - H3
      - The fill-pointer loop ends at the bucket-row clock gates' enables, a gate-enable path that an early macro clock does not help.
      - serious
      - The plan names it as its own class, with the closed-epoch copy at each writer allowed in advance.
      - The trial's path table (fill-pointer class) and sign-off slack.
-     - The class met in the trial (+0.819 ns after the tree, the compactor's close into a row gate's enable) and after the rebuild (+1.026 ns routed), so no RTL change was made for it.
+     - The class met in the trial (+0.819 ns after the tree) and on the final partition (+1.439 ns, the compactor's close into a row gate's enable), so no RTL change was made for it.
    * - H4
      - The slack projections started from release 1.2, without the timeout.
      - minor
@@ -428,7 +428,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The top's pins stay exactly as in release 1.2; only partition pins may move, each listed.
      - An own comparison of the top's LEF pins with release 1.2's.
-     - ``make handoff`` compares the top's abstract with the pin table of release 1.2's hand-off (``runs/handoff/release_1_2_tsb_top_pins.tsv``, 729 pins); release 1.3's abstract compares equal, and a copy with ``link_data[77]`` moved by 0.48 µm fails (``make handoff-checks-bad``). The release 2.0 abstract is still to be compared.
+     - ``make handoff`` compares the top's abstract with the pin table of release 1.2's hand-off (``runs/handoff/release_1_2_tsb_top_pins.tsv``, 729 pins); release 1.3's abstract compares equal, and a copy with ``link_data[77]`` moved by 0.48 µm fails (``make handoff-checks-bad``). The partition's pins are placed from release 1.2's table (the pin placer had moved 324 of 334), so the top's link pins, which face them, stay. The hand-off of the release 2.0 layouts is still to be run.
    * - H6
      - The 120 MHz grade kept a 4.2 ns reset budget against 2.0 ns at 140 MHz, which leaves the partition 1.046 ns less inside at 120 MHz, and the 120 MHz output budget was 6 ps tighter inside than the 140 MHz one, so a layout repaired at 140 MHz can fail the 120 MHz sign-off.
      - serious
@@ -440,31 +440,31 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - A macro's four clock pins form one sink group within 0.02 ns of each other at every corner, each held to the earliness floor; the BIST enables join the enable class; BIST runs at the grade's rate.
      - Path-class rows for all four pins of every macro, which fail on a pin under the floor or pins apart.
-     - The path classes report and judge all four pins; on the rebuilt partition they lie within 0.02 ns at both corners. The tables fail on a 5 ns floor (``make path-classes-bad``).
+     - The path classes report and judge all four pins; a tree step gives each macro's four clock pins one buffer of their own, so they come at one time (0.000 ns apart on the final layouts). The tables fail on a 5 ns floor (``make path-classes-bad``).
    * - H8
      - The link-gate reserve had neither a projection nor a way to close: from release 1.2's slacks the gates project to -0.05 to -0.23 ns at 140 MHz, from release 1.3's to -0.50 to -0.96 ns.
      - serious
      - The plan gives the projection and the fixes in order: every term of ``link_active`` from a flop if a register term is worst, the reset budget and a synchronizer copy at each group if the reset is.
      - Path-class rows for the link gates, every path and register paths apart, in the trial.
-     - The trial found the reset term worst (+0.247 ns routed) and register terms at +1.30 ns or more, so the second fix was made: a copy of the synchronizer's last stage for each group, placed by the group's pin, and a reset budget of 2.0 ns. The rebuilt partition keeps +0.872 ns (reset) and +1.475 ns (registers).
+     - The trial found the reset term worst (+0.247 ns routed) and register terms at +1.30 ns or more. The reset budget went to 2.0 ns with a bypass multiplexer of each group's own beside its pin (a second-stage copy for each group, tried first, failed sign-off's crossing check), and the layout constraints carry the 0.8 ns reserve at the link gates, since repair had let the reset term fall to +0.264 ns once the pins stood at release 1.2's places. Final partition: +1.309 ns (reset term) and +1.443 ns (registers) at worst.
    * - H9
      - The release's targets said utilization at most 55%, where the requirements set 53%.
      - serious
      - The target is the requirements' 53%, judged by the project's check within 51 to 55% as in releases 1.1 to 1.3; the outline is kept, and a miss is listed with its figure.
      - The own utilization check on the final partition.
-     - Stated in the specification. The figure of the final layout is still to come.
+     - Stated in the specification. Final partition: 54.70% (own ``utilization``), inside the 51 to 55% band but above the 53% target; a repair margin of 0.2 ns had taken it to 55.4%.
    * - H10
      - The early-clock floor was measured midway against the flops' mean, which can pass while the path fails; small errors in the SRAM rows (fast clock to DOUT, enable setup up to 0.54 ns, B_REN, a BIST multiplexer that the wrapper does not have).
      - minor
      - The floor is 0.65 ns midway, and the strict figure (earliest flop's early arrival less the pin's late arrival) is recorded beside it; the SRAM read class times the path itself; the rows are corrected.
      - Path-class rows against sign-off's SRAM read slack.
-     - The rebuilt partition: midway 0.693 to 0.860 ns, strict 0.491 to 0.658 ns at slow, SRAM read +0.221 ns; the rows are corrected.
+     - Final partition: midway 0.908 to 0.975 ns, strict 0.676 to 0.753 ns at slow; SRAM read +0.466 ns. A macro under the floor on one layout (0.553 ns) led to the tree step, and a first target of 0.75 ns on placement wires gave 1.13 to 1.24 ns routed, over the 1.2 ns limit, so the target is 0.60 ns.
    * - H11
      - The reset budget's 1.2 ns allowance rested on nothing, the one bypass multiplexer at the pins conflicted with a copy at each group, and the capture timing of rst_n was unstated.
      - minor
      - Each copy and its multiplexer stand within 200 µm of the group's pin; the allowance is judged by flat timing of the link gates' reset term; in capture rst_n is a one-period bound from the pin.
      - A placement check of the copies' distances, and flat timing.
-     - The top's row script now fixes each copy and multiplexer on the row nearest its group's pin; the project's reset-copy check measures the distances (group 0's copy had been 1,334 µm away when left to placement).
+     - Each group's bypass multiplexer is fixed on the row nearest its pin (16 to 17 µm on the final top, own ``reset-copies`` check, seen to fail at a 0.1 µm reach); group 0's reset source had gone 1,334 µm away when left to placement. Flat timing of both levels now reports every link gate's enable and fails one under the 0.8 ns reserve at slow (seen to fail under a 5 ns reserve, ``make own-check-flat-timing-bad``): on the final layouts the worst is +1.124 ns, the reset term from the synchronizer into group 0's link gate 1.
    * - H12
      - The clock tree plan set no skew bound while the port budgets count from the mean register arrival.
      - minor

@@ -201,6 +201,28 @@ foreach {kind ends} [list \
     lappend summary hold_$kind [format %.3f $slack]
 }
 
+# Each link gate's enable across both levels, the reset's term from the top included, against the reserve that
+# the gates keep at slow for a later metal-only change (FLAT_LINK_RESERVE, 0.8 ns)
+if {$mode ne "shift"} {
+    set reserve [expr {[info exists ::env(FLAT_LINK_RESERVE)] ? $::env(FLAT_LINK_RESERVE) : 0.8}]
+    set gates [get_pins -quiet -hierarchical *.u_link.u_clock_gate.u_cell/GATE]
+    if {[llength $gates] != 16} { fail "expected the enables of 16 link gates, found [llength $gates]" }
+    set least ""
+    foreach gate $gates {
+        set worst [worst_path max -to $gate]
+        if {$worst eq "" || abs([lindex $worst 0]) > 1e6} { fail "no setup path into [get_full_name $gate]"; continue }
+        if {$least eq "" || [lindex $worst 0] < [lindex $least 0]} { set least [concat $worst [list [get_full_name $gate]]] }
+    }
+    if {$least ne ""} {
+        lassign $least slack from to
+        puts [format "link gates %s %s setup %.3f ns from %s to %s" $mode $corner $slack $from $to]
+        lappend summary link_gates [format %.3f $slack]
+        if {$corner eq "slow" && $slack < $reserve} {
+            fail [format "a link gate keeps %.3f ns in %s at slow, under the %.3f ns reserve" $slack $mode $reserve]
+        }
+    }
+}
+
 lappend summary tns [format %.3f [sta::total_negative_slack -max]] \
     hold_tns [format %.3f [sta::total_negative_slack -min]]
 puts "summary $summary"

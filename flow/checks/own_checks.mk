@@ -263,3 +263,13 @@ own-check-clock-balance-bad:
 	count=$$(grep -c "under the 7.000 ns reserve" $$log); \
 	if [ $$count -ne 4 ]; then echo "the check failed, but not on the four link gates' reserve ($$count)"; tail -5 $$log; exit 1; fi; \
 	echo "the clock balance check fails on all four link gates under a 7 ns reserve"
+
+# The flat check must fail when the link gates' reserve exceeds their slack
+.PHONY: own-check-flat-timing-bad
+own-check-flat-timing-bad:
+	@mkdir -p $(OWN_CHECKS_BUILD)/flat_bad
+	@log=$(OWN_CHECKS_BUILD)/flat_bad/func_slow.log; \
+	if FLAT_LINK_RESERVE=5.0 $(call checks_flat_timing,func,slow,$$log); then \
+	    echo "the flat check passed link gates under a 5 ns reserve"; exit 1; fi; \
+	grep -q "under the 5.000 ns reserve" $$log || { echo "the flat check failed, but not on the reserve"; tail -3 $$log; exit 1; }; \
+	echo "the flat check fails on the link gates under a 5 ns reserve"

@@ -54,18 +54,27 @@ foreach group {0 1 2 3} {
         }
     }
     if {$mux eq ""} { fail "no bypass multiplexer behind u_group$group/rst_n"; continue }
-    # Back from each data input through buffers to the register that drives it
+    # Back from each data input through buffers and inverter pairs to the register that drives it
     set source ""
     foreach input {A0 A1} {
         set net [[$mux findITerm $input] getNet]
+        set inverted 0
         for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
             if {$driver eq ""} break
-            if {[string match {u_reset_sync.stage2$*} [$driver getName]]} { set source $driver; break }
-            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            if {[string match {u_reset_sync.stage2$*} [$driver getName]]} {
+                if {!$inverted} { set source $driver }
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![string match sg13g2_buf_* $master]} {
+                break
+            }
             set net [[$driver findITerm A] getNet]
         }
     }
