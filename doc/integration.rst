@@ -142,19 +142,20 @@ In every mode each input is driven by ``sg13g2_buf_4`` and each output drives 10
 Every output is driven by a register, and every link input goes straight into a register with no logic in front of it.
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
-The hand-off constraints of each mode name one register near the mean as the reference (``g_buffer[0].u_segment_buffer.g_entry[5].word[19]$_DFF_P_``).
+The hand-off constraints of each mode name one register near the mean as the reference (``u_lane0_fifo.write_data_q[19]$_DFF_P_`` in release 2.0).
 A chip timer that checks these budgets on the Liberty model must add the arrival at that register, early to late, as source latency of its clock.
 ``view_check.rpt`` lists it for each mode and corner.
 
 ============================  ===================  ===================
 Clock                         Slow corner (ns)     Fast corner (ns)
 ============================  ===================  ===================
-``clk``                       2.937 to 3.246       1.226 to 1.355
-``scan_clk_top``              2.396 to 2.648       1.007 to 1.113
+``clk``                       2.884 to 3.187       1.242 to 1.373
+``scan_clk_top``              2.526 to 2.791       1.098 to 1.214
 ============================  ===================  ===================
 
-For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.94 to 3.25 ns after it reaches the ``clk`` pin.
-An output budget of 3.75 ns means the block drives the pin by 4.58 ns after that edge.
+The arrivals are those of the release 2.0 layouts in the working tree's hand-off (``view_check.rpt``).
+For example, an input budget of 3.3 ns on ``link_data`` lets a word reach the pin up to 3.3 ns after the clock edge reaches the block's registers, which at the slow corner is 2.88 to 3.19 ns after it reaches the ``clk`` pin.
+An output budget of 3.75 ns means the block drives the pin by 3.39 ns after that edge at 140 MHz (4.58 ns at 120 MHz).
 
 Budgets are given as the least and the most delay outside the block, as input or output delays, at 140 MHz; at 120 MHz the project's own half-period budgets are 4.2 ns and the reset's bound 8.333 ns.
 ``capture`` and ``bist`` use the ``func`` budgets, and in ``shift`` every port has 5.0 ns on the tester's side.
