@@ -69,6 +69,9 @@ step signoff-tsb_top        signoff_level tsb_top
 # Own checks on the final layouts and netlists, at 140 MHz
 own=build/own-checks
 step own-checks           make --no-print-directory own-checks
+step own-checks-bad       make --no-print-directory own-check-flat-timing-bad own-check-clock-balance-bad \
+                              own-check-reset-copies-bad own-check-spares-bad
+step path-classes         make --no-print-directory path-classes path-classes-bad
 step gatesim-scan-group   make --no-print-directory gatesim-scan-group
 step gatesim-scan-top     make --no-print-directory gatesim-scan
 step gatesim-bist         make --no-print-directory gatesim-bist
