@@ -59,19 +59,19 @@ tsb_top,bench_full_load_from_ns,3546
 tsb_top,bench_full_load_to_ns,23931
 tsb_top,bench_out_words_per_cycle,4
 tsb_top,bench_peak_in_words_per_cycle,16
-tsb_top,cell_area_um2,498332
+tsb_top,cell_area_um2,495767
 tsb_top,core_area_um2,1.10104e+07
 tsb_top,die_area_um2,1.1427e+07
-tsb_top,excepted_endpoints,1628
+tsb_top,excepted_endpoints,1632
 tsb_top,exceptions,18
-tsb_top,hold_slack_ns,0.079477
+tsb_top,hold_slack_ns,0.089797
 tsb_top,max_delays_ns,8.333
 tsb_top,period_ns,8.333
-tsb_top,power_mw,127.001
-tsb_top,setup_slack_ns,1.30381
-tsb_top,synth_cells,12974
-tsb_top,timed_endpoints,45306
-tsb_top,wire_length_um,1.8564e+06
+tsb_top,power_mw,129.883
+tsb_top,setup_slack_ns,0.438614
+tsb_top,synth_cells,12991
+tsb_top,timed_endpoints,45284
+tsb_top,wire_length_um,1.84582e+06
 tsb_top_140,bench_close_latency_cycles,21
 tsb_top_140,bench_full_load_cycles,2446
 tsb_top_140,bench_full_load_from_ns,3040
