@@ -52,6 +52,8 @@ step grade-120-design    grade_120_design
 step group-flow          make --no-print-directory ci-flow
 step top-early           make --no-print-directory ci-top-early
 step reset-four-state    make --no-print-directory -f tools/poppy.mk POPPY_DIR=build/ci/poppy poppy-reset-x
+# The strict antenna check on its bad input (the check itself runs on the top's GDS in make signoff)
+step antenna-strict-bad  make --no-print-directory OWN_CHECKS_BUILD=build/ci/own-checks antenna-strict-bad
 
 echo "ci steps:${failures:- none failed}"
 echo "$passed passed, $failed failed"

@@ -80,6 +80,7 @@ step gatesim-shift        make --no-print-directory gatesim-shift-activity
 step shift-ir             make --no-print-directory shift-ir
 step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=$log_dir/poppy poppy-reset-x
 step latency-hit          make --no-print-directory latency-hit
+step antenna-strict       make --no-print-directory antenna-strict-bad antenna-strict
 
 {
     echo "figures of the own checks:"

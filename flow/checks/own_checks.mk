@@ -273,3 +273,22 @@ own-check-flat-timing-bad:
 	    echo "the flat check passed link gates under a 5 ns reserve"; exit 1; fi; \
 	grep -q "under the 5.000 ns reserve" $$log || { echo "the flat check failed, but not on the reserve"; tail -3 $$log; exit 1; }; \
 	echo "the flat check fails on the link gates under a 5 ns reserve"
+
+# Strict antenna check of the top's final GDS, which holds the four partitions: a diode counts for a layer
+# only where the layers up to that one reach it (flow/checks/antenna_strict.py). About 15 minutes.
+OWN_ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	@mkdir -p $(OWN_CHECKS_BUILD)/antenna
+	$(PYTHON_EXE) flow/checks/antenna_strict.py --gds $(OWN_TOP_FINAL)/tsb_top.gds --top tsb_top \
+	    --work $(OWN_CHECKS_BUILD)/antenna --threads $(OWN_ANTENNA_THREADS)
+
+# Its bad case: a gate with no diode and one whose diode only Metal2 reaches must both be marked
+antenna-strict-bad:
+	@mkdir -p $(OWN_CHECKS_BUILD)/antenna_bad
+	$(PYTHON_EXE) tests/cases/antenna_bad_gds.py $(OWN_CHECKS_BUILD)/antenna_bad/antenna_bad.gds
+	@if $(PYTHON_EXE) flow/checks/antenna_strict.py --gds $(OWN_CHECKS_BUILD)/antenna_bad/antenna_bad.gds \
+	    --top antenna_bad --work $(OWN_CHECKS_BUILD)/antenna_bad/plain > $(OWN_CHECKS_BUILD)/antenna_bad/plain.log 2>&1; then \
+	    echo "the strict antenna check passed a gate without a diode"; exit 1; fi
+	$(PYTHON_EXE) flow/checks/antenna_strict.py --gds $(OWN_CHECKS_BUILD)/antenna_bad/antenna_bad.gds \
+	    --top antenna_bad --work $(OWN_CHECKS_BUILD)/antenna_bad/expect --expect-cells no_diode,diode_above
