@@ -55,6 +55,10 @@ group 2.0 pass        link_group  SIGNOFF PASS, 140 and   +0.46      0       +0.
                                   120 MHz                                                                                 (release_2_0.rst)
 top 2.0 pass          tsb_top     SIGNOFF PASS, 140 and   +0.44      0       +0.09      0 edges     0    495,767          working tree (release_2_0.rst)
                                   120 MHz
+group release 2.0     link_group  SIGNOFF PASS, release,  +0.46      0       +0.04      3 edges     0    613,681          the same layout from a clean checkout;
+                                  140 and 120 MHz                                                                         release 2.0 (release_2_0.rst)
+top release 2.0       tsb_top     SIGNOFF PASS, release,  +0.44      0       +0.09      0 edges     0    495,767          the same layout; release 2.0
+                                  140 and 120 MHz                                                                         (release_2_0.rst)
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
@@ -67,7 +71,7 @@ A placement density of 0.58 and the flow's parasitics scaled by corner took it t
 The release 1.1 trials are the partition's placement and global-route trials at the new outline, on release 1.0's netlist and on the gated one, each with one change, judged at global route; their setup is the flow's own at global route and their cell area is at placement.
 The release 1.1 rows are the clean run of commit 93a122d (``release_1_1.rst``).
 The release 1.2 rows are the clean run of commit 89349d1 (``release_1_2.rst``), and its trials the partition's global-route trials with the islands in.
-The release 2.0 rows are runs of the working tree; the 2.0 pass rows are the layouts signed off at commit cdf5c84, before any clean release run. Their setup and hold are sign-off's at 140 MHz, the trial's the router's after the clock tree.
+The 2.0 trial, fixes and pass rows are runs of the working tree; the 2.0 pass rows are the layouts signed off at commit cdf5c84. The release 2.0 rows are the clean run of commit 4bb443e (``release_2_0.rst``), whose final DEFs have the same checksums as the pass rows'. Their setup and hold are sign-off's at 140 MHz, the trial's the router's after the clock tree.
 The release 1.3 rows are the clean run of commit d9ce907 (``release_1_3.rst``), levels ``link_group_timeout`` and ``tsb_top_timeout``; their overflow is the base's, since the change's incremental routing stored no new marker.
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.

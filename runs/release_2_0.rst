@@ -1,12 +1,46 @@
-Release 2.0, the full pass
-==========================
+Release 2.0
+===========
 
-This record covers the layouts of release 2.0 as the working tree built and signed them off, at commit cdf5c84, on a 15-core host; the layouts are those of commit 7ac4e09 (two of the partition's constraint files have changed since its build in comments alone) with eight layout threads.
-Release 2.0 is not yet released: the release run from a clean checkout (``make signoff``, ``make handoff`` and ``signoff run --release`` on the four configurations) has not been run, so the figures below are of the working tree, and the release's own table will follow it.
+Release 2.0 is commit 4bb443e.
+This record holds its release run from a clean checkout, then the figures of the working tree at commit cdf5c84, on the same layouts, the worst path of each class, the before-and-after table against release 1.3 and the runs that decided something.
 The trial that came first is in the run record *Release 2.0, trial at 140 MHz*.
 
-Results
--------
+Release run
+-----------
+
+Commit 4bb443e was cloned into a fresh folder with an empty build folder and run with eight layout threads on a 15-core host, from 18:13 to 20:06 UTC on 2026-12-25: ``make signoff``, then ``make handoff``, then ``signoff run --release`` on each of the four configurations.
+
+All four configurations gave SIGNOFF PASS with the release bars.
+``make signoff`` passed 16 of its 17 steps. The own checks failed on the spare check alone, on the misses listed in ``tb/pending`` (the top's farthest cell 416 µm from an island, the partition's link clock gates 88 to 618 µm from their islands).
+Release 2.0 is therefore not signed off against every target, although every configuration gives SIGNOFF PASS.
+
+==================================  ===========  =======  =======================================================
+Step                                Wall time    Result   What it gave
+==================================  ===========  =======  =======================================================
+``make signoff``                    80 min       fail     16 steps passed, 1 failed (own checks: ``spares``);
+                                                          SIGNOFF PASS on ``link_group_140`` and ``link_group``
+                                                          (30 checks each), ``tsb_top_140`` and ``tsb_top`` (31)
+``make handoff``                    7 min        pass     every view of both levels, the SDC of both grades, IR
+                                                          reports at 140 MHz power, spare inventories (0 used);
+                                                          all 729 top pins and 336 partition pins equal to
+                                                          release 1.2's
+``signoff run --release``           4 min        pass     SIGNOFF PASS ``link_group_140``, 30 checks
+``signoff run --release``           8 min        pass     SIGNOFF PASS ``tsb_top_140``, 31 checks
+``signoff run --release``           5 min        pass     SIGNOFF PASS ``link_group``, 30 checks
+``signoff run --release``           8 min        pass     SIGNOFF PASS ``tsb_top``, 31 checks
+==================================  ===========  =======  =======================================================
+
+``make signoff``'s steps, in its summary: both levels to GDS (2 minutes), the four sign-offs (21, 21, 8 and 9 minutes), the own checks (2 minutes, failing on ``spares``), their bad-input cases, the path classes with theirs (5 minutes), the gate-level scan, BIST and stuck-cell runs, the full-toggle shift run (6 minutes), shift IR (4 minutes), the four-state reset check and hit latency.
+Each configuration counts one check more than in the working tree's runs, whose ``--record`` left the record check out: the release run's record check found every main figure within its bound of ``runs/signoff.csv``.
+The final DEF of each level has the same checksum as the working tree's, whose sign-off wrote ``runs/signoff.csv``, and every figure of the four sign-offs (setup and hold slack, power, cell area, wire length, synthesized cells) and of the own checks and path classes equals the working tree's below.
+``make handoff`` reports that the partition's hand-off abstract differs from the one that the top was built with; the two files hold the same lines in another order (their sorted lines are equal), as in release 1.3.
+
+After the release run, the strict antenna check (``make antenna-strict``, commit 96cc81e) read the release run's top GDS, which holds the four partitions, and found no marker in 13 minutes; its bad case marks both of its gates, the one without a diode and the one whose diode only Metal2 reaches, which the kit's own deck passes.
+
+Results of the working tree
+---------------------------
+
+The working tree at commit cdf5c84 built and signed off the same layouts before the release run; its figures are those of the release run, as above.
 
 ===========================================  =================================================  ==================================
 Check (working tree)                         Result                                             Run
@@ -75,7 +109,7 @@ Before and after
 ----------------
 
 =======================================  ==================================  ==================================
-Figure                                   Release 1.3 (120 MHz)               Release 2.0, working tree (140 MHz)
+Figure                                   Release 1.3 (120 MHz)               Release 2.0 (140 MHz)
 =======================================  ==================================  ==================================
 period, setup uncertainty                8.333 ns, 0.25 ns                   7.143 ns, 0.214 ns
 setup, sign-off, partition and top       +0.216 ns and +0.835 ns             +0.457 ns and +0.439 ns
@@ -98,6 +132,10 @@ farthest cell from an island, top        287 µm                              41
 link gates from their islands            39 to 253 µm                        88 to 618 µm
 global routing, edges over               partition 1, top 0                  partition 3, top 0
 shift edges, slow and fast               3.815 ns and 4.505 ns               3.204 ns and 4.257 ns
+``make signoff``, wall time              109 min (base, change and both      80 min (both levels, four
+                                         changed levels)                     configurations)
+``make handoff``, wall time              31 min (base and change)            7 min
+``signoff run --release``, four runs     35 min                              26 min
 =======================================  ==================================  ==================================
 
 .. list-table::
@@ -157,6 +195,5 @@ On one routed partition the router's timer had given hold slacks up to 0.1 ns lo
 What was not run
 ----------------
 
-* the release run from a clean checkout (``make signoff``, ``make handoff``, ``signoff run --release``); the layouts above were built by the working tree, whose stamps the comment-only edits of the constraints after the partition's build would redo
 * an ECO stage on the routed databases: the final layouts left no violation for one to repair
 * dynamic drop, and the comparison of the SRAMs' power rows with the Liberty (review finding H13)

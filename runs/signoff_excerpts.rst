@@ -4,6 +4,7 @@ Sign-off report excerpts
 The verdicts of ``signoff run --release`` on each level, from the release 1.2 run of commit 89349d1 on a clean checkout
 (run record *Release 1.2*). Each check's line gives its items and the time it ended, in seconds from the run's start.
 Release 1.1's excerpts are in this file as of commit 89349d1, and release 1.0's as of commit 60a403c.
+Release 2.0's verdicts, from its release run of commit 4bb443e, are in the last section.
 
 link_group
 ----------
@@ -111,132 +112,52 @@ partition's link gates, both in ``signoff/pending``).
    ended    2026-12-25 00:17:55 UTC, wall time 55 min
    12 passed, 1 failed: own-checks
 
-Release 2.0, working tree
--------------------------
+Release 2.0
+-----------
 
-The verdict lines of ``signoff run --record`` on the four configurations of release 2.0, in the working tree at commit cdf5c84 (run record *Release 2.0, the full pass*); the release run from a clean checkout is still to come.
+The verdict lines of ``signoff run --release`` on the four configurations of release 2.0, from its release run of commit 4bb443e on a clean checkout (run record *Release 2.0*). Each check's line gives its items and the time it ended, in seconds from the run's start.
 
 ``link_group_140``:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 4 s
-   PASS  placement    3 of 3 items passed, 11 s
-   PASS  structure    6 of 6 items passed, 16 s
-   PASS  grid         7 of 7 items passed, 22 s
-   PASS  antenna      1 of 1 items passed, 29 s
-   PASS  crossings    6 of 6 items passed, 69 s
-   PASS  equiv        6 of 6 items passed, 78 s
-   PASS  macros       7 of 7 items passed, 78 s
-   PASS  bench        15 of 15 items passed, 79 s
-   PASS  parasitics   3 of 3 items passed, 95 s
-   PASS  electrical   37 of 37 items passed, 97 s
-   PASS  corners      18 of 18 items passed, 100 s
-   PASS  slack        84 of 84 items passed, 106 s
-   PASS  coverage     3 of 3 items passed, 146 s
-   PASS  constrained  33 of 33 items passed, 183 s
-   PASS  clocks       20 of 20 items passed, 183 s
-   PASS  rtl          6 of 6 items passed, 184 s
-   PASS  exceptions   3 of 3 items passed, 184 s
-   PASS  sdc          38 of 38 items passed, 191 s
-   PASS  routing      6 of 6 items passed, 264 s
-   PASS  gatesim      24 of 24 items passed, 331 s
-   PASS  power        3 of 3 items passed, 345 s
-   PASS  mutants      2 of 2 items passed, 372 s
-   PASS  lvs          10 of 10 items passed, 384 s
-   PASS  ir           2 of 2 items passed, 400 s
-   PASS  drc          3 of 3 items passed, 1526 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  placement    3 of 3 items passed, 10 s
+   PASS  structure    6 of 6 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  antenna      1 of 1 items passed, 22 s
+   PASS  crossings    6 of 6 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 49 s
+   PASS  bench        15 of 15 items passed, 60 s
+   PASS  macros       7 of 7 items passed, 76 s
+   PASS  parasitics   3 of 3 items passed, 77 s
+   PASS  corners      18 of 18 items passed, 82 s
+   PASS  electrical   37 of 37 items passed, 85 s
+   PASS  slack        84 of 84 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 88 s
+   PASS  constrained  33 of 33 items passed, 122 s
+   PASS  clocks       20 of 20 items passed, 122 s
+   PASS  exceptions   3 of 3 items passed, 122 s
+   PASS  sdc          38 of 38 items passed, 122 s
+   PASS  rtl          6 of 6 items passed, 129 s
+   PASS  routing      6 of 6 items passed, 151 s
+   PASS  gatesim      24 of 24 items passed, 196 s
+   PASS  power        3 of 3 items passed, 208 s
+   PASS  lvs          10 of 10 items passed, 235 s
+   PASS  mutants      2 of 2 items passed, 245 s
+   PASS  ir           2 of 2 items passed, 253 s
+   PASS  drc          3 of 3 items passed, 254 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS link_group_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS link_group_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ``tsb_top_140``:
-
-.. code-block:: text
-
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 2 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  structure    6 of 6 items passed, 11 s
-   PASS  crossings    8 of 8 items passed, 56 s
-   PASS  placement    3 of 3 items passed, 67 s
-   PASS  antenna      1 of 1 items passed, 70 s
-   PASS  grid         7 of 7 items passed, 70 s
-   PASS  equiv        6 of 6 items passed, 73 s
-   PASS  bench        20 of 20 items passed, 77 s
-   PASS  parasitics   3 of 3 items passed, 85 s
-   PASS  electrical   37 of 37 items passed, 88 s
-   PASS  corners      18 of 18 items passed, 90 s
-   PASS  slack        90 of 90 items passed, 90 s
-   PASS  macros       11 of 11 items passed, 104 s
-   PASS  coverage     3 of 3 items passed, 122 s
-   PASS  clocks       20 of 20 items passed, 191 s
-   PASS  constrained  33 of 33 items passed, 193 s
-   PASS  exceptions   3 of 3 items passed, 193 s
-   PASS  sdc          43 of 43 items passed, 194 s
-   PASS  gatesim      24 of 24 items passed, 211 s
-   PASS  routing      6 of 6 items passed, 275 s
-   PASS  power        3 of 3 items passed, 288 s
-   PASS  rtl          7 of 7 items passed, 333 s
-   PASS  ir           2 of 2 items passed, 354 s
-   PASS  mutants      2 of 2 items passed, 420 s
-   PASS  drc          3 of 3 items passed, 490 s
-   PASS  lvs          11 of 11 items passed, 517 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        3 of 3 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       19 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS tsb_top_140: 30 passed; not applicable: frozen, rebuilt, faults, record
-
-``link_group``:
-
-.. code-block:: text
-
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 3 s
-   PASS  placement    3 of 3 items passed, 8 s
-   PASS  structure    6 of 6 items passed, 13 s
-   PASS  grid         7 of 7 items passed, 19 s
-   PASS  antenna      1 of 1 items passed, 20 s
-   PASS  crossings    6 of 6 items passed, 34 s
-   PASS  equiv        6 of 6 items passed, 64 s
-   PASS  bench        15 of 15 items passed, 72 s
-   PASS  macros       7 of 7 items passed, 80 s
-   PASS  parasitics   3 of 3 items passed, 86 s
-   PASS  corners      18 of 18 items passed, 88 s
-   PASS  electrical   37 of 37 items passed, 88 s
-   PASS  slack        84 of 84 items passed, 90 s
-   PASS  coverage     3 of 3 items passed, 91 s
-   PASS  clocks       20 of 20 items passed, 139 s
-   PASS  exceptions   3 of 3 items passed, 139 s
-   PASS  constrained  33 of 33 items passed, 139 s
-   PASS  sdc          38 of 38 items passed, 140 s
-   PASS  routing      6 of 6 items passed, 154 s
-   PASS  rtl          6 of 6 items passed, 155 s
-   PASS  gatesim      24 of 24 items passed, 191 s
-   PASS  power        3 of 3 items passed, 219 s
-   PASS  mutants      2 of 2 items passed, 245 s
-   PASS  lvs          10 of 10 items passed, 248 s
-   PASS  ir           2 of 2 items passed, 268 s
-   PASS  drc          3 of 3 items passed, 1309 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        1 of 1 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS link_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-``tsb_top``:
 
 .. code-block:: text
 
@@ -246,33 +167,136 @@ The verdict lines of ``signoff run --record`` on the four configurations of rele
    PASS  size         2 of 2 items passed, 2 s
    PASS  design       14 of 14 items passed, 3 s
    PASS  structure    6 of 6 items passed, 10 s
-   PASS  placement    3 of 3 items passed, 59 s
-   PASS  equiv        6 of 6 items passed, 62 s
-   PASS  crossings    8 of 8 items passed, 67 s
-   PASS  grid         7 of 7 items passed, 70 s
-   PASS  antenna      1 of 1 items passed, 70 s
-   PASS  bench        20 of 20 items passed, 72 s
-   PASS  parasitics   3 of 3 items passed, 81 s
-   PASS  electrical   37 of 37 items passed, 84 s
-   PASS  slack        90 of 90 items passed, 86 s
-   PASS  macros       11 of 11 items passed, 89 s
-   PASS  corners      18 of 18 items passed, 89 s
-   PASS  coverage     3 of 3 items passed, 110 s
-   PASS  clocks       20 of 20 items passed, 180 s
-   PASS  constrained  33 of 33 items passed, 181 s
-   PASS  exceptions   3 of 3 items passed, 181 s
-   PASS  sdc          43 of 43 items passed, 186 s
-   PASS  routing      6 of 6 items passed, 196 s
-   PASS  gatesim      24 of 24 items passed, 210 s
-   PASS  power        3 of 3 items passed, 271 s
-   PASS  rtl          7 of 7 items passed, 280 s
-   PASS  ir           2 of 2 items passed, 336 s
-   PASS  mutants      2 of 2 items passed, 404 s
-   PASS  drc          3 of 3 items passed, 473 s
-   PASS  lvs          11 of 11 items passed, 502 s
+   PASS  equiv        6 of 6 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 54 s
+   PASS  crossings    8 of 8 items passed, 57 s
+   PASS  antenna      1 of 1 items passed, 65 s
+   PASS  bench        20 of 20 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  parasitics   3 of 3 items passed, 76 s
+   PASS  electrical   37 of 37 items passed, 79 s
+   PASS  slack        90 of 90 items passed, 81 s
+   PASS  corners      18 of 18 items passed, 81 s
+   PASS  macros       11 of 11 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  constrained  33 of 33 items passed, 174 s
+   PASS  clocks       20 of 20 items passed, 175 s
+   PASS  exceptions   3 of 3 items passed, 176 s
+   PASS  sdc          43 of 43 items passed, 180 s
+   PASS  gatesim      24 of 24 items passed, 195 s
+   PASS  routing      6 of 6 items passed, 260 s
+   PASS  power        3 of 3 items passed, 267 s
+   PASS  rtl          7 of 7 items passed, 313 s
+   PASS  ir           2 of 2 items passed, 329 s
+   PASS  mutants      2 of 2 items passed, 396 s
+   PASS  drc          3 of 3 items passed, 464 s
+   PASS  lvs          11 of 11 items passed, 487 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   N/A   record       19 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS tsb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tsb_top_140: 31 passed; not applicable: frozen, rebuilt, faults
 
+``link_group``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  placement    3 of 3 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 10 s
+   PASS  grid         7 of 7 items passed, 15 s
+   PASS  antenna      1 of 1 items passed, 19 s
+   PASS  crossings    6 of 6 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 48 s
+   PASS  bench        15 of 15 items passed, 61 s
+   PASS  macros       7 of 7 items passed, 62 s
+   PASS  parasitics   3 of 3 items passed, 89 s
+   PASS  electrical   37 of 37 items passed, 90 s
+   PASS  corners      18 of 18 items passed, 90 s
+   PASS  slack        84 of 84 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  rtl          6 of 6 items passed, 110 s
+   PASS  clocks       20 of 20 items passed, 135 s
+   PASS  constrained  33 of 33 items passed, 135 s
+   PASS  exceptions   3 of 3 items passed, 135 s
+   PASS  sdc          38 of 38 items passed, 135 s
+   PASS  routing      6 of 6 items passed, 154 s
+   PASS  gatesim      24 of 24 items passed, 208 s
+   PASS  power        3 of 3 items passed, 211 s
+   PASS  mutants      2 of 2 items passed, 237 s
+   PASS  ir           2 of 2 items passed, 262 s
+   PASS  lvs          10 of 10 items passed, 276 s
+   PASS  drc          3 of 3 items passed, 278 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS link_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``tsb_top``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  structure    6 of 6 items passed, 10 s
+   PASS  antenna      1 of 1 items passed, 55 s
+   PASS  placement    3 of 3 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  crossings    8 of 8 items passed, 68 s
+   PASS  bench        20 of 20 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  parasitics   3 of 3 items passed, 79 s
+   PASS  electrical   37 of 37 items passed, 80 s
+   PASS  slack        90 of 90 items passed, 83 s
+   PASS  corners      18 of 18 items passed, 83 s
+   PASS  macros       11 of 11 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   PASS  clocks       20 of 20 items passed, 180 s
+   PASS  constrained  33 of 33 items passed, 180 s
+   PASS  exceptions   3 of 3 items passed, 181 s
+   PASS  sdc          43 of 43 items passed, 184 s
+   PASS  routing      6 of 6 items passed, 200 s
+   PASS  gatesim      24 of 24 items passed, 232 s
+   PASS  power        3 of 3 items passed, 272 s
+   PASS  rtl          7 of 7 items passed, 306 s
+   PASS  ir           2 of 2 items passed, 335 s
+   PASS  mutants      2 of 2 items passed, 405 s
+   PASS  drc          3 of 3 items passed, 468 s
+   PASS  lvs          11 of 11 items passed, 495 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make signoff`` in the same run. The own checks failed on the spare check alone (the top's reach and the partition's link gates, both in ``tb/pending``).
+
+.. code-block:: text
+
+   pass  partition-to-views           69 s
+   pass  top-to-gds                   73 s
+   pass  signoff-link_group_140     1247 s
+   pass  signoff-link_group         1284 s
+   pass  signoff-tsb_top_140         485 s
+   pass  signoff-tsb_top             512 s
+   FAIL  own-checks                  142 s  (build/signoff-run/own-checks.log)
+   pass  own-checks-bad               42 s
+   pass  path-classes                301 s
+   pass  gatesim-scan-group            1 s
+   pass  gatesim-scan-top              5 s
+   pass  gatesim-bist                  2 s
+   pass  gatesim-bist-stuck            2 s
+   pass  gatesim-shift               385 s
+   pass  shift-ir                    230 s
+   pass  reset-four-state              0 s
+   pass  latency-hit                  12 s
+   ended    2026-12-25 19:33:02 UTC, wall time 79 min
+   16 passed, 1 failed: own-checks

@@ -4,11 +4,11 @@ Analcime-TSB is the time-slice builder of a 16-link detector front-end concentra
 It takes 32-bit words from 16 links, sorts every self-triggered hit by its global epoch into a bucket of its link's SRAM, closes an epoch once all 16 links have passed it, and sends each closed epoch as one microslice with a CRC-32 trailer on one of two 64-bit output lanes.
 It is built in IHP SG13G2 at the slow corner, for 120 MHz in releases 1.0 to 1.3 and for 140 MHz in release 2.0, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
 
-![Top level of release 2.0 as routed in the working tree: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
+![Top level of release 2.0 as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-**Release 2.0**, in progress on main, is the 140 MHz speed grade (specification, *Release 2.0*): a new set of all layers with the link-silence timeout in the RTL, the same ports, cycle behaviour, outlines and top pins as release 1.3, signed off at 140 MHz (`link_group_140`, `tsb_top_140`) and, on the same layouts, at 120 MHz (`link_group`, `tsb_top`). Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`, whose bench and model are locked, and the constraints take either grade from `CORE_GRADE` (`constraints/core_grade.sdc`). The specification was reviewed against the requirements (H1 to H14 in `doc/design_review.rst`), a trial at 140 MHz found every path class met after the clock tree but the link gates' reserve (`runs/release_2_0_trial.rst`), and the fixes followed the paths: each group's reset through a bypass multiplexer of its own by its pin with a reset budget of 2.0 ns, the link gates' 0.8 ns reserve carried into layout, the partition's pins at release 1.2's places, a tree step that brings each SRAM's clock 0.65 ns or more ahead of its read-data flops, and the top's spare islands held to 2% of its cells (`runs/release_2_0.rst`). In the working tree at commit cdf5c84 (layouts of 7ac4e09) both levels are built to GDS for 140 MHz and give SIGNOFF PASS on all four configurations (`link_group_140` 29 checks, `tsb_top_140` 30, `link_group` 29, `tsb_top` 30); the own checks pass but the spare check, on the listed misses, and `make handoff` found every top and partition pin equal to release 1.2's. The release run from a clean checkout has not been run, so release 2.0 is not yet released, and release 1.3 stays the current release.
+**Release 2.0** is commit 4bb443e, the current release. It is the 140 MHz speed grade (specification, *Release 2.0*): a new set of all layers with the link-silence timeout in the RTL, the same ports, cycle behaviour, outlines and top pins as release 1.3, signed off at 140 MHz (`link_group_140`, `tsb_top_140`) and, on the same layouts, at 120 MHz (`link_group`, `tsb_top`). Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`, whose bench and model are locked, and the constraints take either grade from `CORE_GRADE` (`constraints/core_grade.sdc`). The specification was reviewed against the requirements (H1 to H14 in `doc/design_review.rst`), a trial at 140 MHz found every path class met after the clock tree but the link gates' reserve (`runs/release_2_0_trial.rst`), and the fixes followed the paths: each group's reset through a bypass multiplexer of its own by its pin with a reset budget of 2.0 ns, the link gates' 0.8 ns reserve carried into layout, the partition's pins at release 1.2's places, a tree step that brings each SRAM's clock 0.65 ns or more ahead of its read-data flops, and the top's spare islands held to 2% of its cells (`runs/release_2_0.rst`). On a clean checkout of that commit, `make signoff` built both levels to GDS for 140 MHz and signed off all four configurations in 80 minutes, `make handoff` built the views of both levels with the SDC of both grades and found every top and partition pin equal to release 1.2's, and `signoff run --release` gave SIGNOFF PASS on `link_group_140` and `link_group` (30 checks each) and on `tsb_top_140` and `tsb_top` (31 each) (run record `runs/release_2_0.rst`). It is rebuilt from a checkout of 4bb443e with `make signoff` and `make handoff`; the final layouts come out the same, file for file, as those of the working tree that recorded the figures. The own checks in `make signoff` fail on the spare check alone, on the misses listed below, so release 2.0 is not signed off against every target, although every configuration gives SIGNOFF PASS.
 
-**Release 1.3** is commit d9ce907, the current release. It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch` at that commit) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). On a clean checkout of that commit, `make signoff` rebuilt release 1.2's base, checked its GDS against the recorded digest, made the change and signed off all four configurations in 109 minutes, `make handoff` built the views of the base and of the change with its spare map and layer lists, and `signoff run --release` gave SIGNOFF PASS on `link_group`, `tsb_top`, `link_group_timeout` and `tsb_top_timeout`, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). It is rebuilt from a checkout of d9ce907 with `make signoff` and `make handoff`. The own checks in `make signoff` fail on the spare check alone, on release 1.2's two spare misses, so release 1.3 is not signed off against every target, although every configuration gives SIGNOFF PASS.
+**Release 1.3** is commit d9ce907. It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch` at that commit) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). On a clean checkout of that commit, `make signoff` rebuilt release 1.2's base, checked its GDS against the recorded digest, made the change and signed off all four configurations in 109 minutes, `make handoff` built the views of the base and of the change with its spare map and layer lists, and `signoff run --release` gave SIGNOFF PASS on `link_group`, `tsb_top`, `link_group_timeout` and `tsb_top_timeout`, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). It is rebuilt from a checkout of d9ce907 with `make signoff` and `make handoff`. The own checks in `make signoff` fail on the spare check alone, on release 1.2's two spare misses, so release 1.3 is not signed off against every target, although every configuration gives SIGNOFF PASS.
 
 **Release 1.2** is commit 89349d1. It adds islands of spare cells, so that a logic fix after the base layers are frozen can be made in metal and vias alone (specification, *Spare cells*): 40 islands of 17 cells in the partition, whose core is 76 sites wider (die 3011.04 x 582.12 µm), and 35 at the top, whose die is unchanged. The function at the ports is as released before. It is rebuilt from a checkout of 89349d1 with `make signoff`. On a clean checkout of that commit, `make signoff` rebuilt both levels to GDS in 55 minutes and gave SIGNOFF PASS on `link_group` (29 checks) and `tsb_top` (30 checks), `make handoff` built every hand-off view with the spare inventories, and `signoff run --release` gave SIGNOFF PASS at both levels (run record `runs/release_1_2.rst`). Three targets that the sign-off command does not judge are missed and listed in `signoff/pending` at that commit: the top's farthest cell is 287 µm from a spare island (limit 250 µm), the partition's four link clock gates end 39 to 253 µm from their islands, and the partition's global routing keeps release 1.1's one overflowed gcell edge. The own checks in `make signoff` therefore fail on the spare check, and release 1.2 is not signed off against every target, although both levels give SIGNOFF PASS.
 
@@ -19,9 +19,9 @@ It is built in IHP SG13G2 at the slow corner, for 120 MHz in releases 1.0 to 1.3
 
 ## Targets and results
 
-Release 2.0's figures come from the working tree at commit cdf5c84, whose layouts are those of commit 7ac4e09 (eight layout threads): the four `signoff run --record` runs, the own checks (`make own-checks`, `make path-classes`, `make gatesim-*`, `make shift-ir`, `make latency-hit`) and `make handoff`, all on the same final layouts; the run record is `runs/release_2_0.rst`. Release 1.3's come from its release run of commit d9ce907 (`runs/release_1_3.rst`); those of releases 1.2, 1.1 and 1.0 are in their run records. The "run" column names where each figure was measured.
+Release 2.0's figures come from its release run of commit 4bb443e (eight layout threads): the four `signoff run --release` runs and the steps of `make signoff` (own checks, `make path-classes`, `make gatesim-*`, `make shift-ir`, `make latency-hit`) and `make handoff`, all on the same final layouts; they equal those of the working tree at commit cdf5c84, whose `signoff run --record` wrote `runs/signoff.csv`. The strict antenna figure comes from `make antenna-strict` of commit 96cc81e on the release run's GDS. The run record is `runs/release_2_0.rst`. Release 1.3's come from its release run of commit d9ce907 (`runs/release_1_3.rst`); those of releases 1.2, 1.1 and 1.0 are in their run records. The "run" column names where each figure was measured.
 
-| Target (specification) | Release 2.0, working tree | Release 1.3 | Run |
+| Target (specification) | Release 2.0 (commit 4bb443e) | Release 1.3 | Run |
 |---|---|---|---|
 | Top die area at most 11,430,000 µm², 1.6:1; top pins as in release 1.2 | 11,427,011 µm² (4275.84 x 2672.46 µm); all 729 pins equal to release 1.2's in place, layer, shape and order | 11,427,011 µm², unchanged | sign-off `goals`; hand-off pin comparison |
 | Partition die area at most 1,848,000 µm² | 1,752,787 µm² (3011.04 x 582.12 µm); all 336 pins equal to release 1.2's | 1,752,787 µm², unchanged | sign-off `goals`; hand-off pin comparison |
@@ -39,7 +39,7 @@ Release 2.0's figures come from the working tree at commit cdf5c84, whose layout
 | Hold buffers under 10% of cell area | partition 0.58%, top 2.02% | partition 0.83%, top 2.43% | own `hold-buffers` |
 | Scan shift and memory BIST on the final netlists | every chain shifts; all 20 macros pass in 5,130 cycles; a stuck cell sets `bist_fail` bit 9 alone | the same | `make gatesim-scan`, `gatesim-bist`, `gatesim-bist-bad` |
 | Global routing with no gcell edge over the derated capacity | top 0 edges; partition 3 edges over by one track each (open) | partition 1 edge over by one track (open) | the levels' global-route logs |
-| DRC, LVS and antenna clean | 0 markers, LVS and antenna pass at both levels | the same | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS and antenna clean | 0 markers, LVS and antenna pass at both levels; the strict antenna check of the top with its partitions: 0 markers | the same; strict check not run | sign-off `drc`, `lvs`, `antenna`; `make antenna-strict` |
 | Functional power at the full-load window | 140 MHz: partition 30.79 mW (clock 8.19, sequential 18.22); block 151.5 mW | 120 MHz: partition 25.83 mW; block 127.3 mW | sign-off `power` |
 | Cells: partition bar 48,000, top 28,000 | partition 19,154 synthesized, 27,561 placed; top 12,991 and 21,529 | partition 18,922 and 27,239; top unchanged from release 1.2 (12,974 and 22,025) | sign-off `size`, `placement` |
 | Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.2 to 99.6%; 27 of 30 and 19 of 20 at both levels | 100% and 99.6%; 27 and 19 (partition) | sign-off `coverage`, `mutants` |
@@ -49,7 +49,7 @@ Release 2.0's figures come from the working tree at commit cdf5c84, whose layout
 
 ## What is closed and what is open
 
-Closed so far in release 2.0, in the working tree: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations (`link_group_140` 29 checks, `tsb_top_140` 30, `link_group` 29, `tsb_top` 30); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz.
+Closed in release 2.0: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations from one clean run (`link_group_140` and `link_group` 30 checks each, `tsb_top_140` and `tsb_top` 31); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz. After the release, the strict antenna check (a copy of the kit's antenna deck in which a diode counts for a layer only where the layers up to it reach one) found no marker in the release's top GDS with its four partitions, and is in `make signoff` and, on its bad input, in CI.
 
 Closed in release 1.3: the timeout rule in the interface and the plan, reviewed (F1 to F5 and G1 to G15 in `doc/design_review.rst`), with the rule moved to the seventh tick of a 64-cycle prescaler after the envelope run with a dead link dropped live hits under the first rule; the release 1.2 GDS digest recorded and checked against the rebuild (`make eco-base-digest`, which fails on a moved shape and a missing layer); the patch and its model and testbench (all 12 runs, 27 of 30 and 19 of 20 mutants); the change as make stages on the rebuilt partition, with 0 cells added, removed or moved and nine metal and via layers changed; both changed levels with SIGNOFF PASS; the own checks, gate-level runs, shift IR, reset and latency benches on the changed layouts and RTL; the change's hand-off with its map, inventories and layer lists; CI applies the patch and runs the patched bench; `make handoff` makes its own shift activity when none is current; all four configurations with SIGNOFF PASS from one clean run.
 
@@ -59,7 +59,6 @@ Closed in release 1.1: the outline derived on whole rows and sites (specificatio
 
 Open, and why:
 
-- Release 2.0's release run from a clean checkout (`make signoff`, `make handoff`, `signoff run --release` on the four configurations) has not been run, so release 2.0 is not released; the figures above are of the working tree.
 - The top's spare reach: a repair buffer near the east edge by lane 0's pins lies 416 µm from a free island, against 250 µm. Reach alone asked for 33 to 39 islands over the 140 MHz layouts, over the 2% area limit at the most, so the islands are held to 2% and the miss is listed (`tb/pending`; release 1.2 and 1.3: 287 µm).
 - The partition's four link clock gates end 88 to 618 µm from their islands (release 1.2: 39 to 253 µm), since the final global placement moves the gates after the islands are fixed; each gate keeps +1.309 ns or more of enable slack at slow, over the 0.8 ns reserve (`tb/pending`).
 - The partition's global routing ends with three gcell edges over the derated capacity by one track each, under and west of SRAM 1's south-east corner (release 1.2: one), against a target of none; detailed routing is clean (`tb/pending`). The top's ended with none on the final layout, but its count went from 0 to 5 with each change of the partition or the constraints during the fixes.
@@ -87,15 +86,16 @@ The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by CI: the 140 MHz design descriptions against their generator, the function checks with mutants at 140 MHz, the partition's bench at 140 MHz, the lock and design checks of the 120 MHz levels, the partition's flow through placement at 140 MHz with its equivalence proof and floorplan check, the constraint checks of both levels at 140 MHz, and the four-state reset check |
+| `make ci` | the test command, run by CI: the 140 MHz design descriptions against their generator, the function checks with mutants at 140 MHz, the partition's bench at 140 MHz, the lock and design checks of the 120 MHz levels, the partition's flow through placement at 140 MHz with its equivalence proof and floorplan check, the constraint checks of both levels at 140 MHz, the four-state reset check and the strict antenna check's bad input |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make views-link_group` | the partition from RTL to GDS and its timing views |
 | `make tsb_top-layout` | the top from RTL to GDS on the partition's views, with timing and a picture |
-| `make signoff` | both levels from a clean checkout to GDS for 140 MHz, `signoff run` on `link_group_140`, `link_group`, `tsb_top_140` and `tsb_top`, then the own checks with their bad-input cases, the path classes, the final-netlist simulations with the stuck-cell BIST case, shift IR, the four-state reset check and hit latency; summary in `build/signoff-run/summary.txt` |
+| `make signoff` | both levels from a clean checkout to GDS for 140 MHz, `signoff run` on `link_group_140`, `link_group`, `tsb_top_140` and `tsb_top`, then the own checks with their bad-input cases, the path classes, the final-netlist simulations with the stuck-cell BIST case, shift IR, the four-state reset check, hit latency and the strict antenna check (added after release 2.0); summary in `build/signoff-run/summary.txt` |
 | `make eco-partition`, `make eco-top` | a metal-only change on a released base, named by `ECO_NAME` (`flow/eco/eco.mk`); release 1.3's timeout was one, and is rebuilt from its commit |
 | `make handoff` | the hand-off views and IR reports of both levels in `build/handoff`, with the SDC of both grades and the top's and partition's pins compared with release 1.2's |
 | `make grade-designs` | `designs/tsb_top_140.json` and `designs/link_group_140.json` from the 120 MHz descriptions |
 | `make own-checks` | flat timing (with each link gate's enable against its reserve), hold-buffer area, utilization, chain lengths, shift-edge spacing, the clock tree's balance of gated and ungated sinks with the link gates' reserve, the groups' reset multiplexers and the spare islands, on the final layouts |
+| `make antenna-strict` | the strict antenna check of the top's final GDS with its four partitions (about 15 minutes); `make antenna-strict-bad` is its bad input |
 | `make path-classes` | the worst setup and hold path of each path class of the release 2.0 budgets for each level, mode and corner, with each SRAM's clock earliness (`PATH_STAGE=cts` after the clock tree) |
 | `make trial-link_group` | the paths across the partition's band, where its units sit and the density under the SRAM row, on the placed partition |
 | `make model` | the protocol models, outside CI |
