@@ -33,6 +33,7 @@ Step                                Wall time    Result   What it gave
 ``make signoff``'s steps, in its summary: both levels to GDS (2 minutes), the four sign-offs (21, 21, 8 and 9 minutes), the own checks (2 minutes, failing on ``spares``), their bad-input cases, the path classes with theirs (5 minutes), the gate-level scan, BIST and stuck-cell runs, the full-toggle shift run (6 minutes), shift IR (4 minutes), the four-state reset check and hit latency.
 Each configuration counts one check more than in the working tree's runs, whose ``--record`` left the record check out: the release run's record check found every main figure within its bound of ``runs/signoff.csv``.
 The final DEF of each level has the same checksum as the working tree's, whose sign-off wrote ``runs/signoff.csv``, and every figure of the four sign-offs (setup and hold slack, power, cell area, wire length, synthesized cells) and of the own checks and path classes equals the working tree's below.
+The GDS of both levels, digested layer by layer (``flow/handoff/gds_digest.py``), are recorded as ``runs/handoff/release_2_0_link_group_gds.tsv`` and ``runs/handoff/release_2_0_tsb_top_gds.tsv``, the base that ``make eco-base-digest`` holds the next metal-only change's rebuild to; the working tree's GDS give the same digests.
 ``make handoff`` reports that the partition's hand-off abstract differs from the one that the top was built with; the two files hold the same lines in another order (their sorted lines are equal), as in release 1.3.
 
 After the release run, the strict antenna check (``make antenna-strict``, commit 96cc81e) read the release run's top GDS, which holds the four partitions, and found no marker in 13 minutes; its bad case marks both of its gates, the one without a diode and the one whose diode only Metal2 reaches, which the kit's own deck passes.

@@ -59,7 +59,7 @@ Closed in release 1.1: the outline derived on whole rows and sites (specificatio
 
 Open, and why:
 
-- The top's spare reach: a repair buffer near the east edge by lane 0's pins lies 416 µm from a free island, against 250 µm. Reach alone asked for 33 to 39 islands over the 140 MHz layouts, over the 2% area limit at the most, so the islands are held to 2% and the miss is listed (`tb/pending`; release 1.2 and 1.3: 287 µm).
+- The top's spare reach: a slew buffer of the top's functional reset lies 416 µm from a free island, against 250 µm; repair strings that reset's buffers round the east end of lane 0's lower SRAM into the lane band, and this one stands in the SRAM's 40 µm channel, where no island may stand (traced on the release's layout). Reach alone asked for 33 to 39 islands over the 140 MHz layouts, over the 2% area limit at the most, so the islands are held to 2% and the miss is listed (`tb/pending`; release 1.2 and 1.3: 287 µm).
 - The partition's four link clock gates end 88 to 618 µm from their islands (release 1.2: 39 to 253 µm), since the final global placement moves the gates after the islands are fixed; each gate keeps +1.309 ns or more of enable slack at slow, over the 0.8 ns reserve (`tb/pending`).
 - The partition's global routing ends with three gcell edges over the derated capacity by one track each, under and west of SRAM 1's south-east corner (release 1.2: one), against a target of none; detailed routing is clean (`tb/pending`). The top's ended with none on the final layout, but its count went from 0 to 5 with each change of the partition or the constraints during the fixes.
 - The partition's utilization is 54.70%, inside the project's band of 51 to 55% but above the 53% that the requirements set; repair at 140 MHz added the cells (a repair margin of 0.2 ns had taken it to 55.4%).
