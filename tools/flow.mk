@@ -29,6 +29,22 @@ define layout_stage
 	    -o $(abspath $(GROUP_RESULTS))/1_2_yosys.v -o $(abspath $(GROUP_RESULTS))/1_2_yosys.sdc $(1)
 endef
 
+# The timing ECO (flow/eco/timing_eco.tcl) on the routed partition of a flow variant, by the router under
+# the stock flow's run target, whose exit status is that of its log's tee: the summary's result line decides.
+# $(call timing_eco_stage,VARIANT,SETUP_MARGIN,HOLD_MARGIN,REPORTS)
+define timing_eco_stage
+	rm -rf $(4)
+	mkdir -p $(4)
+	cd $(GROUP_WORK) && TECO_SETUP_MARGIN=$(2) TECO_HOLD_MARGIN=$(3) TECO_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	    TECO_REPORTS=$(abspath $(4)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath $(GROUP_CONFIG)) WORK_HOME=$(abspath $(GROUP_WORK)) FLOW_VARIANT=$(1) \
+	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) GROUP_SYNTH=$(abspath $(GROUP_SYNTH)) SRAM_VIEWS=$(SRAM_VIEWS) \
+	    RUN_SCRIPT=$(abspath flow/eco/timing_eco.tcl) RUN_LOG_NAME_STEM=5_4_timing_eco run > $(abspath $(4))/run.log 2>&1
+	@cat $(4)/summary.txt
+	@grep -q -E "^result: (no endpoint under the margins|repaired and routed again; 0 setup and 0 hold)" $(4)/summary.txt \
+	    || { tail -20 $(4)/run.log; echo "TIMING ECO FAILED: see $(4)/run.log"; exit 1; }
+endef
+
 # A layout script of the project's own on the stage's database: $(call layout_script,SCRIPT,LOG,SETTINGS)
 layout_script = cd $(GROUP_WORK) && env $(3) RESULTS_DIR=$(abspath $(GROUP_RESULTS)) REPORTS_DIR=$(abspath $(GROUP_REPORTS)) \
     PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS) FLOW_SDC=$(abspath constraints/link_group_flow.sdc) \
