@@ -57,7 +57,7 @@ $(eval $(call content_stamp,floorplan,$(GROUP_SYNTH)/link_group.v $(GROUP_CONFIG
 $(eval $(call content_stamp,place,$(GROUP_STAMPS)/floorplan.sha256 $(addprefix $(GROUP_FLOW)/,pin_placement.tcl first_placement.tcl spares.tcl scan_stitch.tcl place_repair.tcl placed.tcl) flow/common/spares.tcl runs/handoff/release_1_2_link_group_pins.tsv,$(GROUP)/floorplan.done))
 $(eval $(call content_stamp,cts,$(GROUP_STAMPS)/place.sha256 $(GROUP_FLOW)/cts_repair.tcl $(GROUP_FLOW)/macro_clocks.tcl,$(GROUP)/place.done))
 $(eval $(call content_stamp,route,$(GROUP_STAMPS)/cts.sha256 $(GROUP_FLOW)/fastroute.tcl,$(GROUP)/cts.done))
-$(eval $(call content_stamp,final,$(GROUP_STAMPS)/route.sha256,$(GROUP)/route.done))
+$(eval $(call content_stamp,final,$(GROUP_STAMPS)/route.sha256 flow/eco/timing_eco.tcl,$(GROUP)/route.done))
 $(eval $(call content_stamp,views,$(GROUP_STAMPS)/final.sha256 $(GROUP_FLOW)/views.tcl $(GROUP_MODE_SDC),$(GROUP)/final.done))
 
 # Synthesis
@@ -108,10 +108,18 @@ $(GROUP)/route.done: $(GROUP_STAMPS)/route.sha256
 	$(call layout_stage,route)
 	touch $@
 
-# Final database, parasitics, GDS; the hand-off copies go to final/
+# The timing ECO on the routed database: the last setup and hold fixes, judged on extracted parasitics of
+# both corners against these margins; with no endpoint under them the routed database is kept as it is
+TECO_SETUP_MARGIN ?= 0.05
+TECO_HOLD_MARGIN ?= 0.02
+
+# Timing ECO from the routed database as the router left it, then the final database, parasitics and GDS;
+# the hand-off copies go to final/
 $(GROUP)/final.done: $(GROUP_STAMPS)/final.sha256
 	rm -f $@ $(GROUP)/views.done
 	$(call layout_stage,clean_finish)
+	cp $(GROUP_RESULTS)/5_3_fillcell.odb $(GROUP_RESULTS)/5_route.odb
+	$(call timing_eco_stage,base,$(TECO_SETUP_MARGIN),$(TECO_HOLD_MARGIN),$(GROUP)/timing_eco)
 	$(call layout_stage,finish)
 	mkdir -p $(GROUP)/final
 	for kind in def gds v odb sdc spef; do cp $(GROUP_RESULTS)/6_final.$$kind $(GROUP)/final/link_group.$$kind; done
@@ -124,6 +132,23 @@ $(GROUP)/views.done: $(GROUP_STAMPS)/views.sha256
 	for corner in fast typ slow; do \
 	    ( $(call layout_script,$(GROUP_FLOW)/views.tcl,$(GROUP)/views/views_$$corner.log,VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(GROUP)/views)) ) || exit 1; done
 	touch $@
+
+# The timing ECO must repair and route again when the margin lies above the routed partition's slack: a copy of
+# the routed database in a flow variant of its own, hold margin 0.1 ns, with the router's checks after it
+TECO_BAD_VARIANT := timing_eco_bad
+.PHONY: timing-eco-link_group-bad
+timing-eco-link_group-bad: $(GROUP)/route.done
+	rm -rf $(GROUP_WORK)/results/ihp-sg13g2/link_group/$(TECO_BAD_VARIANT)
+	mkdir -p $(GROUP_WORK)/results/ihp-sg13g2/link_group/$(TECO_BAD_VARIANT)
+	cp $(GROUP_RESULTS)/5_3_fillcell.odb $(GROUP_WORK)/results/ihp-sg13g2/link_group/$(TECO_BAD_VARIANT)/5_route.odb
+	cp $(GROUP_RESULTS)/5_route.sdc $(GROUP_WORK)/results/ihp-sg13g2/link_group/$(TECO_BAD_VARIANT)/
+	$(call timing_eco_stage,$(TECO_BAD_VARIANT),0.0,0.1,$(GROUP)/timing_eco_bad)
+	@grep -q "^repair: [1-9]" $(GROUP)/timing_eco_bad/summary.txt || { echo "the timing ECO made no repair under a 0.1 ns hold margin"; exit 1; }
+	@last=$$(grep "Number of violations" $(GROUP)/timing_eco_bad/run.log | tail -1); echo "$$last"; \
+	    case "$$last" in *"= 0."*) ;; *) echo "the timing ECO's routing ended with violations"; exit 1;; esac
+	@grep -E "ANT-0002" $(GROUP)/timing_eco_bad/run.log | tail -1 | grep -q "Found 0 net violations" \
+	    || { echo "the timing ECO left antenna violations"; exit 1; }
+	@echo "the timing ECO repaired the routed partition under a 0.1 ns hold margin and routed it clean"
 
 .PHONY: cts-link_group route-link_group final-link_group views-link_group
 cts-link_group: $(GROUP)/cts.done

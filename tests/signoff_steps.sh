@@ -59,6 +59,9 @@ verdict_is_pass() {
 # Both levels, partition first
 step partition-to-views   make --no-print-directory THREADS="$threads" views-link_group
 step top-to-gds           make --no-print-directory TSB_TOP_THREADS="$threads" tsb_top-layout
+# The partition's timing ECO stage, run in its flow above, must repair a copy of the routed partition under a
+# hold margin above its slack and route it clean
+step timing-eco-bad       make --no-print-directory THREADS="$threads" timing-eco-link_group-bad
 
 # The 140 MHz grade, then the 120 MHz grade on the same layouts
 step signoff-link_group_140 signoff_level link_group_140
@@ -88,6 +91,7 @@ step antenna-strict       make --no-print-directory antenna-strict-bad antenna-s
         [ -r "$figure" ] && echo "    $(basename "$figure" .figure): $(cat "$figure")"
     done
     grep -h -E "^(latency|FIGURE)" "$log_dir/latency-hit.log" 2>/dev/null | sed 's/^/    /'
+    echo "timing ECO of the partition:"; sed 's/^/    /' build/flow-group/timing_eco/summary.txt 2>/dev/null
     echo "ended    $(date -u '+%Y-%m-%d %H:%M:%S UTC'), wall time $(( (SECONDS - run_start) / 60 )) min"
     echo "$passed passed, $failed failed${failures:+:$failures}"
 } >> "$summary"
