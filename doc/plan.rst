@@ -1263,6 +1263,14 @@ The functional IR sum of release 1.2 (0.42% of the 2% at 1.25 times simulated po
 Shift runs at 40 MHz in both grades, so its drop stays about 0.75%, the worst sum.
 These are estimates. Sign-off measures the functional power of each level from the bench's workload at ``+period_ns=7.143``, the SRAMs by their Liberty power, and judges each level's drop at simulated power against its 0.8% share; the sum of both levels' drops times 1.25 is then held against the 2% of the specification. The shift drop is the project's own check, on the same taps.
 
+Last fixes on the routed database.
+After release 2.0, the partition's flow gained a timing ECO stage between routing and the final database (``flow/eco/timing_eco.tcl``).
+It extracts the routed wires with the kit's rules, scales the capacitance by 1.12 at slow and 0.88 at fast as sign-off does, reads each corner's parasitics, and counts endpoints of the flow constraints under 0.05 ns of setup slack at slow or 0.02 ns of hold slack at fast (the 0.02 ns for the few picoseconds that flat timing loses against the partition alone).
+With none it keeps the routed database as it is.
+Otherwise it repairs on the routed database: fill removed, incremental global routing, setup then hold repair, legalization of the new and resized cells alone, the wires of every net whose pins changed or moved destroyed, detailed routing, fill again, and the slack read again; it fails with any endpoint left under a margin.
+The partition's flow constraints time every mode's paths with one clock and agree with sign-off on hold within a few picoseconds.
+The top's do not: they hold the core clock and the five shift clocks together with the mode pins free, so that in one session they time paths across the shift clocks that sign-off, a mode at a time with the mode pins held, does not (a trial saw -0.113 ns on the synchronized reset into group 3), and the top gets no such stage; a top ECO would judge and repair each mode and corner on its own.
+
 Targets of release 2.0.
 SIGNOFF PASS for ``link_group_140``, ``tsb_top_140``, ``link_group`` and ``tsb_top`` on the same final layouts; flat setup and hold met at 140 MHz; each link gate's enable at least +0.8 ns at slow; the top's pins equal to release 1.2's, by a comparison of the LEF pins; the worst path of each level, mode and corner recorded with its class; no gcell edge over the derated capacity at either level, or the best figure listed; and every target of release 1.3: hit latency at most 7 cycles and close latency at most 24, 16 and 4.00 words a cycle, shift at 40 MHz with edges 3 ns apart, 40 chains within 10%, IR drop, hold buffers under 10% of cell area, utilization of the partition 53% (the project's check allows 51 to 55%, as in releases 1.1 to 1.3), spare islands by release 1.2's recipe, DRC, LVS and antenna, BIST and scan on the final netlists, coverage and mutants.
 A class that three different, well-founded attempts cannot close at 140 MHz stays open in the list of open items with its best figure and cause (``tb/pending``: the locked list of open items lives there, and sign-off accepts one list only); the clock is never lowered, no budget eased and no port cycle changed to close it.

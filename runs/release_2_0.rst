@@ -196,5 +196,6 @@ On one routed partition the router's timer had given hold slacks up to 0.1 ns lo
 What was not run
 ----------------
 
-* an ECO stage on the routed databases: the final layouts left no violation for one to repair
+* a timing ECO in release 2.0's flow: the final layouts left no violation for one to repair. After the release (commit a8e00ac) the partition's flow has a timing ECO stage between routing and the final database (specification, *Release 2.0*); on the release's routed partition it found setup +0.299 ns on the flow constraints (the link gates' 0.8 ns reserve included) and hold +0.042 ns at fast, no endpoint under its 0.05 ns and 0.02 ns margins, and kept the routed database, so that both levels' final DEFs stay the release's. Under a 0.1 ns hold margin (``make timing-eco-link_group-bad``) it found 94 endpoints, added 1,050 cells and resized 79, routed the 2,070 touched nets again with no violation and left hold at +0.123 ns
+* a timing ECO of the top: judged in one session on the top's flow constraints with both corners loaded, a trial of the same stage saw setup -0.113 ns on the synchronized reset into group 3 against ``scan_clk_g3`` and hold -0.032 ns, which sign-off, a mode and a corner at a time with the mode pins held, does not see (setup +0.439 ns, hold +0.090 ns); a top ECO would judge and repair each mode and corner on its own, and is not built
 * dynamic drop, and the comparison of the SRAMs' power rows with the Liberty (review finding H13)

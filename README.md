@@ -49,7 +49,7 @@ Release 2.0's figures come from its release run of commit 4bb443e (eight layout 
 
 ## What is closed and what is open
 
-Closed in release 2.0: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations from one clean run (`link_group_140` and `link_group` 30 checks each, `tsb_top_140` and `tsb_top` 31); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz. After the release, the strict antenna check (a copy of the kit's antenna deck in which a diode counts for a layer only where the layers up to it reach one) found no marker in the release's top GDS with its four partitions, and is in `make signoff` and, on its bad input, in CI.
+Closed in release 2.0: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations from one clean run (`link_group_140` and `link_group` 30 checks each, `tsb_top_140` and `tsb_top` 31); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz. After the release, the strict antenna check (a copy of the kit's antenna deck in which a diode counts for a layer only where the layers up to it reach one) found no marker in the release's top GDS with its four partitions, and is in `make signoff` and, on its bad input, in CI. The partition's flow also gained a timing ECO stage between routing and the final database, which on release 2.0's routed partition finds no endpoint under its margins and keeps the routed database (final DEFs unchanged), and which repairs and routes clean under a 0.1 ns hold margin (`make timing-eco-link_group-bad`, in `make signoff`).
 
 Closed in release 1.3: the timeout rule in the interface and the plan, reviewed (F1 to F5 and G1 to G15 in `doc/design_review.rst`), with the rule moved to the seventh tick of a 64-cycle prescaler after the envelope run with a dead link dropped live hits under the first rule; the release 1.2 GDS digest recorded and checked against the rebuild (`make eco-base-digest`, which fails on a moved shape and a missing layer); the patch and its model and testbench (all 12 runs, 27 of 30 and 19 of 20 mutants); the change as make stages on the rebuilt partition, with 0 cells added, removed or moved and nine metal and via layers changed; both changed levels with SIGNOFF PASS; the own checks, gate-level runs, shift IR, reset and latency benches on the changed layouts and RTL; the change's hand-off with its map, inventories and layer lists; CI applies the patch and runs the patched bench; `make handoff` makes its own shift activity when none is current; all four configurations with SIGNOFF PASS from one clean run.
 
@@ -63,6 +63,7 @@ Open, and why:
 - The partition's four link clock gates end 88 to 618 µm from their islands (release 1.2: 39 to 253 µm), since the final global placement moves the gates after the islands are fixed; each gate keeps +1.309 ns or more of enable slack at slow, over the 0.8 ns reserve (`tb/pending`).
 - The partition's global routing ends with three gcell edges over the derated capacity by one track each, under and west of SRAM 1's south-east corner (release 1.2: one), against a target of none; detailed routing is clean (`tb/pending`). The top's ended with none on the final layout, but its count went from 0 to 5 with each change of the partition or the constraints during the fixes.
 - The partition's utilization is 54.70%, inside the project's band of 51 to 55% but above the 53% that the requirements set; repair at 140 MHz added the cells (a repair margin of 0.2 ns had taken it to 55.4%).
+- The top has no timing ECO stage: its flow constraints hold all clocks and modes together, and judged so in one session with both corners they show a reset path from the top's shift clock into group 3's at -0.113 ns that sign-off, a mode at a time with the mode pins held, does not see (specification, *Release 2.0*); a top ECO would work a mode and a corner at a time. Release 2.0 needed none.
 - Review finding H13: the SRAMs' share of the power reports was not compared with the Liberty's energy per access by hand.
 - Release 1.3's own open items (the frozen check's refusal of the top's layout as start, the 246 against 256 rerouted nets, link 2's enable at +0.198 ns after the change) stay with release 1.3 and its run record; main no longer builds that change, so its `tool:` row left the list.
 - The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
@@ -95,6 +96,7 @@ The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF
 | `make handoff` | the hand-off views and IR reports of both levels in `build/handoff`, with the SDC of both grades and the top's and partition's pins compared with release 1.2's |
 | `make grade-designs` | `designs/tsb_top_140.json` and `designs/link_group_140.json` from the 120 MHz descriptions |
 | `make own-checks` | flat timing (with each link gate's enable against its reserve), hold-buffer area, utilization, chain lengths, shift-edge spacing, the clock tree's balance of gated and ungated sinks with the link gates' reserve, the groups' reset multiplexers and the spare islands, on the final layouts |
+| `make timing-eco-link_group-bad` | the partition's timing ECO stage on a copy of its routed database under a 0.1 ns hold margin, which it must repair and route clean |
 | `make antenna-strict` | the strict antenna check of the top's final GDS with its four partitions (about 15 minutes); `make antenna-strict-bad` is its bad input |
 | `make path-classes` | the worst setup and hold path of each path class of the release 2.0 budgets for each level, mode and corner, with each SRAM's clock earliness (`PATH_STAGE=cts` after the clock tree) |
 | `make trial-link_group` | the paths across the partition's band, where its units sit and the density under the SRAM row, on the placed partition |
