@@ -36,6 +36,8 @@ The final DEF of each level has the same checksum as the working tree's, whose s
 The GDS of both levels, digested layer by layer (``flow/handoff/gds_digest.py``), are recorded as ``runs/handoff/release_2_0_link_group_gds.tsv`` and ``runs/handoff/release_2_0_tsb_top_gds.tsv``, the base that ``make eco-base-digest`` holds the next metal-only change's rebuild to; the working tree's GDS give the same digests.
 ``make handoff`` reports that the partition's hand-off abstract differs from the one that the top was built with; the two files hold the same lines in another order (their sorted lines are equal), as in release 1.3.
 
+After the release, ``make signoff`` of commit 0e91aa7, with the partition's timing ECO stage in its flow and the strict antenna check among its steps, was run on another fresh clone with eight layout threads, from 20:56 to 22:28 UTC: 18 of its 19 steps passed in 91 minutes, the own checks failing on the spare check alone as above. The timing ECO stage kept the routed partition (no endpoint under its margins), the final DEFs of both levels have the release's checksums, the four configurations gave SIGNOFF PASS, the stage's bad case repaired and routed clean, and the strict antenna check found no marker.
+
 After the release run, the strict antenna check (``make antenna-strict``, commit 96cc81e) read the release run's top GDS, which holds the four partitions, and found no marker in 13 minutes; its bad case marks both of its gates, the one without a diode and the one whose diode only Metal2 reaches, which the kit's own deck passes.
 
 Results of the working tree

@@ -49,7 +49,7 @@ Release 2.0's figures come from its release run of commit 4bb443e (eight layout 
 
 ## What is closed and what is open
 
-Closed in release 2.0: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations from one clean run (`link_group_140` and `link_group` 30 checks each, `tsb_top_140` and `tsb_top` 31); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz. After the release, the strict antenna check (a copy of the kit's antenna deck in which a diode counts for a layer only where the layers up to it reach one) found no marker in the release's top GDS with its four partitions, and is in `make signoff` and, on its bad input, in CI. The partition's flow also gained a timing ECO stage between routing and the final database, which on release 2.0's routed partition finds no endpoint under its margins and keeps the routed database (final DEFs unchanged), and which repairs and routes clean under a 0.1 ns hold margin (`make timing-eco-link_group-bad`, in `make signoff`).
+Closed in release 2.0: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations from one clean run (`link_group_140` and `link_group` 30 checks each, `tsb_top_140` and `tsb_top` 31); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz. After the release, the strict antenna check (a copy of the kit's antenna deck in which a diode counts for a layer only where the layers up to it reach one) found no marker in the release's top GDS with its four partitions, and is in `make signoff` and, on its bad input, in CI. The partition's flow also gained a timing ECO stage between routing and the final database, which on release 2.0's routed partition finds no endpoint under its margins and keeps the routed database (final DEFs unchanged), and which repairs and routes clean under a 0.1 ns hold margin (`make timing-eco-link_group-bad`, in `make signoff`). `make signoff` of commit 0e91aa7 with both additions, on a clean clone, built the same final layouts as the release (same DEF checksums), gave SIGNOFF PASS on all four configurations and failed only on the spare check, in 91 minutes (`runs/release_2_0.rst`).
 
 Closed in release 1.3: the timeout rule in the interface and the plan, reviewed (F1 to F5 and G1 to G15 in `doc/design_review.rst`), with the rule moved to the seventh tick of a 64-cycle prescaler after the envelope run with a dead link dropped live hits under the first rule; the release 1.2 GDS digest recorded and checked against the rebuild (`make eco-base-digest`, which fails on a moved shape and a missing layer); the patch and its model and testbench (all 12 runs, 27 of 30 and 19 of 20 mutants); the change as make stages on the rebuilt partition, with 0 cells added, removed or moved and nine metal and via layers changed; both changed levels with SIGNOFF PASS; the own checks, gate-level runs, shift IR, reset and latency benches on the changed layouts and RTL; the change's hand-off with its map, inventories and layer lists; CI applies the patch and runs the patched bench; `make handoff` makes its own shift activity when none is current; all four configurations with SIGNOFF PASS from one clean run.
 
