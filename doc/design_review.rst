@@ -8,6 +8,7 @@ Release 1.1 changed the outline and gated the storage banks' clocks. A review of
 Release 1.2 adds spare cells. The review of its plan added D1 to D6, and a review of the specification's *Spare cells* section, against the requirements and the specification alone, added E1 to E8.
 Release 1.3 adds the link-silence timeout as a metal-only change. The review of its plan added F1 to F5, and a review of the specification (*Analcime-TSB interface*, section Epoch resynchronization, and the plan's section *Release 1.3: link-silence timeout*), against the requirements and the specification alone, added G1 to G15.
 Release 2.0 is the 140 MHz speed grade. The review of its plan added H1 to H5, and a review of the specification (the plan's section *Release 2.0: the 140 MHz speed grade*), against the requirements and the specification alone, with the budgets worked by hand from the kit's Liberty, added H6 to H14.
+Release 2.1 adds timing-annotated runs of the final netlists. The review of its plan added J1 to J11, each with the run or check that covers it.
 The plan and the specification were fixed for every finding, and no requirement was eased.
 Runs are the testbench's, named by their plusargs (``test=NAME``).
 
@@ -404,13 +405,13 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - The plan derives the earliness from the scan flop's Liberty with clock OCV, per macro and corner, and times the enable pins from flops against it.
      - The trial's path table (SRAM read, SRAM enable and SRAM input classes) and sign-off slack at 140 MHz.
-     - Trial: each macro's clock 0.65 to 0.79 ns before its read-data flops at slow, SRAM read +0.158 ns after the tree. Final layouts of the working tree: midway 0.908 to 0.975 ns (partition) and 1.037 to 1.077 ns (top) at slow, with the tree step of H10; SRAM read +0.466 ns (partition) and +0.615 ns (top) by the path classes; enables +2.217 ns or more. Sign-off at 140 MHz: ``link_group_140`` SIGNOFF PASS; the release run is still to come.
+     - Trial: each macro's clock 0.65 to 0.79 ns before its read-data flops at slow, SRAM read +0.158 ns after the tree. Final layouts of the working tree: midway 0.908 to 0.975 ns (partition) and 1.037 to 1.077 ns (top) at slow, with the tree step of H10; SRAM read +0.466 ns (partition) and +0.615 ns (top) by the path classes; enables +2.217 ns or more. Release run of 2.0 (commit 4bb443e, clean checkout): the same final DEFs, SRAM read +0.466 ns (partition) and +0.587 ns (top) by the path classes, SIGNOFF PASS on ``link_group_140`` and ``tsb_top_140`` with the release bars.
    * - H2
      - The 0.5 ns link-gate reserve is smaller than the change it is kept for (release 1.3's OR term took 0.72 ns on link 2).
      - serious
      - Each link gate's enable keeps at least +0.8 ns at slow at 140 MHz.
      - The own clock-balance check's gate-enable figures at slow.
-     - The clock-balance check judges each link gate against the reserve and fails all four under a 7 ns reserve (``make own-check-clock-balance-bad``). The trial's reset term left link gate 1 at +0.247 ns routed; the final partition keeps +1.326, +1.309, +1.556 and +1.626 ns at slow (links 0 to 3). The release run is still to come.
+     - The clock-balance check judges each link gate against the reserve and fails all four under a 7 ns reserve (``make own-check-clock-balance-bad``). The trial's reset term left link gate 1 at +0.247 ns routed; the final partition keeps +1.326, +1.309, +1.556 and +1.626 ns at slow (links 0 to 3). Release run of 2.0 (commit 4bb443e): the same four figures from its clock-balance check, and +1.124 ns at worst across both levels from its flat timing.
    * - H3
      - The fill-pointer loop ends at the bucket-row clock gates' enables, a gate-enable path that an early macro clock does not help.
      - serious
@@ -434,7 +435,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - Both grades take 2.0 ns for the reset, the 120 MHz outputs 5.59 ns, and no 120 MHz budget may leave less time inside than the 140 MHz one.
      - ``make grade-budgets`` in CI; sign-off of both grades on the same layouts.
-     - Changed in the grade file and the 120 MHz configuration. The budget check passes and fails on a 120 MHz reset budget of 4.2 ns. Sign-off at 120 MHz on the final layouts is still to come.
+     - Changed in the grade file and the 120 MHz configuration. The budget check passes and fails on a 120 MHz reset budget of 4.2 ns. Release run of 2.0 (commit 4bb443e): SIGNOFF PASS on ``link_group`` and ``tsb_top`` (120 MHz) with the release bars on the layouts signed off at 140 MHz.
    * - H7
      - The macros' BIST clock pins were left out of the early-clock plan, though the Liberty times DOUT from B_CLK alone and BIST reads on B_BIST_CLK; the BIST enables were filed with address and data; the plan still gave BIST at 120 MHz.
      - serious
@@ -476,10 +477,76 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The specification marks the scaled figures as estimates, names sign-off's power, taken from the workload at 7.143 ns with the macros' Liberty power, as the measure, and states each level's share and the sum's base.
      - Sign-off power and IR at 140 MHz.
-     - Stated. The macro rows of the power reports were not compared with the Liberty by hand; that stays open.
+     - Stated. The project does not audit sign-off's figures: sign-off's power at 7.143 ns is the measure, and the scaled figures are marked as estimates. The macro rows of the power reports were not compared with the Liberty by hand, and the finding is closed on that basis.
    * - H14
      - Stale text: the plan gave 120 MHz as the only clock, and the open items went to a testbench list rather than sign-off's.
      - minor
      - Both grades are named. The list of open items is ``tb/pending`` because the locked list lives there and sign-off accepts one list only.
      - Reading.
      - Reworded.
+   * - J1
+     - The wrapper ties each macro's BIST clocks to its functional clock, and the kit model gives them a fixed 1.0 ns path to ``DOUT`` that the Liberty has no arc for, so the read data would move 1.0 ns after the macro clock and the read would not be timed.
+     - serious
+     - A derived SDF gives each macro's BIST clock paths the functional clock's values of the same macro and corner; every run checks that no ``DOUT`` bit moves sooner after its clock pin than the Liberty's least clock-to-``DOUT``.
+     - The DOUT check in every run and the BIST read twin.
+     - Seen before the fix: the top's shift at slow with the plain SDF fired 22,348 setup checks at the read flops of lane 0's lower SRAM and left channel 0 broken. With the derived SDF both corners pass, and the DOUT check reads the earliest change 6.468 ns after ``B_CLK`` at slow against a least of 6.4455 ns. A module bound into the macro saw ``DOUT`` before its path delay (0.95 ns after the clock), so the check reads the pins by hierarchical name.
+   * - J2
+     - An SDF written under a mode's case analysis writes the arcs that the constants disable, and the wires behind constant drivers, as 0.000, which would annul the shift delay cell in a functional-mode SDF.
+     - serious
+     - The SDF is written without case analysis, the writer works out the arcs that timing leaves out, and a check fails an arc written as 0.000 whose Liberty least delay is above zero.
+     - The zero-delay check on every SDF and its annulled-arc twin.
+     - Seen before the fix: without the writer's option, 12,904 IOPATH rows of the partition (reset to Q and arcs from constants) were written as 0.000.
+   * - J3
+     - The top's SDF, timed on the partition's abstract, holds ``link_group`` entries that the partition netlist in simulation lacks and ends its boundary wires at the partition's ports.
+     - serious
+     - The top's runs take one SDF a corner from a hierarchical session with the partition netlists linked and their parasitics read at each instance; the hand-off's own top SDF drops the abstract's entries.
+     - The annotation summary of every top run.
+     - Every top run matches all 121,812 cells of its SDF and applies every entry.
+   * - J4
+     - The planned twins could not fail for their stated reasons: a clock delayed past the data is far outside the hold window, and a shorter BIST period breaks other paths before the SRAM read.
+     - serious
+     - A gross-race twin that expects wrong bits and no check, a hold-window twin that expects one check and an X, and a BIST read twin with one macro's ``DOUT`` 1.5 ns longer at 7.143 ns.
+     - Those twins in ``make signoff``.
+     - See the run record of release 2.1.
+   * - J5
+     - Tie cells have no Liberty arcs and unloaded spare outputs no wire, so the count rule could not hold as written.
+     - minor
+     - Arcs and checks are counted per instance against the Liberty, and the instances without any are listed.
+     - The count check on every SDF and its twin.
+     - See the run record of release 2.1.
+   * - J6
+     - The SRAM model's notifier does not reach its core, and an X on ``MEN`` or ``WEN`` reads as no access, so an SRAM violation never shows in the results.
+     - minor
+     - The timing-check report is the evidence for the macros; any check in it after the start window fails the run.
+     - The judge of every run.
+     - Every run is judged on its report.
+   * - J7
+     - The SDF writer gives ``(min::max)`` triples and writes negative SETUP and HOLD entries apart.
+     - minor
+     - The slow runs take the maximum and the fast runs the minimum, and each log shows one arc's annotated value and one negative SRAM limit as read.
+     - The probe lines in every run.
+     - The probes read a flop's clock-to-Q at its SDF value to the 1 ps resolution (the kit's 10 ps cell models run at 1 ps). At slow the SRAM's address pins have rising and falling windows that one delayed net cannot both meet: ``A_ADDR[0]`` is taken 0.643 ns after the clock, inside its falling window (0.540 to 0.644 ns) and 17 ps before its rising one (0.660 to 0.772 ns), so rising changes are checked slightly tighter than written; the simulator counts one such pin a macro and loosens no limit, which the judge requires.
+   * - J8
+     - Four capture patterns at the top at two corners, with the twins, come to about 73,500 top shift cycles.
+     - minor
+     - Four patterns on the partition alone, one at the top, corners side by side, wall times recorded.
+     - The release record.
+     - The top's timed shift of 7,000 cycles took about 3.5 minutes at four threads.
+   * - J9
+     - With random fills, a write and a read of one address in the launch cycle have no defined order between the ports' clocks.
+     - minor
+     - The capture bench leaves the read flops of such a macro out of the comparison and says so.
+     - The capture runs.
+     - See the run record of release 2.1.
+   * - J10
+     - The functional comparison read a bench input and sampled before the lane outputs settle at slow.
+     - minor
+     - ``laneN_ready`` is compared in place of the credit, and outputs are sampled 0.1 ns before the next rising edge.
+     - The functional run.
+     - Both corners equal the RTL run in all 1,900 cycles. The bench changes its inputs 3.8 ns after the edge: at 1.0 ns, the slow run failed from cycle 10, since the input budgets count from the registers' mean clock arrival, 3.06 ns after the pin.
+   * - J11
+     - With the shift constraints' waveforms ``scan_clk_g3`` rises at time zero, on the initial X.
+     - minor
+     - The benches keep the 2 ns offset and state one start window, from time zero until reset has been applied for its minimum length.
+     - The shift runs.
+     - Checks fire inside the window as the netlists settle from X (371 in the functional run at slow); none after it.

@@ -1275,6 +1275,122 @@ Targets of release 2.0.
 SIGNOFF PASS for ``link_group_140``, ``tsb_top_140``, ``link_group`` and ``tsb_top`` on the same final layouts; flat setup and hold met at 140 MHz; each link gate's enable at least +0.8 ns at slow; the top's pins equal to release 1.2's, by a comparison of the LEF pins; the worst path of each level, mode and corner recorded with its class; no gcell edge over the derated capacity at either level, or the best figure listed; and every target of release 1.3: hit latency at most 7 cycles and close latency at most 24, 16 and 4.00 words a cycle, shift at 40 MHz with edges 3 ns apart, 40 chains within 10%, IR drop, hold buffers under 10% of cell area, utilization of the partition 53% (the project's check allows 51 to 55%, as in releases 1.1 to 1.3), spare islands by release 1.2's recipe, DRC, LVS and antenna, BIST and scan on the final netlists, coverage and mutants.
 A class that three different, well-founded attempts cannot close at 140 MHz stays open in the list of open items with its best figure and cause (``tb/pending``: the locked list of open items lives there, and sign-off accepts one list only); the clock is never lowered, no budget eased and no port cycle changed to close it.
 
+Release 2.1: timing-annotated test runs
+---------------------------------------
+
+Release 2.0's final-netlist runs are zero-delay, so they show how the chains and the BIST are wired but not that the staggered shift, the at-speed capture and the at-speed BIST work with the layout's own delays.
+The test program will run these exact netlists, and the shift stagger is deliberate skew that only static timing had judged.
+Release 2.1 adds timed runs of both levels' final netlists, with SDF from each sign-off corner, and SDF views in the hand-off.
+It changes no layout unless a timed run finds a fault; a fault is fixed at its cause, and then both levels are laid out again and all four configurations signed off again.
+Everything else of release 2.0 stays, the zero-delay runs included.
+Sign-off's own gate-level check is zero-delay, so the timed runs are the project's own scripts, in ``make signoff`` (not in CI).
+
+SDF.
+The static timer writes each SDF from a final netlist and the per-corner parasitics that sign-off and the hand-off read: slow (1.08 V, 125 °C) and fast (1.32 V, the kit's cold corner), each with 1.12 or 0.88 times the extracted capacitance (``flow/timed/sdf.tcl``).
+The file holds cell delays, wire delays and every Liberty timing check (setup, hold, recovery, removal, minimum pulse width, clock-gate setup and hold, and the macros' own).
+The session has the clocks, the drives and the loads of ``constraints/<level>_sdf.sdc``, but no case analysis and no derates.
+Under a mode's constants the timer writes disabled arcs, and the wires behind constant drivers, as 0.000 (review finding J2).
+An SDF written under the functional mode would annul the shift delay cell and the tester inputs of the shift clock multiplexers, and every mode annuls the ``scan_en`` and ``test_mode`` trees.
+The writer is also told to work out the arcs that timing leaves out (reset to Q, arcs from tie cells), which it otherwise writes as 0.000.
+A check (``flow/timed/zero_arcs.py``) fails any IOPATH or INTERCONNECT written as 0.000 whose Liberty least delay is above zero, and lists tie cells and unloaded spare outputs apart.
+A second check (``flow/timed/arc_count.py``) counts, on every instance, each Liberty arc and check against the SDF's entries, per bit of each bus, and lists the instances that have none (review finding J5).
+
+The timed runs of the top use one SDF a corner from a hierarchical session: the top netlist with the partition netlist linked in, the top's parasitics, and the partition's parasitics read at each of ``u_group0`` to ``u_group3``, as the flat-timing check does (review finding J3).
+The top's own SDF, timed on the partition's abstract, holds ``link_group`` entries for the abstract's arcs, which the partition netlist in simulation does not have, and ends its boundary wires at the partition's ports.
+It is written for the hand-off alone, with the abstract's entries taken out.
+
+BIST clock paths.
+The SRAM wrapper ties each macro's ``A_BIST_CLK`` and ``B_BIST_CLK`` to its functional clock, and the kit model gives those pins their own fixed 1.0 ns path to ``DOUT``, which the Liberty has no arc for (review finding J1).
+Left at 1.0 ns, the read data would reach the read flops within their setup time on the lane SRAMs, and as the old word on the partition's, so the read would not be timed at all.
+The simulation SDF is therefore a derived copy (``flow/timed/bist_paths.py``) in which each macro's BIST clock paths to ``DOUT`` take the ``A_CLK`` and ``B_CLK`` values of the same macro and corner.
+Every run checks each macro's ``DOUT`` and fails where a bit moves sooner after its clock pin than the Liberty's least clock-to-``DOUT`` of the corner.
+
+Negative limits and triples.
+The SDF gives each value as ``(min::max)`` with an empty typical; the slow runs take the maximum and the fast runs the minimum.
+The SRAMs have negative setup on address and data (about -0.66 to -0.94 ns at slow), and the scan flops negative hold on ``D`` and ``SCD``.
+The timer writes these as separate SETUP and HOLD entries, and the simulator applies them through the delayed clock and data nets of the cell models (negative limits on).
+The SRAM model has one delayed net a pin, and on some pins the rising and falling windows do not meet at slow (``A_ADDR`` rises with -0.660/0.772 ns and falls with -0.540/0.644 ns).
+The simulator then takes an offset between them, which checks one edge up to about 20 ps tighter than written, never looser; its summary counts these pins, one a macro, and the run fails on any limit loosened.
+Each run's log shows one flop's clock-to-Q as measured against its SDF value, and one SRAM pin's negative limits as the simulator applies them: the delays of the model's delayed clock and data nets, and where the resulting offset lies against each edge's window (review finding J7).
+These probes read the pins by hierarchical name from outside the cells, because a module bound into a cell with a specify block sees the cell's outputs before their path delays.
+
+SDF carries no on-chip variation.
+The timed runs therefore prove function with the layout's own delays and real checks, while the margins remain with static timing.
+
+Start window.
+The netlists start from X, and the constant inputs and the ``scan_en`` tree settle from X through their delays, which fires checks in the first cycle.
+Each bench states one start window, from time zero until reset has been applied for its minimum length (four cycles of the run's clock), and prints it (review finding J11).
+The shift and capture benches hold every clock low while ``rst_n`` is low, release it with no clock running and wait a cycle; the BIST and functional benches run ``clk`` from the start, with its first rising edge half a period in.
+The simulator cannot switch checks off by time, so the checks run throughout; the judge fails any check at or after the window's end and counts the ones inside.
+No other window is excluded.
+Shift uses the five tester clocks with the shift constraints' waveforms moved 2 ns later (``scan_clk_g3`` rises at 2 ns, ``g2`` at 7, ``g1`` at 12, ``g0`` at 17, ``scan_clk_top`` at 22, 25 ns period), the shift delay cell in the top's path and ``clk`` held low.
+Capture and BIST use ``clk`` at 7.143 ns, with the ``scan_en`` fall before the launch pulse simulated through its tree.
+
+Runs.
+Each runs at slow and at fast with every timing check on and every notifier acting.
+
+==============================  ============================================================================
+Run                             Passes when
+==============================  ============================================================================
+partition shift                 all 8 chains shifted at 40 MHz for twice their length; every bit leaves at
+                                its chain's length
+top shift                       all 8 channels (40 chains end to end, about 3,495 flops each) with the five
+                                staggered tester clocks; every bit leaves at its channel's length
+partition capture               four patterns (all zeros, all ones, two random fills): shifted in, launch
+                                and capture pulses of ``clk`` at 7.143 ns, shifted out; the unloaded bits
+                                equal a zero-delay run of the same netlist and pattern wherever that run
+                                gives 0 or 1
+top capture                     the same with one random fill (review finding J8)
+BIST                            all 20 macros at 140 MHz; ``bist_done`` with ``bist_fail`` zero in the
+                                zero-delay run's 5,130 cycles, both holding while ``bist_mode`` is high
+BIST stuck cell (slow)          a stuck cell in link 9's macro sets ``bist_fail`` bit 9 alone
+functional                      reset, configuration packets and about 1,900 cycles of traffic on all 16
+                                links at 140 MHz; every lane word, valid and ``laneN_ready`` equal, cycle
+                                for cycle, to an RTL run of the same stimulus, sampled just before the
+                                next rising edge (review finding J10); ``laneN_credit`` is driven by the
+                                bench and not compared
+120 MHz (fast)                  one BIST run and one partition capture run at 8.333 ns
+==============================  ============================================================================
+
+In capture, a port A write and a port B read of one macro at the same address in the launch cycle have no defined order between the ports' clocks (review finding J9).
+The capture bench watches each macro's pins at the launch edge in both runs and leaves such a macro's 32 read flops out of the comparison, and says so.
+The functional bench changes its inputs 3.8 ns after each rising edge at the pin.
+The port budgets count from the mean clock arrival at the registers, 3.06 ns after the pin at slow and 1.31 ns at fast, so 3.8 ns lies inside every input budget at both corners.
+
+The 120 MHz grade.
+Every flop uses the rising edge, the clock gates close on it, and the timeout counts cycles, so hold does not depend on the period, and setup has 1.19 ns more at 8.333 ns; the 140 MHz runs cover the grade.
+The BIST and partition capture runs at 8.333 ns at fast show the grade's own rate.
+
+Pass rule.
+A run passes only when the simulator exits 0; every cell of the SDF is matched and every IOPATH, INTERCONNECT and TIMINGCHECK entry applied, with nothing clamped, skipped or unparsed and every annotatable instance fully annotated; the SDF passes the zero-delay and count checks; no timing check fires at or after the start window's end (the SRAM checks are judged from this report, because the SRAM model's notifier does not reach its core and an X on ``MEN`` or ``WEN`` reads as no access, review finding J6); no ``DOUT`` bit moves early; the log shows the annotated arc and the negative limit; and the results are as stated.
+``tools/timed_judge.py`` applies the rule to each log and report.
+
+Bad twins.
+Each fails for its stated reason and only that (review finding J4).
+
+==============================  ============================================================================
+Twin                            Fault and expected failure
+==============================  ============================================================================
+gross race                      a copy of the fast SDF with one cross-group hop's capture clock delayed past
+                                its data: no check fires and that channel alone comes out one shift early
+hold window                     the same hop's capture clock delayed so that the data change falls inside
+                                the capturing flop's scan-input hold window: that flop's check fires and
+                                its bit goes X on that channel alone
+BIST read                       at 7.143 ns, one macro's ``DOUT`` paths 1.5 ns longer in a copy of the slow
+                                SDF: setup checks at that macro's read flops alone, and its ``bist_fail``
+                                bit alone
+annotation                      an SDF with one instance's entry removed: the count fails on that instance
+annulled arc                    the SDF written under the functional mode's case analysis: the zero-delay
+                                check names the shift delay cell
+==============================  ============================================================================
+
+``make signoff`` runs the timed runs and their twins after the zero-delay runs, the two corners side by side at a pinned thread count, and records each run's wall time.
+``make handoff`` writes each level's SDF at slow and fast without case analysis, the top's with the abstract's entries taken out, and the top's hierarchical SDF with its partitions; *Analcime-TSB integration* says how to annotate them.
+
+Targets of release 2.1.
+Every timed run passes at slow and fast on release 2.0's final netlists, each twin fails for its reason, the SDF views are in the hand-off, and one clean run of ``make signoff``, ``make handoff`` and the release sign-off gives SIGNOFF PASS on all four configurations with release 2.0's final layouts (or new layouts where a fault was fixed, with every target of release 2.0 met again).
+A timed run that fails is diagnosed against both timers' paths and fixed at its cause; the run itself is never weakened (no wider window, no check turned off on a cell, no notifier removed), and a failure that three well-founded attempts cannot fix is listed with its figure.
+
 Power and IR drop
 -----------------
 
