@@ -525,7 +525,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The slow runs take the maximum and the fast runs the minimum, and each log shows one arc's annotated value and one negative SRAM limit as read.
      - The probe lines in every run.
-     - The probes read a flop's clock-to-Q at its SDF value to the 1 ps resolution (the kit's 10 ps cell models run at 1 ps). At slow the SRAM's address pins have rising and falling windows that one delayed net cannot both meet: ``A_ADDR[0]`` is taken 0.643 ns after the clock, inside its falling window (0.540 to 0.644 ns) and 17 ps before its rising one (0.660 to 0.772 ns), so rising changes are checked slightly tighter than written; the simulator counts one such pin a macro and loosens no limit, which the judge requires.
+     - The probes read a flop's clock-to-Q at its SDF value to the 1 ps resolution (the kit's 10 ps cell models run at 1 ps), and ``A_DIN[0]`` taken 0.925 ns after the clock at slow, inside its window of 0.873 to 0.989 ns. A one-macro bench found that at slow the rising and falling windows of every address bit but ``A_ADDR[6]`` do not meet, so the simulator sets their negative setups to zero and keeps the holds: wider than written, never looser, which the judge requires. Every other pin fired at its SDF limit to the picosecond (``A_DIN[0]`` at -0.873 ns).
    * - J8
      - Four capture patterns at the top at two corners, with the twins, come to about 73,500 top shift cycles.
      - minor

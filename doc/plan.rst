@@ -1309,9 +1309,11 @@ Negative limits and triples.
 The SDF gives each value as ``(min::max)`` with an empty typical; the slow runs take the maximum and the fast runs the minimum.
 The SRAMs have negative setup on address and data (about -0.66 to -0.94 ns at slow), and the scan flops negative hold on ``D`` and ``SCD``.
 The timer writes these as separate SETUP and HOLD entries, and the simulator applies them through the delayed clock and data nets of the cell models (negative limits on).
-The SRAM model has one delayed net a pin, and on some pins the rising and falling windows do not meet at slow (``A_ADDR`` rises with -0.660/0.772 ns and falls with -0.540/0.644 ns).
-The simulator then takes an offset between them, which checks one edge up to about 20 ps tighter than written, never looser; its summary counts these pins, one a macro, and the run fails on any limit loosened.
-Each run's log shows one flop's clock-to-Q as measured against its SDF value, and one SRAM pin's negative limits as the simulator applies them: the delays of the model's delayed clock and data nets, and where the resulting offset lies against each edge's window (review finding J7).
+The SRAM model has one delayed net a pin, and at slow the rising and falling windows of every address bit but ``A_ADDR[6]`` do not meet (``A_ADDR[0]`` rises with -0.660/0.772 ns and falls with -0.540/0.644 ns), so no delay of the net can serve both.
+On those pins the simulator sets both negative setups to zero and keeps the holds: a change from the clock edge to the hold fires a check, a window wider than the Liberty's, so a real violation is never hidden, while an address change inside the first 0.77 ns after a macro's clock would fire where the Liberty allows it.
+Its summary counts one such macro for each of the 20 (0 at fast), and the run fails on any limit loosened.
+Every other pin keeps its negative limit as written, to the picosecond (``A_DIN[0]`` at slow fires at -0.873 ns against -0.8726 ns in the SDF).
+Each run's log shows one flop's clock-to-Q as measured against its SDF value, and one SRAM pin's negative limits as the simulator applies them (``A_DIN[0]``, or ``A_BIST_DIN[0]`` in BIST): the delays of the model's delayed clock and data nets, and where the resulting offset lies against each edge's window (review finding J7).
 These probes read the pins by hierarchical name from outside the cells, because a module bound into a cell with a specify block sees the cell's outputs before their path delays.
 
 SDF carries no on-chip variation.
@@ -1380,8 +1382,9 @@ BIST read                       at 7.143 ns, one macro's ``DOUT`` paths 1.5 ns l
                                 SDF: setup checks at that macro's read flops alone, and its ``bist_fail``
                                 bit alone
 annotation                      an SDF with one instance's entry removed: the count fails on that instance
-annulled arc                    the SDF written under the functional mode's case analysis: the zero-delay
-                                check names the shift delay cell
+annulled arc                    the top's SDF written under the functional mode's case analysis with the
+                                writer's defaults (unused arcs not worked out): the zero-delay check fails
+                                and names the shift delay cell among the annulled arcs
 ==============================  ============================================================================
 
 ``make signoff`` runs the timed runs and their twins after the zero-delay runs, the two corners side by side at a pinned thread count, and records each run's wall time.

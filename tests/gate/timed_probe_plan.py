@@ -132,7 +132,7 @@ def main():
     parser.add_argument("--corner", required=True, choices=["slow", "fast"])
     parser.add_argument("--scope", required=True, help="the bench's instance of the design, e.g. scan_top_tb.dut")
     parser.add_argument("--flop", required=True, help="probed flop, in the SDF's spelling")
-    parser.add_argument("--limit-pin", default="A_ADDR[0]", help="SRAM pin whose negative limit is shown")
+    parser.add_argument("--limit-pin", default="A_DIN[0]", help="SRAM pin whose negative limit is shown")
     parser.add_argument("--sram-liberty", required=True)
     parser.add_argument("--out", required=True, help="probe module to write")
     args = parser.parse_args()
