@@ -30,8 +30,8 @@ timed_func_copy = test -s $(call timed_func_sdf,$(1)) || { echo "$@: no SDF $(ca
 	(cd $(TIMED_FUNC_IN) && sha256sum $(notdir $(TIMED_FUNC_TOP_V) $(TIMED_FUNC_GROUP_V))) > $(TIMED_FUNC_IN)/inputs.sha256
 
 # Timed run of the final netlists: $(call timed_func_sim,CORNER,TRACE,PREFIX); sets status and seconds
-# The probes watch a lane FIFO flop and the write address of group 0's first link SRAM, which traffic moves
-timed_func_sim = $(call timed_run,$(1),$(call timed_func_sdf,$(1)),timed_func_top_tb.dut,u_lane0_fifo\.lane_valid_q\$$_DFF_PN0_,A_ADDR[0],$(3), \
+# The probes watch a lane FIFO flop and a write data pin of group 0's first link SRAM, which traffic moves
+timed_func_sim = $(call timed_run,$(1),$(call timed_func_sdf,$(1)),timed_func_top_tb.dut,u_lane0_fifo\.lane_valid_q\$$_DFF_PN0_,A_DIN[0],$(3), \
 	    $(TIMED_FUNC_CELLS) $(TIMED_FUNC_IN)/$(notdir $(TIMED_FUNC_TOP_V)) $(TIMED_FUNC_IN)/$(notdir $(TIMED_FUNC_GROUP_V)) \
 	    $(TIMED_FUNC_BENCH) --top timed_func_top_tb +seed=$(TIMED_FUNC_SEED) +trace_in=$(2)); \
 	{ sed 's/^/input /' $(TIMED_FUNC_IN)/inputs.sha256; sha256sum $(2) | sed 's/^/trace /'; } >> $(3).log
