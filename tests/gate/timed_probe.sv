@@ -2,8 +2,9 @@
 
 // Read-data timing of every SRAM macro
 // The kit model has its own fixed path from each BIST clock to DOUT, and the wrapper ties the BIST clocks to
-// the functional clock, so without the derived SDF a DOUT bit could move 1.0 ns after the clock. No bit may
-// move sooner after its port's clock than the Liberty's least clock-to-DOUT of the corner (+dout_least_ns=).
+// the functional clock, so without the derived SDF a DOUT bit could move 1.0 ns after the clock. Every bit
+// must move between the Liberty's least and greatest clock-to-DOUT of the corner after its port's last clock
+// edge (+dout_least_ns=, +dout_greatest_ns=).
 module timed_dout_check #(
   parameter string MACRO = ""
 ) (
@@ -14,15 +15,17 @@ module timed_dout_check #(
 );
 
   real least_ns;
+  real greatest_ns;
   realtime edge_a = -1.0e6;
   realtime edge_b = -1.0e6;
   realtime seen_a = 1.0e6;
   realtime seen_b = 1.0e6;
+  realtime latest = 0.0;
   int changes = 0;
 
   initial
-    if (!$value$plusargs("dout_least_ns=%f", least_ns))
-      $fatal(1, "BENCH FAIL: no +dout_least_ns=, the least clock-to-DOUT of the corner");
+    if (!$value$plusargs("dout_least_ns=%f", least_ns) || !$value$plusargs("dout_greatest_ns=%f", greatest_ns))
+      $fatal(1, "BENCH FAIL: no +dout_least_ns= or +dout_greatest_ns=, the clock-to-DOUT range of the corner");
 
   always @(posedge clock_a)
     edge_a = $realtime;
@@ -36,9 +39,14 @@ module timed_dout_check #(
     changes++;
     if (after < seen_a)
       seen_a = after;
+    if (after > latest && after < 1.0e5)
+      latest = after;
     if (after < least_ns - 0.0005)
       $error("DOUT EARLY: %s A_DOUT = %h at %0t, %.4f ns after A_CLK, least %.4f ns", MACRO, dout_a, $realtime, after,
              least_ns);
+    if (after > greatest_ns + 0.0005 && after < 1.0e5)
+      $error("DOUT LATE: %s A_DOUT = %h at %0t, %.4f ns after A_CLK, greatest %.4f ns", MACRO, dout_a, $realtime,
+             after, greatest_ns);
   end
 
   always @(dout_b) begin : read_b
@@ -47,18 +55,19 @@ module timed_dout_check #(
     changes++;
     if (after < seen_b)
       seen_b = after;
+    if (after > latest && after < 1.0e5)
+      latest = after;
     if (after < least_ns - 0.0005)
       $error("DOUT EARLY: %s B_DOUT = %h at %0t, %.4f ns after B_CLK, least %.4f ns", MACRO, dout_b, $realtime, after,
              least_ns);
+    if (after > greatest_ns + 0.0005 && after < 1.0e5)
+      $error("DOUT LATE: %s B_DOUT = %h at %0t, %.4f ns after B_CLK, greatest %.4f ns", MACRO, dout_b, $realtime,
+             after, greatest_ns);
   end
 
   final
-    if (seen_a < 1.0e5)
-      $display("dout check %s: %0d changes, earliest %.4f ns after A_CLK and %.4f ns after B_CLK, least %.4f ns",
-               MACRO, changes, seen_a, seen_b, least_ns);
-    else
-      $display("dout check %s: %0d changes, earliest %.4f ns after B_CLK (A_DOUT still), least %.4f ns", MACRO,
-               changes, seen_b, least_ns);
+    $display("dout check %s: %0d changes, %.4f to %.4f ns after the clock, Liberty %.4f to %.4f ns", MACRO, changes,
+             seen_a < seen_b ? seen_a : seen_b, latest, least_ns, greatest_ns);
 
 endmodule
 

@@ -3,7 +3,7 @@
 
 The module holds the annotated-arc probe on one flop (with that flop's clock-to-Q values of the corner's
 component), the negative-limit probe on one SRAM pin (with its SDF setup and hold) and a DOUT check on every
-SRAM of the SDF. The script prints the simulator argument with the Liberty's least clock-to-DOUT.
+SRAM of the SDF. The script prints the simulator arguments with the Liberty's least and greatest clock-to-DOUT.
 """
 
 import argparse
@@ -55,10 +55,11 @@ def arc_values(block, source, sink, component):
     fail(f"no IOPATH {source} {sink} in the block of {block[0]}")
 
 
-def least_dout(liberty):
-    """Least clock-to-DOUT value of the SRAM Liberty, over both ports and every table entry."""
+def dout_range(liberty):
+    """Least and greatest clock-to-DOUT value of the SRAM Liberty, over both ports and every table entry."""
     text = open(liberty).read()
     least = None
+    greatest = None
     for port in "AB":
         bus = re.search(rf"bus\s*\(\s*\"?{port}_DOUT\"?\s*\)\s*\{{", text)
         if not bus:
@@ -75,10 +76,11 @@ def least_dout(liberty):
                 values = re.search(r"values\s*\((.*?)\)\s*;", table.group(2), re.S)
                 for number in re.findall(r"-?\d+\.\d+(?:[eE][-+]?\d+)?", values.group(1)):
                     least = float(number) if least is None else min(least, float(number))
+                    greatest = float(number) if greatest is None else max(greatest, float(number))
                 tables += 1
         if tables != 2:
             fail(f"{liberty}: {port}_DOUT has {tables} clock-to-output tables from {port}_CLK, expected rise and fall")
-    return least
+    return least, greatest
 
 
 def sv_path(scope, sdf_instance):
@@ -170,7 +172,8 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
 
-    print(f"+dout_least_ns={least_dout(args.sram_liberty):.4f}")
+    least, greatest = dout_range(args.sram_liberty)
+    print(f"+dout_least_ns={least:.4f} +dout_greatest_ns={greatest:.4f}")
 
 
 if __name__ == "__main__":
