@@ -225,6 +225,13 @@ include flow/checks/path_classes.mk
 include tools/gatesim.mk
 
 # ---------------------------------------------------------------------------
+# Timed runs of the final netlists with SDF from each sign-off corner, in build/timed
+
+include tools/timed_run.mk
+include tools/timed_sdf.mk
+include tools/timed_func.mk
+
+# ---------------------------------------------------------------------------
 # Hand-off views and IR reports of both levels, in build/handoff
 
 include flow/handoff/handoff.mk

@@ -84,3 +84,21 @@ timed-func-bad: $(TIMED_FUNC_TRACE)
 	$(call timed_judge,$(TIMED_FUNC_DIR)/bad,functional run against a changed trace,20,--expect-fail exit$(timed_comma)bench \
 	    --expect '^MISMATCH=1' --expect "^MISMATCH at cycle $$cycle \(.*\): lane1_data =1" \
 	    --expect "^BENCH FAIL: 1 outputs differ from the RTL trace$(timed_comma) the first at cycle $$cycle$$=1")
+
+# The judge's time cut, on copies of the fast run's log and report with one check added: at the window's end
+# the copy must fail on that check alone, one picosecond before it the copy passes with one check more inside
+.PHONY: timed-judge-bad
+timed-judge-bad:
+	@test -s $(TIMED_FUNC_DIR)/fast.log && test -s $(TIMED_FUNC_DIR)/fast.tchk.tsv || \
+	    { echo "timed-judge-bad: run timed-func-fast first"; exit 1; }
+	@window=$$(sed -n 's/^start window: 0 ps to \([0-9][0-9]*\) ps$$/\1/p' $(TIMED_FUNC_DIR)/fast.log); \
+	for at in $$window $$((window - 1)); do \
+	    prefix=$(TIMED_FUNC_DIR)/judge_$$at; \
+	    perl -pe 's/^(\[tchk\] timing checks .*: )(\d+)( violation)/$$1 . ($$2 + 1) . $$3/e' $(TIMED_FUNC_DIR)/fast.log > $$prefix.log; \
+	    { cat $(TIMED_FUNC_DIR)/fast.tchk.tsv; \
+	      printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$at timed_func_top_tb.dut.u_lane0_fifo.lane_valid_q sg13g2_sdfrbp_1 '$$setup' $$at $$((at - 100)) 300 200; \
+	    } > $$prefix.tchk.tsv; \
+	done; \
+	status=0; seconds=0; \
+	$(call timed_judge,$(TIMED_FUNC_DIR)/judge_$$window,judge with a check at the end of the window,20,--expect-fail checks) && \
+	$(call timed_judge,$(TIMED_FUNC_DIR)/judge_$$((window - 1)),judge with a check 1 ps before the end of the window,20)

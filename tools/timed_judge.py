@@ -12,7 +12,7 @@ A run passes when every item below holds; a bad twin passes when exactly the ite
   bench    the bench printed BENCH PASS once and no BENCH FAIL
   arc      the annotated arc was seen rising and falling at its SDF values
   limit    the negative SRAM limit was seen as read
-  dout     every SRAM's DOUT check reported and none moved early
+  dout     every SRAM's DOUT check reported and no bit moved outside the Liberty's clock-to-DOUT range
 """
 
 import argparse
@@ -39,7 +39,7 @@ SDF_CLAUSES = [
 ]
 
 # Lines of the design's probes, which the bench's own errors are told apart from
-PROBE_ERRORS = {"arc": "ARC NOT ", "limit": "LIMIT NOT ", "dout": "DOUT EARLY"}
+PROBE_ERRORS = {"arc": r"ARC NOT (ANNOTATED|SEEN):", "limit": r"LIMIT NOT (AS WRITTEN|SEEN):", "dout": r"DOUT (EARLY|LATE):"}
 
 
 def judge_sdf(lines, expected, notes):
@@ -120,9 +120,9 @@ def main():
     def miss(item, text):
         failed.setdefault(item, []).append(text)
 
-    probe_errors = {item: [line for line in lines if marker in line] for item, marker in PROBE_ERRORS.items()}
+    probe_errors = {item: [line for line in lines if re.search(marker, line)] for item, marker in PROBE_ERRORS.items()}
     other_errors = [line for line in lines if line.startswith("ERROR")
-                    and not any(marker in line for marker in PROBE_ERRORS.values())]
+                    and not any(re.search(marker, line) for marker in PROBE_ERRORS.values())]
     if args.status != 0:
         miss("exit", f"the simulator exited {args.status}")
 
