@@ -54,6 +54,9 @@ File                         Contents
 ``tsb_top.lef``              abstract: outline, signal pins, supply pins and obstructions
 ``tsb_top_CORNER.lib``       timing model, one per corner, valid in every mode
 ``tsb_top_CORNER.spef``      parasitics of the top's own nets, one per corner
+``tsb_top_CORNER.sdf``       delays and timing checks of the top's own cells, ``slow`` and ``fast``
+``tsb_top_hier_CORNER.sdf``  delays and timing checks of the top with its four partitions, ``slow`` and
+                             ``fast``, for simulating the block
 ``tsb_top_MODE.sdc``         the block's constraints in each mode, as read after the clock tree
 ``tsb_top.v``                final netlist, without fill, decap and antenna cells
 ``tsb_top_power.v``          final netlist with supply connections, decap and antenna cells, for LVS
@@ -274,6 +277,29 @@ The worst rail of the block is VDD in shift, with 0.61% for both levels together
 The sign-off's own drop analysis of the functional workload gives 124.2 mW and 0.269% at the top and 25.1 mW and 0.107% in the partition.
 It charges each copy of the partition with the partition's own power, 25.1 mW, where the hand-off reports give each copy the activity that it sees in the top, up to 26.2 mW.
 Note that full-toggle shift draws about 2.2 times the functional peak, so the tester's supply must be sized for shift.
+
+Timing-annotated simulation
+---------------------------
+
+Each level has an SDF at ``slow`` and at ``fast``, written without case analysis from the final netlist and the layout flow's parasitics of that corner (capacitance 1.12 and 0.88 times the extracted), and it serves both grades, since no delay depends on the clock period.
+Values come as ``(min::max)`` triples with equal ends.
+Take the maximum at ``slow`` and the minimum at ``fast``.
+The files carry no on-chip variation, so a timed run shows function with the layout's delays, and the margins are those of static timing.
+
+To simulate the block, read ``tsb_top.v`` with ``link_group.v`` for ``u_group0`` to ``u_group3``, the kit's cell models and the SRAM model without ``FUNCTIONAL`` (which takes its specify block out), and annotate ``tsb_top_hier_CORNER.sdf`` at the block's instance.
+That file was written with the partition netlists linked in and each partition's parasitics read at its instance, so it holds every cell of the four copies under its own path and every wire across the boundary from driver to load.
+The project's timed runs read exactly these files.
+
+``tsb_top_CORNER.sdf`` and ``link_group_CORNER.sdf`` are for a flow that annotates each level on its own: the top's file at the block's instance, the partition's at each of ``u_group0`` to ``u_group3``.
+The top's file was timed on the partition's timing model, and the model's own entries are taken out, so its boundary wires end at the partitions' ports, and the simulator must be told to apply a wire that ends at a scope's port (the option is named in ``tools/README.rst`` for the project's simulator).
+The partition's file sizes its input wires with the board-side drive of ``constraints/link_group_sdf.sdc``, not with the top's drivers, so this pair is close to the hierarchical file but not equal to it, and it was not simulated here.
+
+Every file already gives each SRAM's ``A_BIST_CLK`` and ``B_BIST_CLK`` paths to ``DOUT`` the values of the functional clock's paths of the same macro.
+The kit model has a fixed 1.0 ns path from each BIST clock, which the Liberty has no arc for, and the block ties each BIST clock to the functional clock, so a file without those entries lets the read data move 1.0 ns after the clock, and the read is not timed.
+Run with negative timing checks on and every notifier acting, including those of the kit's table-based cells.
+At slow the SRAM model cannot honour the negative setup of most address pins with its one delayed net a pin, and the simulator then checks those pins from the clock edge to the hold, which is stricter than the Liberty.
+The netlists start from X. Hold ``rst_n`` low for at least 4 cycles of the run's clock with no shift clock edge at time zero, and read the timing checks from the end of that window on; checks that fire inside it come from the constant inputs and the ``scan_en`` tree settling from X.
+In shift and capture the shift clocks and ``clk`` can stay low while ``rst_n`` is low; in functional and BIST runs ``clk`` runs, and inputs change within their budgets, which count from the registers' mean clock arrival (3.06 ns after the ``clk`` pin at slow and 1.31 ns at fast).
 
 Test
 ----

@@ -13,6 +13,7 @@ HANDOFF_GROUP_VIEWS ?= build/flow-group/views
 HANDOFF_TOP_FINAL ?= build/flow-top/final
 HANDOFF_TOP_TAPS ?= signoff/tsb_top.sources.toml
 HANDOFF_GROUP_MAP ?=
+HANDOFF_TIMED_SDF ?= build/timed/sdf
 
 # Kit
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -71,7 +72,8 @@ handoff_inputs = $(addprefix $(HANDOFF_GROUP_FINAL)/link_group.,def gds v) \
 	$(HANDOFF_SRAM_DIR)/gds/$(handoff_sram).gds $(HANDOFF_SRAM_DIR)/verilog/$(handoff_sram).v \
 	$(HANDOFF_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach level,link_group tsb_top,$(foreach mode,$(handoff_modes),constraints/$(level)_$(mode).sdc)) \
-	constraints/link_group_flow.sdc constraints/tsb_top_flow.sdc
+	constraints/link_group_flow.sdc constraints/tsb_top_flow.sdc constraints/link_group_sdf.sdc constraints/tsb_top_sdf.sdc \
+	$(foreach corner,slow fast,$(HANDOFF_GROUP_VIEWS)/link_group_$(corner).spef $(HANDOFF_TOP_FINAL)/parasitics/tsb_top_$(corner).spef)
 
 # A timing or layout session with its log; a failed one shows the log's end: $(call handoff_run,LOG,COMMAND)
 handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "HANDOFF FAILED: see $(1)"; exit 1; }
@@ -80,13 +82,13 @@ handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "HANDOFF FAILED: see $(1
 handoff_need = for file in $(1); do [ -s $$file ] || { echo "HANDOFF FAILED: $$file is missing or empty"; exit 1; }; done
 
 .PHONY: handoff handoff-views handoff-activity handoff-inputs handoff-spef handoff-gds handoff-group-views handoff-top-views handoff-sdc \
-	handoff-view-check handoff-workload handoff-ir handoff-spares handoff-manifest
+	handoff-view-check handoff-sdf handoff-workload handoff-ir handoff-spares handoff-manifest
 
 handoff: handoff-views
 
 handoff-views:
 	@start=$$(date +%s); \
-	for step in activity inputs spef gds group-views top-views sdc view-check workload ir spares manifest; do \
+	for step in activity inputs spef gds group-views top-views sdc view-check sdf workload ir spares manifest; do \
 	    echo "== handoff-$$step"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$$step || exit 1; \
 	done; \
@@ -251,6 +253,39 @@ handoff-view-check:
 	@$(foreach corner,slow fast,$(foreach mode,$(handoff_modes),$(call handoff_port_check,$(mode),$(corner))))
 	@$(PYTHON) flow/handoff/view_table.py --runs $(handoff_check_runs) --output $(HANDOFF_TOP)/view_check.rpt \
 	    --apart clk 'scan_clk_*' rst_n
+
+# SDF of both levels at slow and fast, without case analysis, each with the SRAMs' BIST clock paths at the
+# functional clock's values (specification, Release 2.1): the partition's, the top's own on the partition's timing
+# view with the abstract's cells taken out, and the top's with the partition netlists linked in, which is the one
+# to simulate the top with. They are written from the layout flows' corner parasitics, which sign-off and the timed
+# runs read, so that they equal the files the timed runs simulated. Each must pass the zero-delay arc check.
+handoff_sdf_folder = $(if $(filter link_group,$(1)),$(HANDOFF_GROUP),$(HANDOFF_TOP))
+handoff_sdf_netlists = $(if $(filter link_group,$(1)),,--netlist $(HANDOFF_TOP_FINAL)/tsb_top.v) \
+	$(if $(filter tsb_top,$(1)),,--netlist $(HANDOFF_GROUP_FINAL)/link_group.v)
+handoff_sdf_libs = $(if $(filter tsb_top,$(1)),$(call handoff_top_libs,$(2)),$(call handoff_group_libs,$(2)))
+handoff_sdf_one = $(call handoff_run,$(HANDOFF_WORK)/sdf/$(1)_$(2).log,SDF_LEVEL=$(1) SDF_CORNER=$(2) \
+	    SDF_OUTPUT=$(HANDOFF_WORK)/sdf/$(1)_$(2).sdf SDF_LIBS="$(call handoff_group_libs,$(2))" \
+	    SDF_GROUP_NETLIST=$(HANDOFF_GROUP_FINAL)/link_group.v SDF_TOP_NETLIST=$(HANDOFF_TOP_FINAL)/tsb_top.v \
+	    SDF_GROUP_SPEF=$(HANDOFF_GROUP_VIEWS)/link_group_$(2).spef SDF_GROUP_VIEW=$(HANDOFF_GROUP)/link_group_$(2).lib \
+	    SDF_TOP_SPEF=$(HANDOFF_TOP_FINAL)/parasitics/tsb_top_$(2).spef $(handoff_sdf)) && \
+	$(call handoff_run,$(HANDOFF_WORK)/sdf/$(1)_$(2)_bist.log,$(PYTHON) flow/timed/bist_paths.py \
+	    $(HANDOFF_WORK)/sdf/$(1)_$(2).sdf $(call handoff_sdf_folder,$(1))/$(1)_$(2).sdf) && \
+	$(call handoff_run,$(HANDOFF_WORK)/sdf/$(1)_$(2)_zero.log,$(PYTHON) flow/timed/zero_arcs.py \
+	    --sdf $(call handoff_sdf_folder,$(1))/$(1)_$(2).sdf --lib "$(call handoff_sdf_libs,$(1),$(2))" \
+	    $(call handoff_sdf_netlists,$(1)) --component $(if $(filter slow,$(2)),max,min)) && \
+	echo "$(1) at $(2): $$(tail -n 1 $(HANDOFF_WORK)/sdf/$(1)_$(2)_bist.log); $$(tail -n 1 $(HANDOFF_WORK)/sdf/$(1)_$(2)_zero.log)"
+handoff-sdf:
+	@mkdir -p $(HANDOFF_WORK)/sdf
+	@$(foreach corner,slow fast,$(foreach level,link_group tsb_top tsb_top_hier,$(call handoff_sdf_one,$(level),$(corner)) && )) true
+	@rm -f $(HANDOFF_WORK)/sdf/*.sdf
+	@for file in $(HANDOFF_GROUP)/link_group_slow.sdf $(HANDOFF_GROUP)/link_group_fast.sdf \
+	    $(HANDOFF_TOP)/tsb_top_hier_slow.sdf $(HANDOFF_TOP)/tsb_top_hier_fast.sdf; do \
+	    timed=$(HANDOFF_TIMED_SDF)/$$(basename $$file .sdf)_bist.sdf; \
+	    if [ ! -s $$timed ]; then echo "$$(basename $$file): no timed-run SDF $$timed to compare with"; \
+	    elif cmp -s <(grep -v '^// BIST clock paths of the SRAMs added by' $$file) \
+	                <(grep -v '^// BIST clock paths of the SRAMs added by' $$timed); then \
+	        echo "$$(basename $$file): equal to the timed runs' $$timed but for the generator's line"; \
+	    else echo "HANDOFF FAILED: $$file differs from the timed runs' $$timed"; exit 1; fi; done
 
 # The top bench's workload on the final netlists, dumped over the window in which every link is full. The
 # dump starts from the window the run printed last time, so a second run follows where the first moved it.

@@ -21,6 +21,15 @@ MADE_BY = [
                         "antenna cells kept, for LVS at the chip"),
     (r"(\w+)\.v", "write_verilog on the final database, fill, decap and antenna cells left out; the same "
                   "instances as the signed-off netlist"),
+    (r"(tsb_top_hier)_(slow|fast)\.sdf", "write_sdf at the {second} corner, without case analysis, of the top netlist "
+                                          "with the partition netlist linked in at u_group0 to u_group3 and the layout "
+                                          "flows' {second} parasitics read at each (flow/timed/sdf.tcl), with the SRAMs' "
+                                          "BIST clock paths at the functional clock's values (flow/timed/bist_paths.py); "
+                                          "the file to simulate the top with; serves both grades"),
+    (r"(\w+)_(slow|fast)\.sdf", "write_sdf at the {second} corner, without case analysis, of the level's final "
+                                "netlist on the layout flow's {second} parasitics (flow/timed/sdf.tcl){abstract}, with "
+                                "the SRAMs' BIST clock paths at the functional clock's values (flow/timed/bist_paths.py); "
+                                "serves both grades"),
     (r"(\w+)_(slow|typ|fast)\.spef", "extract_parasitics with the kit's OpenRCX rules on the final DEF "
                                      "(flow/handoff/extract.tcl), {scaling}"),
     (r"(\w+)_(func|shift|capture|bist)\.sdc", "write_sdc after reading constraints/{level}_{second}.sdc at the "
@@ -39,6 +48,8 @@ MADE_BY = [
 
 SCALING = {"slow": "resistance and capacitance scaled by 1.11 (adjust_rc), with the slow corner",
            "typ": "nominal", "fast": "resistance and capacitance scaled by 0.89 (adjust_rc), with the fast corner"}
+ABSTRACT = {"link_group": "", "tsb_top": ", timed on the partition's timing view with the four link_group cells "
+                                        "of that view taken out"}
 CONSTRAINTS = {"link_group": "constraints/link_group_flow.sdc (every mode's paths on clk, test_mode held at 0)",
                "tsb_top": "constraints/tsb_top_flow.sdc (clk and the five shift clocks, mode and test pins free)"}
 
@@ -57,7 +68,7 @@ def describe(level, name):
         if match:
             second = match.group(2) if match.re.groups >= 2 else ""
             return text.format(level=level, second=second, scaling=SCALING.get(second, ""),
-                               constraints=CONSTRAINTS[level])
+                               constraints=CONSTRAINTS[level], abstract=ABSTRACT[level])
     return None
 
 
