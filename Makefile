@@ -230,6 +230,7 @@ include tools/gatesim.mk
 include tools/timed_run.mk
 include tools/timed_sdf.mk
 include tools/timed_func.mk
+include tools/timed_bist.mk
 
 # ---------------------------------------------------------------------------
 # Hand-off views and IR reports of both levels, in build/handoff
