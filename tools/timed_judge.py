@@ -13,13 +13,15 @@ A run passes when every item below holds; a bad twin passes when exactly the ite
   arc      the annotated arc was seen rising and falling at its SDF values
   limit    the negative SRAM limit was seen as read
   dout     every SRAM's DOUT check reported and no bit moved outside the Liberty's clock-to-DOUT range
+A twin may also name the only checks it expects after the window (--late-only CHECK:REGEX on the instance);
+any other check there fails as stray, and each --expect REGEX=COUNT line must be found COUNT times.
 """
 
 import argparse
 import re
 import sys
 
-ITEMS = ["exit", "sdf", "window", "report", "checks", "bench", "arc", "limit", "dout"]
+ITEMS = ["exit", "sdf", "window", "report", "checks", "bench", "arc", "limit", "dout", "stray", "expect"]
 HEADER = "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by"
 
 SDF_CLAUSES = [
@@ -105,6 +107,7 @@ def main():
     parser.add_argument("--sdf-lines", type=int, default=1)
     parser.add_argument("--macros", type=int, required=True, help="SRAM macros whose DOUT check must report")
     parser.add_argument("--expect-fail", default="", help="items that must fail, for a bad twin")
+    parser.add_argument("--late-only", default="", help="CHECK:REGEX, the only checks a twin expects after the window")
     parser.add_argument("--expect", action="append", default=[],
                         help="REGEX=COUNT: lines of the log the twin must print, COUNT times")
     args = parser.parse_args()
@@ -144,6 +147,13 @@ def main():
         miss("report", text)
     if late:
         miss("checks", f"{len(late)} checks at or after the window, the first: {late[0]}")
+    if args.late_only:
+        check, _, pattern = args.late_only.partition(":")
+        stray = [row for row in late if row.split("\t")[3] != check or not re.search(pattern, row.split("\t")[1])]
+        if stray:
+            miss("stray", f"{len(stray)} checks after the window other than {check} at {pattern}, the first: {stray[0]}")
+        instances = sorted(set(row.split("\t")[1] for row in late) - set(row.split("\t")[1] for row in stray))
+        notes.append(f"expected checks after the window: {len(late) - len(stray)} on {len(instances)} instances")
 
     passes = sum(1 for line in lines if line == "BENCH PASS")
     if any("BENCH FAIL" in line for line in lines) or passes != 1 or other_errors:
