@@ -231,6 +231,30 @@ include tools/timed_run.mk
 include tools/timed_sdf.mk
 include tools/timed_func.mk
 include tools/timed_bist.mk
+include tools/timed_scan.mk
+
+# Every timed run and twin, the slow and the fast corner side by side at TIMED_THREADS each; each verdict line
+# gives the run's wall time. The scan twins read the good fast top run, and the judge's twin the fast functional run.
+TIMED_RUNS_slow := timed-scan-group-slow timed-scan-top-slow timed-capture-group-slow timed-capture-top-slow \
+	timed-bist-slow timed-bist-stuck-slow timed-func-slow timed-bist-read-bad timed-capture-group-bad \
+	timed-bist-reset-phase
+TIMED_RUNS_fast := timed-scan-group-fast timed-scan-top-fast timed-capture-group-fast timed-capture-top-fast \
+	timed-bist-fast timed-func-fast timed-bist-120-fast timed-capture-group-120-fast timed-scan-race-bad \
+	timed-scan-hold-bad timed-func-bad timed-judge-bad timed-capture-map-bad
+
+.PHONY: timed-all timed-corners timed-corner-slow timed-corner-fast
+timed-corner-slow timed-corner-fast: timed-corner-%:
+	@failed=0; for run in $(TIMED_RUNS_$*); do \
+	    $(MAKE) --no-print-directory $$run || { failed=$$((failed + 1)); echo "$$run: FAILED"; }; done; \
+	echo "timed runs at $*: $$failed of $(words $(TIMED_RUNS_$*)) failed"; [ $$failed -eq 0 ]
+
+timed-corners: timed-sdf
+	@$(MAKE) --no-print-directory timed-func-rtl
+	@$(MAKE) --no-print-directory -j2 --output-sync=target timed-corner-slow timed-corner-fast
+
+timed-all: timed-sdf
+	@status=0; $(MAKE) --no-print-directory timed-sdf-check timed-sdf-bad || status=1; \
+	$(MAKE) --no-print-directory timed-corners || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off views and IR reports of both levels, in build/handoff

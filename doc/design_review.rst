@@ -8,7 +8,7 @@ Release 1.1 changed the outline and gated the storage banks' clocks. A review of
 Release 1.2 adds spare cells. The review of its plan added D1 to D6, and a review of the specification's *Spare cells* section, against the requirements and the specification alone, added E1 to E8.
 Release 1.3 adds the link-silence timeout as a metal-only change. The review of its plan added F1 to F5, and a review of the specification (*Analcime-TSB interface*, section Epoch resynchronization, and the plan's section *Release 1.3: link-silence timeout*), against the requirements and the specification alone, added G1 to G15.
 Release 2.0 is the 140 MHz speed grade. The review of its plan added H1 to H5, and a review of the specification (the plan's section *Release 2.0: the 140 MHz speed grade*), against the requirements and the specification alone, with the budgets worked by hand from the kit's Liberty, added H6 to H14.
-Release 2.1 adds timing-annotated runs of the final netlists. The review of its plan added J1 to J11, each with the run or check that covers it.
+Release 2.1 adds timing-annotated runs of the final netlists. The review of its plan added J1 to J11, each with the run or check that covers it, and a review of the specification (the plan's section *Release 2.1: timing-annotated test runs*), against the requirements and the specification alone, added K1 to K11.
 The plan and the specification were fixed for every finding, and no requirement was eased.
 Runs are the testbench's, named by their plusargs (``test=NAME``).
 
@@ -550,3 +550,69 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - The benches keep the 2 ns offset and state one start window, from time zero until reset has been applied for its minimum length.
      - The shift runs.
      - Checks fire inside the window as the netlists settle from X (371 in the functional run at slow); none after it.
+   * - K1
+     - The BIST read twin's 1.5 ns can put the read data past the read flops' window rather than inside their setup, so no check would fire and the flops would take the word a cycle late.
+     - serious
+     - The twin's macro is chosen from the static timer's read slack on the same netlists and parasitics, so that 1.5 ns lands the changes inside the window; the judge requires setup checks at that macro's read flops and nowhere else.
+     - ``timed-bist-read-bad``.
+     - Lane 0's upper macro (slack 1.31 to 1.44 ns): 66 setup checks at 22 of its read flops alone, short by 66 to 104 ps, and ``bist_fail`` 20000 alone. On the partition macros (1.07 to 1.38 ns) the changes land past the window and the old word is taken, as the review expected. The late-word twin that the review proposes was not built.
+   * - K2
+     - Capture fills set registers that select the SRAMs' BIST ports and the registered ``bist_mode``, so a fill could hold the logic in reset or make an access the runs do not compare.
+     - serious
+     - ``functional_rst_n`` is ``rst_n & (test_mode | ~bist_active)``, so ``bist_mode`` cannot reset the logic in scan test. The capture bench samples each macro's pins after the model's BIST multiplexers, and counts the macros whose BIST select changes at the launch edge, leaving their read flops out.
+     - The capture runs.
+     - See the run record of release 2.1.
+   * - K3
+     - Bits that the zero-delay run leaves X drop out of the comparison silently, among them the read flops of never-written SRAM words, so the at-speed SRAM read may never be compared.
+     - serious
+     - Both runs preload every macro's array with a known pattern, and each run prints how many macros read a known word at the launch edge and the bits compared and left out by cause; a run that times no SRAM read fails.
+     - The capture runs.
+     - See the run record of release 2.1.
+   * - K4
+     - The functional run's stimulus is not tied to the paths it must reach.
+     - serious
+     - The bench prints what it covered: microslices and hits on each lane, every hit found on every link, the lane SRAMs written and read, a credit stall long enough to fill a lane's SRAMs, and the epoch counter's wrap.
+     - The functional run.
+     - 10 microslices, 730 hits all found on their links, each lane SRAM written and read about 145 times, the 16-bit epoch wrap crossed. The run has no link-silence timeout, no held hit and no configuration write in traffic; those paths are covered by static timing and the zero-delay benches alone.
+   * - K5
+     - Nothing shows that the capture comparison, the functional comparison, the judge's time cut or the DOUT check can fail.
+     - serious
+     - Twins for each: the capture pulse moved earlier (``timed-capture-group-bad``), a changed RTL trace (``timed-func-bad``), a check added at the end of the start window (``timed-judge-bad``), and the DOUT check on a macro read 1.5 ns late (``timed-bist-read-bad``, which fails on it).
+     - Those twins in ``make signoff``.
+     - The judge's twin fails on that check alone and passes it one picosecond earlier; the functional twin names the changed cycle alone. See the run record of release 2.1 for the rest.
+   * - K6
+     - The hand-off SDF is never exercised and could go out without the SRAMs' BIST clock paths.
+     - serious
+     - ``make handoff`` writes every SDF with the BIST clock paths and checks that the partition's and the hierarchical top's files equal the ones the timed runs read. The top's own file with the partition's is for a flow that annotates each level alone; it was not simulated, and the integration notes say so.
+     - ``make handoff``.
+     - Equal but for the generator's comment line, at both corners.
+   * - K7
+     - The reset's release may land in the synchronizer's removal window, and a check there would turn the block's reset X.
+     - minor
+     - The benches release ``rst_n`` at their input time, 3.8 ns after the clk pin's edge, and the judge fails any check after the window.
+     - The functional and BIST runs.
+     - No check fires at the release at either corner. The reset's assertion, which the review did not raise, does fire checks at slow (listed in ``tb/pending``).
+   * - K8
+     - The tester timing of the shift and capture benches is ideal.
+     - minor
+     - The benches state their edges, strobes and the ``scan_en`` gap (10 ns, against a tree of at most 4.76 ns at slow), and use PRBS-31 data on every chain.
+     - The shift and capture runs.
+     - Stated. Runs with the tester clocks moved by a tolerance were not made.
+   * - K9
+     - ``DOUT`` was checked only for moving early, and the BIST access time rests on the functional clock's values.
+     - minor
+     - The DOUT check takes both the least and the greatest clock-to-``DOUT`` of the Liberty. The BIST clock paths take the functional values because the Liberty gives ``DOUT`` arcs from the functional clocks alone and the wrapper ties the clocks together; no other source was read.
+     - Every timed run.
+     - Functional run at slow: every change 6.468 to 6.608 ns after the clock against 6.4455 to 6.864 ns.
+   * - K10
+     - The zero-delay and count checks left wires, partial annotation and model items without an SDF entry undefined.
+     - minor
+     - The runs and SDF resolve to 1 ps. Any wire written as 0 fails but one from a tie cell; the count fails any Liberty arc or check missing on an instance, bit by bit; the simulator's summary adds a coverage clause where a model path or check keeps its default, and the judge fails it; both checks read the derived files.
+     - The SDF checks and their twins, and every run's summary.
+     - No wire of either corner's SDF is written as 0 (the least is 0.0001 ns).
+   * - K11
+     - The annulled-arc twin could not fail for the shift delay cell alone, since the functional mode also annuls other arcs.
+     - minor
+     - The twin expects the zero-delay check to fail on annulled arcs and to name the shift delay cell among them.
+     - ``timed-sdf-bad``.
+     - It fails with 37,780 entries at 0, the shift delay cell's IOPATH among them (0 against a Liberty least of 0.538 ns).

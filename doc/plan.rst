@@ -1303,7 +1303,7 @@ BIST clock paths.
 The SRAM wrapper ties each macro's ``A_BIST_CLK`` and ``B_BIST_CLK`` to its functional clock, and the kit model gives those pins their own fixed 1.0 ns path to ``DOUT``, which the Liberty has no arc for (review finding J1).
 Left at 1.0 ns, the read data would reach the read flops within their setup time on the lane SRAMs, and as the old word on the partition's, so the read would not be timed at all.
 The simulation SDF is therefore a derived copy (``flow/timed/bist_paths.py``) in which each macro's BIST clock paths to ``DOUT`` take the ``A_CLK`` and ``B_CLK`` values of the same macro and corner.
-Every run checks each macro's ``DOUT`` and fails where a bit moves sooner after its clock pin than the Liberty's least clock-to-``DOUT`` of the corner.
+Every run checks each macro's ``DOUT`` and fails where a bit moves sooner after its clock pin than the Liberty's least clock-to-``DOUT`` of the corner, or later than its greatest (review finding K9).
 
 Negative limits and triples.
 The SDF gives each value as ``(min::max)`` with an empty typical; the slow runs take the maximum and the fast runs the minimum.
@@ -1345,6 +1345,7 @@ partition capture               four patterns (all zeros, all ones, two random f
 top capture                     the same with one random fill (review finding J8)
 BIST                            all 20 macros at 140 MHz; ``bist_done`` with ``bist_fail`` zero in the
                                 zero-delay run's 5,130 cycles, both holding while ``bist_mode`` is high
+                                and clearing after it falls
 BIST stuck cell (slow)          a stuck cell in link 9's macro sets ``bist_fail`` bit 9 alone
 functional                      reset, configuration packets and about 1,900 cycles of traffic on all 16
                                 links at 140 MHz; every lane word, valid and ``laneN_ready`` equal, cycle
@@ -1356,8 +1357,15 @@ functional                      reset, configuration packets and about 1,900 cyc
 
 In capture, a port A write and a port B read of one macro at the same address in the launch cycle have no defined order between the ports' clocks (review finding J9).
 The capture bench watches each macro's pins at the launch edge in both runs and leaves such a macro's 32 read flops out of the comparison, and says so.
-The functional bench changes its inputs 3.8 ns after each rising edge at the pin.
+The functional and BIST benches change every input, ``rst_n`` included, 3.8 ns after each rising edge at the pin.
 The port budgets count from the mean clock arrival at the registers, 3.06 ns after the pin at slow and 1.31 ns at fast, so 3.8 ns lies inside every input budget at both corners.
+The functional bench prints what its traffic reached (microslices and hits on each lane, every hit found on its link, lane SRAM writes and reads, a credit stall, the epoch wrap), so that the comparison is seen not to be vacuous (review finding K4); it has no link-silence timeout, held hit or configuration write in traffic.
+
+The reset's assertion.
+``rst_n`` may assert at any time and acts at once, so it reaches logic that is still clocked through the reset synchronizer's clear, an arc that static timing leaves out.
+At slow, asserted after BIST 3.571 ns after a rising edge, it reaches three clock gates' enables inside their setup; asserted 3.8 ns after it, the D pins of two prescaler flops that it is clearing, since the Liberty's checks on D are not conditioned on the reset.
+No constraint or layout change can time an assertion with no defined time, so this is listed as open: a fix needs the gates' reset terms, and the logic that reads the reset as data, taken from registers on ``clk``, an RTL change with new layouts.
+``make timed-bist-reset-phase`` records both times and must fail on those checks alone, and the BIST runs end once their results clear, with no second reset.
 
 The 120 MHz grade.
 Every flop uses the rising edge, the clock gates close on it, and the timeout counts cycles, so hold does not depend on the period, and setup has 1.19 ns more at 8.333 ns; the 140 MHz runs cover the grade.
@@ -1388,7 +1396,7 @@ annulled arc                    the top's SDF written under the functional mode'
 ==============================  ============================================================================
 
 ``make signoff`` runs the timed runs and their twins after the zero-delay runs, the two corners side by side at a pinned thread count, and records each run's wall time.
-``make handoff`` writes each level's SDF at slow and fast without case analysis, the top's with the abstract's entries taken out, and the top's hierarchical SDF with its partitions; *Analcime-TSB integration* says how to annotate them.
+``make handoff`` writes each level's SDF at slow and fast without case analysis, the top's with the abstract's entries taken out, and the top's hierarchical SDF with its partitions, all with the SRAMs' BIST clock paths and from the parasitics that the timed runs read, and checks that the partition's and the hierarchical top's files equal the simulated ones (review finding K6); *Analcime-TSB integration* says how to annotate them.
 
 Targets of release 2.1.
 Every timed run passes at slow and fast on release 2.0's final netlists, each twin fails for its reason, the SDF views are in the hand-off, and one clean run of ``make signoff``, ``make handoff`` and the release sign-off gives SIGNOFF PASS on all four configurations with release 2.0's final layouts (or new layouts where a fault was fixed, with every target of release 2.0 met again).

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds both levels from a clean checkout to GDS for the 140 MHz grade, signs off each level at 140 MHz and
-# the same layouts at 120 MHz, then runs the project's own checks and the gate-level runs on the final layouts.
+# the same layouts at 120 MHz, then runs the project's own checks and the zero-delay and timed gate-level runs on the
+# final layouts.
 # Every step runs even after a failure; the summary keeps the commit, each step's time and the verdict lines.
 set -u
 cd "$(dirname "$0")/.."
@@ -84,6 +85,10 @@ step shift-ir             make --no-print-directory shift-ir
 step reset-four-state     make --no-print-directory -f tools/poppy.mk POPPY_DIR=$log_dir/poppy poppy-reset-x
 step latency-hit          make --no-print-directory latency-hit
 step antenna-strict       make --no-print-directory antenna-strict-bad antenna-strict
+# Timed runs of the final netlists with SDF of each corner: the SDF and its checks, then the runs and their twins
+# with both corners side by side at four threads each
+step timed-sdf            make --no-print-directory THREADS="$threads" timed-sdf timed-sdf-check timed-sdf-bad
+step timed-runs           make --no-print-directory TIMED_THREADS=4 timed-corners
 
 {
     echo "figures of the own checks:"
@@ -92,6 +97,9 @@ step antenna-strict       make --no-print-directory antenna-strict-bad antenna-s
     done
     grep -h -E "^(latency|FIGURE)" "$log_dir/latency-hit.log" 2>/dev/null | sed 's/^/    /'
     echo "timing ECO of the partition:"; sed 's/^/    /' build/flow-group/timing_eco/summary.txt 2>/dev/null
+    echo "timed runs, each with its wall time:"
+    grep -h -E '^(SDF |timed-sdf|annotation twin|annulled-arc twin)|: (pass|FAIL) (in|after) [0-9]+ s|fails as it must in|did not fail as it must|^timed runs at' \
+        "$log_dir/timed-sdf.log" "$log_dir/timed-runs.log" 2>/dev/null | sed 's/^/    /'
     echo "ended    $(date -u '+%Y-%m-%d %H:%M:%S UTC'), wall time $(( (SECONDS - run_start) / 60 )) min"
     echo "$passed passed, $failed failed${failures:+:$failures}"
 } >> "$summary"
