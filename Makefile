@@ -232,6 +232,7 @@ include tools/timed_sdf.mk
 include tools/timed_func.mk
 include tools/timed_bist.mk
 include tools/timed_scan.mk
+include tools/timed_capture.mk
 
 # Every timed run and twin, the slow and the fast corner side by side at TIMED_THREADS each; each verdict line
 # gives the run's wall time. The scan twins read the good fast top run, and the judge's twin the fast functional run.
