@@ -537,7 +537,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The capture bench leaves the read flops of such a macro out of the comparison and says so.
      - The capture runs.
-     - See the run record of release 2.1.
+     - Collisions are far more common than 1 in 2,000, because the macros share one BIST address and random fills switch them to their BIST ports: all four partition macros collide at launch with the all-ones pattern, and the four lane macros in the top's fill. At slow link 1's write clock is 1 ps ahead in every group, so a pair there reads the new word.
    * - J10
      - The functional comparison read a bench input and sampled before the lane outputs settle at slow.
      - minor
@@ -561,13 +561,13 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - ``functional_rst_n`` is ``rst_n & (test_mode | ~bist_active)``, so ``bist_mode`` cannot reset the logic in scan test. The capture bench samples each macro's pins after the model's BIST multiplexers, and counts the macros whose BIST select changes at the launch edge, leaving their read flops out.
      - The capture runs.
-     - See the run record of release 2.1.
+     - No good run has a select change at the launch edge; a trial with seed 9 at slow, where all four macros switch from the BIST port at launch, left their 128 read bits out and passed. Same-address pairs left 128 bits out of the partition's four patterns and of the top's fill. A pair whose new word reaches the logic behind the read flops at the launch edge is reported but not left out.
    * - K3
      - Bits that the zero-delay run leaves X drop out of the comparison silently, among them the read flops of never-written SRAM words, so the at-speed SRAM read may never be compared.
      - serious
      - Both runs preload every macro's array with a known pattern, and each run prints how many macros read a known word at the launch edge and the bits compared and left out by cause; a run that times no SRAM read fails.
      - The capture runs.
-     - See the run record of release 2.1.
+     - Seeds 1 to 4 timed no read, so the partition's fills are seeds 5 and 12: three timed reads over its four patterns (read slack at slow 1.07 to 1.27 ns), one at 120 MHz and four at the top; 22,912 partition bits and 27,829 top bits compared. No floor for each flop and no cross-check against the RTL were made.
    * - K4
      - The functional run's stimulus is not tied to the paths it must reach.
      - serious
@@ -579,7 +579,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - serious
      - Twins for each: the capture pulse moved earlier (``timed-capture-group-bad``), a changed RTL trace (``timed-func-bad``), a check added at the end of the start window (``timed-judge-bad``), and the DOUT check on a macro read 1.5 ns late (``timed-bist-read-bad``, which fails on it).
      - Those twins in ``make signoff``.
-     - The judge's twin fails on that check alone and passes it one picosecond earlier; the functional twin names the changed cycle alone. See the run record of release 2.1 for the rest.
+     - The judge's twin fails on that check alone and passes it one picosecond earlier; the functional twin names the changed cycle alone; the capture twin, captured 5.860 ns after launch (chosen from a measuring run so that 22 of 37 changing read bits land in their setup windows), fires 23 setup checks at the two read macros' flops alone and 33 bits differ there alone (ten of them with no check, by the flops' negative hold); the read twin fails the DOUT check on its macro.
    * - K6
      - The hand-off SDF is never exercised and could go out without the SRAMs' BIST clock paths.
      - serious

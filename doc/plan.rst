@@ -1356,7 +1356,9 @@ functional                      reset, configuration packets and about 1,900 cyc
 ==============================  ============================================================================
 
 In capture, a port A write and a port B read of one macro at the same address in the launch cycle have no defined order between the ports' clocks (review finding J9).
-The capture bench watches each macro's pins at the launch edge in both runs and leaves such a macro's 32 read flops out of the comparison, and says so.
+The capture bench watches each macro's pins, after the model's BIST multiplexers, at every edge of its clock in both runs, and leaves such a macro's 32 read flops out of the comparison, and says so; it does the same where the launch edge has no read and the last read before it was such a pair, and where a macro's BIST select changes at the launch edge (review finding K2).
+Both runs preload every macro's array with a known, address-dependent word at time zero, standing for contents written earlier, so that a read at the launch edge returns a known word; a run in which no pattern times an SRAM read fails, and each pattern prints the bits compared and left out by cause (review finding K3).
+The random fills are seeds 5 and 12 on the partition (seeds 1 to 4 time no read), 6 at 120 MHz and 1 at the top.
 The functional and BIST benches change every input, ``rst_n`` included, 3.8 ns after each rising edge at the pin.
 The port budgets count from the mean clock arrival at the registers, 3.06 ns after the pin at slow and 1.31 ns at fast, so 3.8 ns lies inside every input budget at both corners.
 The functional bench prints what its traffic reached (microslices and hits on each lane, every hit found on its link, lane SRAM writes and reads, a credit stall, the epoch wrap), so that the comparison is seen not to be vacuous (review finding K4); it has no link-silence timeout, held hit or configuration write in traffic.
