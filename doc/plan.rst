@@ -1488,6 +1488,8 @@ floorplan check                       utilization, keep-outs, pin sides, macro o
                                       and routing layers, on every placed design in CI
 latency                               hits in 7 cycles, first header word in 24
 shift IR drop                         at most 0.8% per level at simulated shift power
+timed runs (from release 2.1)         shift, capture, BIST and functional runs of the final netlists
+                                      with SDF at slow and fast pass, each twin fails for its reason
 ====================================  ===============================================================
 
 A check that cannot run counts as failed.

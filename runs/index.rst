@@ -59,6 +59,10 @@ group release 2.0     link_group  SIGNOFF PASS, release,  +0.46      0       +0.
                                   140 and 120 MHz                                                                         release 2.0 (release_2_0.rst)
 top release 2.0       tsb_top     SIGNOFF PASS, release,  +0.44      0       +0.09      0 edges     0    495,767          the same layout; release 2.0
                                   140 and 120 MHz                                                                         (release_2_0.rst)
+group release 2.1     link_group  SIGNOFF PASS, release,  +0.46      0       +0.04      3 edges     0    613,681          release 2.0's layout; timed runs pass,
+                                  timed runs                                                                              reset assertion open (release_2_1.rst)
+top release 2.1       tsb_top     SIGNOFF PASS, release,  +0.44      0       +0.09      0 edges     0    495,767          release 2.0's layout; release 2.1
+                                  timed runs                                                                              (release_2_1.rst)
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
@@ -72,6 +76,7 @@ The release 1.1 trials are the partition's placement and global-route trials at 
 The release 1.1 rows are the clean run of commit 93a122d (``release_1_1.rst``).
 The release 1.2 rows are the clean run of commit 89349d1 (``release_1_2.rst``), and its trials the partition's global-route trials with the islands in.
 The 2.0 trial, fixes and pass rows are runs of the working tree; the 2.0 pass rows are the layouts signed off at commit cdf5c84. The release 2.0 rows are the clean run of commit 4bb443e (``release_2_0.rst``), whose final DEFs have the same checksums as the pass rows'. Their setup and hold are sign-off's at 140 MHz, the trial's the router's after the clock tree.
+The release 2.1 rows are the clean run of commit 4a4a6b6 (``release_2_1.rst``), with the final DEFs of release 2.0 and its figures, and the timed runs of the final netlists at slow and fast.
 The release 1.3 rows are the clean run of commit d9ce907 (``release_1_3.rst``), levels ``link_group_timeout`` and ``tsb_top_timeout``; their overflow is the base's, since the change's incremental routing stored no new marker.
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.

@@ -4,7 +4,7 @@ Sign-off report excerpts
 The verdicts of ``signoff run --release`` on each level, from the release 1.2 run of commit 89349d1 on a clean checkout
 (run record *Release 1.2*). Each check's line gives its items and the time it ended, in seconds from the run's start.
 Release 1.1's excerpts are in this file as of commit 89349d1, and release 1.0's as of commit 60a403c.
-Release 2.0's verdicts, from its release run of commit 4bb443e, are in the last section.
+Release 2.0's verdicts, from its release run of commit 4bb443e, are in the section *Release 2.0*, and release 2.1's in the last one.
 
 link_group
 ----------
@@ -300,3 +300,52 @@ The verdict lines of ``signoff run --release`` on the four configurations of rel
    pass  latency-hit                  12 s
    ended    2026-12-25 19:33:02 UTC, wall time 79 min
    16 passed, 1 failed: own-checks
+
+Release 2.1
+-----------
+
+The verdicts of ``signoff run --release`` on the four configurations of release 2.1, from its release run of commit 4a4a6b6 on a clean checkout, on the same final layouts as release 2.0 (run record *Release 2.1*). ``tsb_top_140`` in full, the others by their verdict lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  structure    6 of 6 items passed, 10 s
+   PASS  crossings    8 of 8 items passed, 33 s
+   PASS  placement    3 of 3 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  antenna      1 of 1 items passed, 71 s
+   PASS  bench        20 of 20 items passed, 75 s
+   PASS  parasitics   3 of 3 items passed, 88 s
+   PASS  electrical   37 of 37 items passed, 90 s
+   PASS  slack        90 of 90 items passed, 92 s
+   PASS  corners      18 of 18 items passed, 93 s
+   PASS  macros       11 of 11 items passed, 93 s
+   PASS  coverage     3 of 3 items passed, 118 s
+   PASS  clocks       20 of 20 items passed, 191 s
+   PASS  constrained  33 of 33 items passed, 191 s
+   PASS  exceptions   3 of 3 items passed, 192 s
+   PASS  sdc          43 of 43 items passed, 194 s
+   PASS  gatesim      24 of 24 items passed, 213 s
+   PASS  power        3 of 3 items passed, 291 s
+   PASS  routing      6 of 6 items passed, 293 s
+   PASS  rtl          7 of 7 items passed, 338 s
+   PASS  ir           2 of 2 items passed, 358 s
+   PASS  mutants      2 of 2 items passed, 424 s
+   PASS  drc          3 of 3 items passed, 492 s
+   PASS  lvs          11 of 11 items passed, 517 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tsb_top_140: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. code-block:: text
+
+   SIGNOFF PASS link_group_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS link_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tsb_top: 31 passed; not applicable: frozen, rebuilt, faults

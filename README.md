@@ -2,11 +2,13 @@
 
 Analcime-TSB is the time-slice builder of a 16-link detector front-end concentrator: the whole data path of one readout board.
 It takes 32-bit words from 16 links, sorts every self-triggered hit by its global epoch into a bucket of its link's SRAM, closes an epoch once all 16 links have passed it, and sends each closed epoch as one microslice with a CRC-32 trailer on one of two 64-bit output lanes.
-It is built in IHP SG13G2 at the slow corner, for 120 MHz in releases 1.0 to 1.3 and for 140 MHz in release 2.0, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
+It is built in IHP SG13G2 at the slow corner, for 120 MHz in releases 1.0 to 1.3 and for 140 MHz in releases 2.0 and 2.1, as four hardened copies of the link-group partition (`link_group`: four links and four SRAMs) inside a top level (`tsb_top`: watermark tracker, framer and two lane FIFOs of two SRAMs each), 20 SRAMs in all.
 
 ![Top level of release 2.0 as routed: the four link groups at the west, the lane SRAM pairs at the east](runs/tsb_top.png)
 
-**Release 2.0** is commit 4bb443e, the current release. It is the 140 MHz speed grade (specification, *Release 2.0*): a new set of all layers with the link-silence timeout in the RTL, the same ports, cycle behaviour, outlines and top pins as release 1.3, signed off at 140 MHz (`link_group_140`, `tsb_top_140`) and, on the same layouts, at 120 MHz (`link_group`, `tsb_top`). Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`, whose bench and model are locked, and the constraints take either grade from `CORE_GRADE` (`constraints/core_grade.sdc`). The specification was reviewed against the requirements (H1 to H14 in `doc/design_review.rst`), a trial at 140 MHz found every path class met after the clock tree but the link gates' reserve (`runs/release_2_0_trial.rst`), and the fixes followed the paths: each group's reset through a bypass multiplexer of its own by its pin with a reset budget of 2.0 ns, the link gates' 0.8 ns reserve carried into layout, the partition's pins at release 1.2's places, a tree step that brings each SRAM's clock 0.65 ns or more ahead of its read-data flops, and the top's spare islands held to 2% of its cells (`runs/release_2_0.rst`). On a clean checkout of that commit, `make signoff` built both levels to GDS for 140 MHz and signed off all four configurations in 80 minutes, `make handoff` built the views of both levels with the SDC of both grades and found every top and partition pin equal to release 1.2's, and `signoff run --release` gave SIGNOFF PASS on `link_group_140` and `link_group` (30 checks each) and on `tsb_top_140` and `tsb_top` (31 each) (run record `runs/release_2_0.rst`). It is rebuilt from a checkout of 4bb443e with `make signoff` and `make handoff`; the final layouts come out the same, file for file, as those of the working tree that recorded the figures. The own checks in `make signoff` fail on the spare check alone, on the misses listed below, so release 2.0 is not signed off against every target, although every configuration gives SIGNOFF PASS.
+**Release 2.1** is commit 4a4a6b6, the current release. It keeps release 2.0's layouts, whose final DEFs keep their checksums, and adds timed gate-level runs of the final netlists with SDF of the slow and the fast corner, and SDF views in the hand-off (specification, *Release 2.1*). The SDF is written without case analysis from the final netlists and the corners' parasitics, the top's from one session with the four partition netlists linked in, and each SRAM's BIST clock paths to `DOUT` take its functional clock's values, since the kit model's own 1.0 ns path would have left the read untimed (review findings J1 to J11 and K1 to K11 in `doc/design_review.rst`). Scan shift of the partition and of the top with its staggered tester clocks, at-speed capture, BIST of all 20 macros and a functional run compared cycle for cycle with the RTL all pass at both corners with every timing check on and every notifier acting, and each has a twin that fails for its stated reason. On a clean checkout of that commit, `make signoff` rebuilt both levels to release 2.0's final layouts (same DEF checksums), signed off all four configurations and ran the SDF checks, the timed runs and their twins in 123 minutes, the timed runs taking 17 with both corners side by side, `make handoff` added the SDF views, and `signoff run --release` gave SIGNOFF PASS on `link_group_140` and `link_group` (30 checks each) and on `tsb_top_140` and `tsb_top` (31 each) (run record `runs/release_2_1.rst`). The own checks in `make signoff` fail on the spare check alone, on the misses listed below, so release 2.1 is not signed off against every target, although every configuration gives SIGNOFF PASS. The SDF carries no on-chip variation, so the timed runs prove function with the layout's delays, while the margins remain those of static timing. One finding stays open: an asynchronous assertion of `rst_n` at slow fires checks at clock-gate enables or at flops that it clears, depending on its time, which no static timing can judge (below). It is rebuilt from a checkout of 4a4a6b6 with `make signoff` and `make handoff`.
+
+**Release 2.0** is commit 4bb443e. It is the 140 MHz speed grade (specification, *Release 2.0*): a new set of all layers with the link-silence timeout in the RTL, the same ports, cycle behaviour, outlines and top pins as release 1.3, signed off at 140 MHz (`link_group_140`, `tsb_top_140`) and, on the same layouts, at 120 MHz (`link_group`, `tsb_top`). Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`, whose bench and model are locked, and the constraints take either grade from `CORE_GRADE` (`constraints/core_grade.sdc`). The specification was reviewed against the requirements (H1 to H14 in `doc/design_review.rst`), a trial at 140 MHz found every path class met after the clock tree but the link gates' reserve (`runs/release_2_0_trial.rst`), and the fixes followed the paths: each group's reset through a bypass multiplexer of its own by its pin with a reset budget of 2.0 ns, the link gates' 0.8 ns reserve carried into layout, the partition's pins at release 1.2's places, a tree step that brings each SRAM's clock 0.65 ns or more ahead of its read-data flops, and the top's spare islands held to 2% of its cells (`runs/release_2_0.rst`). On a clean checkout of that commit, `make signoff` built both levels to GDS for 140 MHz and signed off all four configurations in 80 minutes, `make handoff` built the views of both levels with the SDC of both grades and found every top and partition pin equal to release 1.2's, and `signoff run --release` gave SIGNOFF PASS on `link_group_140` and `link_group` (30 checks each) and on `tsb_top_140` and `tsb_top` (31 each) (run record `runs/release_2_0.rst`). It is rebuilt from a checkout of 4bb443e with `make signoff` and `make handoff`; the final layouts come out the same, file for file, as those of the working tree that recorded the figures. The own checks in `make signoff` fail on the spare check alone, on the misses listed below, so release 2.0 is not signed off against every target, although every configuration gives SIGNOFF PASS.
 
 **Release 1.3** is commit d9ce907. It adds the link-silence timeout, so that a locked link whose front end dies loses lock 385 to 448 cycles after its last forward marker and no longer holds every close (interface, *Epoch resynchronization*). It is made as a metal-only change on release 1.2's base layers: `rtl/` stays at release 1.2, the RTL, model and testbench changes are one patch (`eco/timeout.patch` at that commit) applied to a copy in the build folder, and `make eco-partition` finds the changed logic by equivalence, maps it to 164 spare cells and rewires Metal1 to Metal5 and Via1 to Via4 on the rebuilt routed partition (specification, *Release 1.3*). On a clean checkout of that commit, `make signoff` rebuilt release 1.2's base, checked its GDS against the recorded digest, made the change and signed off all four configurations in 109 minutes, `make handoff` built the views of the base and of the change with its spare map and layer lists, and `signoff run --release` gave SIGNOFF PASS on `link_group`, `tsb_top`, `link_group_timeout` and `tsb_top_timeout`, with no cell added, removed or moved and the GDS changed only on those nine layers (run record `runs/release_1_3.rst`). It is rebuilt from a checkout of d9ce907 with `make signoff` and `make handoff`. The own checks in `make signoff` fail on the spare check alone, on release 1.2's two spare misses, so release 1.3 is not signed off against every target, although every configuration gives SIGNOFF PASS.
 
@@ -19,9 +21,9 @@ It is built in IHP SG13G2 at the slow corner, for 120 MHz in releases 1.0 to 1.3
 
 ## Targets and results
 
-Release 2.0's figures come from its release run of commit 4bb443e (eight layout threads): the four `signoff run --release` runs and the steps of `make signoff` (own checks, `make path-classes`, `make gatesim-*`, `make shift-ir`, `make latency-hit`) and `make handoff`, all on the same final layouts; they equal those of the working tree at commit cdf5c84, whose `signoff run --record` wrote `runs/signoff.csv`. The strict antenna figure comes from `make antenna-strict` of commit 96cc81e on the release run's GDS. The run record is `runs/release_2_0.rst`. Release 1.3's come from its release run of commit d9ce907 (`runs/release_1_3.rst`); those of releases 1.2, 1.1 and 1.0 are in their run records. The "run" column names where each figure was measured.
+Release 2.1's release run of commit 4a4a6b6 built the same final layouts as release 2.0 (same DEF checksums) and gave the same figures in its own checks, path classes, gate-level runs and sign-offs; its timed-run and SDF rows come from that run (`runs/release_2_1.rst`). Release 2.0's figures come from its release run of commit 4bb443e (eight layout threads): the four `signoff run --release` runs and the steps of `make signoff` (own checks, `make path-classes`, `make gatesim-*`, `make shift-ir`, `make latency-hit`) and `make handoff`, all on the same final layouts; they equal those of the working tree at commit cdf5c84, whose `signoff run --record` wrote `runs/signoff.csv`. The strict antenna figure comes from `make antenna-strict` of commit 96cc81e on the release run's GDS. The run record is `runs/release_2_0.rst`. Release 1.3's come from its release run of commit d9ce907 (`runs/release_1_3.rst`); those of releases 1.2, 1.1 and 1.0 are in their run records. The "run" column names where each figure was measured.
 
-| Target (specification) | Release 2.0 (commit 4bb443e) | Release 1.3 | Run |
+| Target (specification) | Releases 2.1 and 2.0 (same layouts) | Release 1.3 | Run |
 |---|---|---|---|
 | Top die area at most 11,430,000 µm², 1.6:1; top pins as in release 1.2 | 11,427,011 µm² (4275.84 x 2672.46 µm); all 729 pins equal to release 1.2's in place, layer, shape and order | 11,427,011 µm², unchanged | sign-off `goals`; hand-off pin comparison |
 | Partition die area at most 1,848,000 µm² | 1,752,787 µm² (3011.04 x 582.12 µm); all 336 pins equal to release 1.2's | 1,752,787 µm², unchanged | sign-off `goals`; hand-off pin comparison |
@@ -38,6 +40,8 @@ Release 2.0's figures come from its release run of commit 4bb443e (eight layout 
 | Static IR drop per rail at 1.25 times simulated power at most 2%, 0.8% a level at simulated power | functional: partition 0.108%, top 0.309% (sum x 1.25: 0.52%); shift: partition 0.122%, top 0.496% (VDD; sum x 1.25: 0.77%) | worst sum 0.75% (shift, VSS) | sign-off `ir`; own `shift-ir` |
 | Hold buffers under 10% of cell area | partition 0.58%, top 2.02% | partition 0.83%, top 2.43% | own `hold-buffers` |
 | Scan shift and memory BIST on the final netlists | every chain shifts; all 20 macros pass in 5,130 cycles; a stuck cell sets `bist_fail` bit 9 alone | the same | `make gatesim-scan`, `gatesim-bist`, `gatesim-bist-bad` |
+| Timed runs of the final netlists at slow and fast: shift, at-speed capture, BIST at 140 and 120 MHz, functional against the RTL (release 2.1) | all 15 runs pass with no timing check after the start window; the 8 twins fail for their reasons; the reset's asynchronous assertion fires checks at slow (open) | not run (zero-delay runs only) | `make timed-corners`, `timed-sdf-check`, `timed-sdf-bad` |
+| SDF of both levels at slow and fast in the hand-off (release 2.1) | the partition's, the top's own and the top's with its partitions, with the BIST clock paths; the simulation files equal the ones the runs read | none | `make handoff` |
 | Global routing with no gcell edge over the derated capacity | top 0 edges; partition 3 edges over by one track each (open) | partition 1 edge over by one track (open) | the levels' global-route logs |
 | DRC, LVS and antenna clean | 0 markers, LVS and antenna pass at both levels; the strict antenna check of the top with its partitions: 0 markers | the same; strict check not run | sign-off `drc`, `lvs`, `antenna`; `make antenna-strict` |
 | Functional power at the full-load window | 140 MHz: partition 30.79 mW (clock 8.19, sequential 18.22); block 151.5 mW | 120 MHz: partition 25.83 mW; block 127.3 mW | sign-off `power` |
@@ -48,6 +52,8 @@ Release 2.0's figures come from its release run of commit 4bb443e (eight layout 
 | An island beside each link clock gate | the gates end 88 to 618 µm away (open) | 39 to 253 µm (open) | own `spares` |
 
 ## What is closed and what is open
+
+Closed in release 2.1: the specification's release 2.1 section, reviewed against the requirements alone (K1 to K11) beside the plan's review (J1 to J11); SDF of both levels at both corners without case analysis, with the zero-delay arc check and the per-instance arc count against the Liberty and a twin each; the derived SDF with the SRAMs' BIST clock paths; a common judge for every timed run (the simulator's exit, full annotation, no check after the one start window, the bench's result, the annotated-arc and negative-limit probes, every SRAM's read inside the Liberty's clock-to-`DOUT` range), with a twin of its own; timed scan shift, capture, BIST and functional runs at slow and fast and at 120 MHz, each with its twin; all of them in `make signoff` with both corners side by side; the hand-off's SDF views and the integration notes on annotating them; review finding H13, closed because the project does not audit sign-off's figures, sign-off's power at 7.143 ns being the measure and the scaled figures estimates (the SRAMs' power rows were not compared with the Liberty by hand); rows H1, H2 and H6 with release 2.0's run.
 
 Closed in release 2.0: the fold-in of release 1.3's patch with the locked bench and model; both grades' configurations, constraints and design descriptions, with `make grade-budgets` and `make grade-designs-check` in CI; the specification's release 2.0 section, reviewed (H1 to H14); the 140 MHz trial with its path table by class, level, mode and corner (`make path-classes`); the fixes above, each with the path that called for it; both levels to GDS at 140 MHz with SIGNOFF PASS on all four configurations from one clean run (`link_group_140` and `link_group` 30 checks each, `tsb_top_140` and `tsb_top` 31); every own check but the spare check; flat setup and hold met at 140 MHz, with each link gate's enable at +1.124 ns or more flat; the final-netlist scan, BIST and stuck-cell runs, shift IR, four-state reset and hit latency; `make handoff` with the views of both levels, the SDC of both grades and the top's and partition's pins equal to release 1.2's; the integration notes for 140 MHz. After the release, the strict antenna check (a copy of the kit's antenna deck in which a diode counts for a layer only where the layers up to it reach one) found no marker in the release's top GDS with its four partitions, and is in `make signoff` and, on its bad input, in CI. The partition's flow also gained a timing ECO stage between routing and the final database, which on release 2.0's routed partition finds no endpoint under its margins and keeps the routed database (final DEFs unchanged), and which repairs and routes clean under a 0.1 ns hold margin (`make timing-eco-link_group-bad`, in `make signoff`). `make signoff` of commit 0e91aa7 with both additions, on a clean clone, built the same final layouts as the release (same DEF checksums), gave SIGNOFF PASS on all four configurations and failed only on the spare check, in 91 minutes (`runs/release_2_0.rst`).
 
@@ -64,9 +70,9 @@ Open, and why:
 - The partition's global routing ends with three gcell edges over the derated capacity by one track each, under and west of SRAM 1's south-east corner (release 1.2: one), against a target of none; detailed routing is clean (`tb/pending`). The top's ended with none on the final layout, but its count went from 0 to 5 with each change of the partition or the constraints during the fixes.
 - The partition's utilization is 54.70%, inside the project's band of 51 to 55% but above the 53% that the requirements set; repair at 140 MHz added the cells (a repair margin of 0.2 ns had taken it to 55.4%).
 - The top has no timing ECO stage: its flow constraints hold all clocks and modes together, and judged so in one session with both corners they show a reset path from the top's shift clock into group 3's at -0.113 ns that sign-off, a mode at a time with the mode pins held, does not see (specification, *Release 2.0*); a top ECO would work a mode and a corner at a time. Release 2.0 needed none.
-- Review finding H13: the SRAMs' share of the power reports was not compared with the Liberty's energy per access by hand.
 - Release 1.3's own open items (the frozen check's refusal of the top's layout as start, the 246 against 256 rerouted nets, link 2's enable at +0.198 ns after the change) stay with release 1.3 and its run record; main no longer builds that change, so its `tool:` row left the list.
-- The final-netlist simulations run without delays, so they show how chains and BIST are wired, not shift timing, which static timing covers.
+- The reset's asynchronous assertion (release 2.1's timed runs): at slow, `rst_n` asserted after BIST 3.571 ns after a rising edge of `clk` reaches three link and configuration clock gates' enables in group 1 through the reset synchronizer's clear, up to 43 ps inside their setup, and asserted at 3.8 ns it reaches the D pins of two prescaler flops that it is clearing, up to 107 ps inside theirs (`make timed-bist-reset-phase`). The interface lets the reset assert at any time, static timing leaves reset-to-Q arcs out and the Liberty's D checks are not conditioned on the reset, so no constraint or layout change can time it; a fix needs the gates' reset terms and the logic that reads the reset as data taken from registers on `clk`, an RTL change with new layouts of both levels, which release 2.1 does not make (`tb/pending`). At fast, asserted at the falling edge, no check fired.
+- The timed runs leave out tester clocks moved by a tolerance, a whole-cycle-late read twin, a link-silence timeout and held hits in the functional run, a compare floor for each capture flop, and the top's own SDF annotated beside the partition's (`runs/release_2_1.rst`); three SRAM reads in the partition's capture patterns and four at the top are timed.
 - The message model's mutant runs end with one miss (`doc/model_check.rst`), as in release 1.0.
 - The block is about 132,000 placed cells (4 x 27,561 and 21,529) against the plan's 78,000 (sizes by unit and their causes in the specification).
 
