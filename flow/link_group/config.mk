@@ -38,6 +38,7 @@ export GROUP_DIE_MARGIN = 4.8 3.78
 export SRAM_SPACING = 10.0
 export SRAM_HALO = 5.0 10.0
 export MACRO_PLACE_HALO = $(SRAM_HALO)
+export SRAM_MOUTH = 30 60 40
 # The width beyond the SRAM row is a full-height column between SRAMs 1 and 2, where the compactor sits between
 # the four read stages. Along the east edge it left the band's east half to the compactor, packer and two
 # links, and global routing overflowed there (runs/release_1_1_trial.rst).

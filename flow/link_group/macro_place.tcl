@@ -61,3 +61,20 @@ foreach entry $srams {
     puts "SRAM [$inst getName] at [format "%.2f %.2f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] R0"
     set x [expr {$x + [$master getWidth] + $spacing}]
 }
+
+# Column mouths
+# Link 1's port-A and read buses turn east into the compactor column under SRAM 1's south-east corner, and
+# link 2's west under SRAM 2's south-west corner, where global routing ran short of horizontal tracks. A
+# partial blockage keeps the rows there sparse (SRAM_MOUTH: half width and depth in um, density in percent).
+if {[info exists ::env(SRAM_MOUTH)] && $::env(SRAM_MOUTH) ne ""} {
+    lassign $::env(SRAM_MOUTH) mouth_x mouth_y mouth_density
+    set west [[lindex [lindex $srams [expr {$::env(SRAM_COLUMN_AFTER) - 1}]] 1] getBBox]
+    set east [[lindex [lindex $srams $::env(SRAM_COLUMN_AFTER)] 1] getBBox]
+    set bottom [expr {double([$west yMin]) / $dbu}]
+    foreach edge [list [$west xMax] [$east xMin]] {
+        set edge [expr {double($edge) / $dbu}]
+        set box [list [expr {$edge - $mouth_x}] [expr {$bottom - $mouth_y}] [expr {$edge + $mouth_x}] $bottom]
+        create_blockage -region $box -max_density $mouth_density
+        puts "column mouth [format "%.2f %.2f %.2f %.2f" {*}$box] at $mouth_density%"
+    }
+}
