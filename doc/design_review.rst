@@ -345,7 +345,7 @@ Runs are the testbench's, named by their plusargs (``test=NAME``).
      - minor
      - The unlock changes only the three lock registers; the flush follows ``locked`` and is clocked by the held hits; held epochs leave the minimum with ``joined``. Stated in the plan.
      - Held hits at the loss in the testbench.
-     - Stated in the plan. ``test=timeout`` (dead groups): held hits are dropped and counted at the loss, also a hit taken on the edge before, which goes in behind them, and one taken on the loss edge. Passes.
+     - Stated in the plan. ``test=timeout`` (dead groups): held hits are dropped and counted at the loss, also a hit taken on the edge before, which goes in behind them, and a hit taken on the loss edge finds the FIFO emptied and its bucket free, and is written. Passes.
    * - G7
      - Whether hits in flight at the loss edge are written or dropped, and in which header their drops are counted, was open.
      - minor

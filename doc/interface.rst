@@ -79,7 +79,7 @@ Release 1.2 and earlier lack it: there, such a link holds every close of the blo
 * A forward marker is one that locks the link (the second of a pair) or that a locked link takes as L+1 or L+2. Local epochs are compared, so the offset plays no part. A repeated marker (equal to L) is taken as before but is not a forward marker, and neither are hits and invalid words.
 * A locked link loses lock on the seventh tick after the edge R on which its resynchronizer took its last forward marker. A tick on R itself does not count. The loss edge therefore lies 385 to 448 edges after R. A forward marker taken on any edge up to R+384 always finds the link locked and starts the count again, and a link that has taken no forward marker for 448 edges has lost lock.
 * The loss acts on that edge as the unlock of a write to the link's configuration register does, without changing the register. The link is unlocked, with no marker kept as the first of a new pair, and it leaves the progress minimum. Every hit then in its holding FIFO is dropped and counted, with its drop flag set. Two markers in sequence lock it again, after which it rejoins by the rule below.
-* A hit taken by the resynchronizer on the loss edge or earlier goes on as from a locked link. If it reaches the holding FIFO after the loss edge, it is written when it can pass the empty FIFO straight to the writer, and is dropped and counted otherwise. A hit taken after the loss edge is dropped as from an unlocked link until the link locks again. The same holds for the unlock of a configuration write.
+* A hit taken by the resynchronizer on the loss edge or earlier goes on as from a locked link. One taken on the loss edge reaches the holding FIFO after the loss has emptied it, so it is written when its bucket is free or holds its own epoch, whatever the FIFO held, and is dropped and counted otherwise. A hit taken after the loss edge is dropped as from an unlocked link until the link locks again. The same holds for the unlock of a configuration write.
 * Hits dropped at the loss are counted over the following edges, like every drop, and go into the segment header of the first close whose snapshot comes after they are counted.
 * On the loss edge a marker taken on that edge is discarded and is not kept as the first of a new pair, a configuration write that unlocks the link on that edge gives one unlock and writes the register, and a link that would have joined on that edge does not join. A link cannot time out on the edge on which it locks, because it is not locked before it, and its count starts from the marker that locks it.
 * A marker that loses lock (see Marker lock) ends the count, and stays the first of a new pair even if the count would have expired on the next edge. The link times out again only after it has locked again.

@@ -1080,6 +1080,7 @@ gate enable term                1 gate a link       enable of ``g_link[*].u_link
 
 The unlock changes only the three lock registers, and everything else follows from ``locked`` and ``joined``.
 The holding FIFO flushes while ``locked`` is low, and its held hits keep the link's gated clock running, so the flush and the drop count come on the edges after the unlock.
+A hit that the resynchronizer takes on the unlock edge reaches the FIFO in the cycle of the flush and is judged as if the FIFO were empty.
 Held epochs enter the progress minimum only while the link is joined, so they leave it on the loss edge with the link's own E.
 Since the unlock comes from a flop and the resynchronizer's state changes only on it, the enable cannot glitch.
 
