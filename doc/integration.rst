@@ -193,7 +193,7 @@ It must then stay low for at least 4 cycles with ``clk`` running, and the block 
 While it is in reset, the block takes no link word, downlink word or credit, sends no lane word, and holds ``lane0_ready``, ``lane1_ready``, ``bist_done`` and ``bist_fail`` low.
 After reset every link is enabled with offset 0 and unlocked, and both lanes are empty with no credit.
 
-In ``test_mode`` the synchronizer is bypassed, so ``rst_n`` drives every reset pin directly, and the constraints bound it to reach all of them within one ``clk`` period.
+In ``test_mode`` the synchronizer is bypassed, so ``rst_n`` drives every reset pin directly, and the constraints bound it to reach all of them within one ``clk`` period. With ``scan_en`` low, ready then rises on the first rising edge of ``clk`` after ``rst_n`` rises.
 
 Lanes
 -----
@@ -390,7 +390,7 @@ Each controller runs w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0 over 
 2. At least 4 cycles later, pulse ``bist_start`` for one cycle or more.
 3. Wait for ``bist_done``. It rises 5130 cycles (42.75 µs) after the edge that samples ``bist_start`` when that edge comes 5 or more cycles after the one that samples ``bist_mode``, and one cycle later at the minimum of 4. A tester should wait for the flag with a time-out, for example 5200 cycles.
 4. Read ``bist_fail``. A set bit names a failing macro, and both outputs hold while ``bist_mode`` is high.
-5. Lower ``bist_mode``, which clears ``bist_done`` and ``bist_fail``, then hold ``rst_n`` low for at least 4 cycles before functional traffic, because the test has overwritten the SRAMs. The ready outputs rise again a few cycles after ``bist_mode`` falls, and any credit given before that reset is forgotten with it.
+5. Lower ``bist_mode``, then hold ``rst_n`` low for at least 4 cycles before functional traffic, because the test has overwritten the SRAMs. ``bist_done`` and bits 16 to 19 of ``bist_fail`` clear on the second edge after the edge that samples ``bist_mode`` low, and bits 0 to 15 on the fourth. The ready outputs rise five cycles after that edge, and any credit given before that reset is forgotten with it.
 
 =====================  ========================  =========================================
 ``bist_fail`` bit      Macro                     Instance

@@ -107,7 +107,7 @@ Rejoining.
 A locked link joins its group's progress minimum once its E is after the group's closed-up-to epoch, or at once while no start message has yet been received since reset (the start message sets the closed-up-to epoch, and the rule applies from then on).
 It stays in the minimum until it loses lock.
 
-A link that locks before its group's start message therefore takes part in the tracker's start epoch, but its hits count as late until the start message arrives.
+A link that locks before its group's start message therefore joins the progress minimum at once, though F comes only from the progress that the tracker sees when it starts, and its hits count as late until the start message arrives.
 Without that rule, a hit of an epoch before the tracker's first one could be written into a bucket that the start message declares drained, and that bucket would then hold back the link's hits eight epochs later for good.
 A link that joins needs no wait before it takes hits: until it has settled (see Closing), a hit that is still in flight when the close of its epoch reaches the group is dropped and counted by the writer's late check, and every other hit ends in its microslice.
 
@@ -116,7 +116,7 @@ Buckets and the holding FIFO
 
 Each link owns one two-port 512x32 SRAM, split into 8 buckets of 64 words.
 Epoch G uses bucket G mod 8, at addresses 64 x (G mod 8) to 64 x (G mod 8) + 63.
-A bucket is free, or busy with one epoch; it becomes busy with G when the first hit of G is written and free again when its epoch has been drained.
+A bucket is free, or busy with one epoch; it becomes busy with G when the first hit of G is written and free again once the compactor has read that link's hits of its epoch, which can be before the segment's words leave.
 
 A hit whose bucket is free, or busy with its own epoch, is written at the next fill pointer of that bucket, and the pointer is incremented.
 A hit whose bucket is still busy with an earlier epoch waits in the link's holding FIFO (``HOLD_DEPTH`` entries) until the bucket is free.
@@ -145,8 +145,8 @@ It also holds the close of e until the lane of e-8 has built that epoch's header
 After a reset it waits for the first valid group progress P and starts at F = P - 2, where P is the earliest progress among the valid groups in that cycle: it first sends a start message with epoch F, on which every group sets its closed-up-to and drained-up-to epochs to F-1, and then closes F, F+1 and so on.
 Locked links must stay within 2^15 epochs of the tracker.
 
-On a close of e, each group reports the size of its segment for e within two cycles: the number of hits in the buckets of e of its four links (0 to 256), and for each link its drop flag and the overflow flag of its bucket of e.
-At the same edge the group takes a snapshot, and then clears, its counts of dropped hits and invalid words and the drop flags; the snapshot goes into the segment header of e.
+On a close of e, each group reports the size of its segment for e on the second edge after the edge that samples the close: the number of hits in the buckets of e of its four links (0 to 256), and for each link its drop flag and the overflow flag of its bucket of e.
+On the first edge after the one that samples the close, the group takes a snapshot of its counts of dropped hits and invalid words and of the drop flags, and clears them. The snapshot goes into the segment header of e.
 
 Every hit of a closed epoch in a settled link has been written before the close reaches its group: the close path takes at least 8 cycles from the resynchronizer to the group's close input, and the write path 3, and an assertion in the link pipeline checks it for every link that has been joined for 63 cycles or more.
 A link is settled once the tracker has seen its progress and every close sent before has reached its group. Until then a close can overtake one of its hits, which the writer's late check then drops and counts.
@@ -255,6 +255,7 @@ Address         Register                  Reset        Bits
 ==============  ========================  ===========  =============================================
 
 A write takes effect in its group at most 6 cycles after the last word of its packet is sampled, and unlocks the link.
+Its enable acts one edge after the unlock, so the word that the resynchronizer takes on the edge after the unlock is still judged by the old enable.
 Two writes to one register take effect in packet order.
 A write to a link in mid-traffic unlocks it, drops its held hits, and takes it out of the progress minimum until it locks again and rejoins.
 Writes to different links are independent.
@@ -279,6 +280,8 @@ write 0 everywhere; up, read 0 and write 1; up, read 1 and write 0; down, read 0
 ``bist_done`` rises when all five controllers have finished and stays high until ``bist_mode`` falls.
 A ``bist_fail`` bit is set by the first wrong read of its macro and stays set until ``bist_mode`` falls.
 The memory contents are lost, so ``rst_n`` must be applied after every BIST run before functional traffic.
+``bist_mode`` is not sampled in reset, so one that is already high when the logic leaves reset lets the ready outputs rise for one cycle, the functional logic leaves reset for that cycle, and the start delay counts from the edge after.
+Raise ``bist_mode`` no earlier than the first cycle in which ready is high after a reset.
 
 Link-group partition ports
 --------------------------
@@ -321,3 +324,9 @@ Port              Dir    Width   Meaning
 ================  =====  ======  ==========================================================
 
 The group starts after reset with 8 segment credits, equal to the depth of the top's input buffer for that group, and sends a segment word only while it holds one.
+
+A write unlocks its link on the edge after the one that samples ``cfg_valid``, and its enable acts one edge later.
+Closes come in epoch order, each one epoch after the last or the first after a start message, and may come on consecutive edges.
+A close of e may come once ``drain_epoch`` is e-8 or later and, while ``prog_valid`` is high, on any edge after the one on which ``prog_epoch`` is after e+2.
+``drain_epoch`` steps to e on the edge that sends the last word of e's segment (its header when N is 0).
+``bist_done`` rises 5127 cycles after the edge that samples ``bist_start`` when that edge comes 5 or more cycles after the one that samples ``bist_mode``, and one cycle later at the minimum of 4.

@@ -134,7 +134,7 @@ At the planned 20% average (25.6 hits per link per epoch, about 31 in a group's 
 Random hits at 20% on all 16 links give a total with a standard deviation of about 18, so 496 hits lies nearly five standard deviations above the mean of 410.
 
 The traffic envelope is therefore stated per epoch.
-Traffic is inside the envelope when, in every epoch, every link has at most 64 hits and T is at most 256.
+Traffic is inside the envelope when, in every epoch, every link has at most 64 hits, T is at most 256, the 16 links' markers lie within 8 cycles of each other, and every hit arrives between 8 cycles before its link's marker of its epoch and 23 cycles after the next one.
 Inside it, with the serializer granting a credit every cycle, no hit is dropped.
 A fixed occupancy per link is not a safe way to state it, as the last two rows below show.
 
