@@ -159,8 +159,9 @@ timed-capture-group-bad:
 	           exit !(late > 0 && late == read) }' $(TIMED_CAPTURE_DIR)/$@.tchk.tsv
 
 # The fast run of two fills, its timed part with bits 0 and 1 of g_link[0]'s read-data positions exchanged in
-# the probe module: the check of the load must name exactly those two flops after the first fill, which loads
-# them with different bits, and nothing else may fail. The second fill times the SRAM read that every run needs.
+# the probe module: the check of the load must name both flops after a fill that loads them with different bits,
+# and no other flop or check may fail. Which fills do that follows the chain order of the layout, so the count
+# is left free. The second fill times the SRAM read that every run needs.
 TIMED_CAPTURE_MAP_PATTERNS ?= random:1,random:5
 timed-capture-map-bad:
 	@$(call timed_capture_copy,$(TIMED_CAPTURE_GROUP_V) $(TIMED_CAPTURE_CHAINS),$(TIMED_CAPTURE_GROUP_FAST_SDF))
@@ -172,8 +173,9 @@ timed-capture-map-bad:
 	$(call timed_capture_timed,fast,$(TIMED_CAPTURE_GROUP_FAST_SDF),timed_capture_group_tb,$(TIMED_CAPTURE_GROUP_FLOP),$(TIMED_CAPTURE_DIR)/$@); \
 	$(call timed_judge,$(TIMED_CAPTURE_DIR)/$@,capture link_group with two read-data positions exchanged,4, \
 	    --expect-fail exit$(timed_comma)bench \
-	    --expect '^ERROR.*pattern 0: g_link\[0\]\.u_sram\.read_data\[0\] holds . after the load=1' \
-	    --expect '^ERROR.*pattern 0: g_link\[0\]\.u_sram\.read_data\[1\] holds . after the load=1' \
-	    --expect 'holds . after the load=2' \
-	    --expect '^BENCH FAIL: 2 errors$$=1') && \
-	grep -o 'pattern 0: g_link.* holds . after the load.*' $(TIMED_CAPTURE_DIR)/$@.log | sed 's/^/    /'
+	    --expect '^ERROR.*pattern [0-9]+: g_link\[0\]\.u_sram\.read_data\[0\] holds . after the load>=1' \
+	    --expect '^ERROR.*pattern [0-9]+: g_link\[0\]\.u_sram\.read_data\[1\] holds . after the load>=1' \
+	    --expect '^ERROR.*pattern [0-9]+: (?!g_link\[0\]\.u_sram\.read_data\[[01]\] )\S+ holds . after the load=0' \
+	    --expect '^ERROR(?!.*(holds . after the load|capture check failed))=0' \
+	    --expect '^BENCH FAIL: [0-9]+ errors$$=1') && \
+	grep -o 'pattern [0-9]*: g_link.* holds . after the load.*' $(TIMED_CAPTURE_DIR)/$@.log | sed 's/^/    /'

@@ -109,7 +109,7 @@ def main():
     parser.add_argument("--expect-fail", default="", help="items that must fail, for a bad twin")
     parser.add_argument("--late-only", default="", help="CHECK:REGEX, the only checks a twin expects after the window")
     parser.add_argument("--expect", action="append", default=[],
-                        help="REGEX=COUNT: lines of the log the twin must print, COUNT times")
+                        help="REGEX=COUNT: lines of the log the twin must print, COUNT times (REGEX>=COUNT: at least)")
     args = parser.parse_args()
 
     try:
@@ -178,9 +178,12 @@ def main():
         sys.exit(f"{args.name}: FAIL, unknown items {sorted(unknown)}")
     for rule in args.expect:
         pattern, _, count = rule.rpartition("=")
+        at_least = pattern.endswith(">")
+        if at_least:
+            pattern = pattern[:-1]
         found = sum(1 for line in lines if re.search(pattern, line))
-        if found != int(count):
-            miss("expect", f"{found} lines match '{pattern}', {count} expected")
+        if found < int(count) if at_least else found != int(count):
+            miss("expect", f"{found} lines match '{pattern}', {'at least ' if at_least else ''}{count} expected")
 
     for line in notes:
         print(f"  {line}")
