@@ -326,7 +326,7 @@ Port              Dir    Width   Meaning
 The group starts after reset with 8 segment credits, equal to the depth of the top's input buffer for that group, and sends a segment word only while it holds one.
 
 A write unlocks its link on the edge after the one that samples ``cfg_valid``, and its enable acts one edge later.
-Closes come in epoch order, each one epoch after the last or the first after a start message, and may come on consecutive edges.
+Closes come in epoch order, each one epoch after the last (the first after a start message of epoch F closes F), and may come on consecutive edges.
 A close of e may come once ``drain_epoch`` is e-8 or later and, while ``prog_valid`` is high, on any edge after the one on which ``prog_epoch`` is after e+2.
 ``drain_epoch`` steps to e on the edge that sends the last word of e's segment (its header when N is 0).
 ``bist_done`` rises 5127 cycles after the edge that samples ``bist_start`` when that edge comes 5 or more cycles after the one that samples ``bist_mode``, and one cycle later at the minimum of 4.
