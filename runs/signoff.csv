@@ -5,36 +5,36 @@ link_group,bench_full_load_from_ns,3546
 link_group,bench_full_load_to_ns,23931
 link_group,bench_out_words_per_cycle,4
 link_group,bench_peak_in_words_per_cycle,16
-link_group,cell_area_um2,613681
+link_group,cell_area_um2,612391
 link_group,core_area_um2,1.72451e+06
 link_group,die_area_um2,1.75279e+06
 link_group,excepted_endpoints,0
 link_group,exceptions,12
-link_group,hold_slack_ns,0.037461
+link_group,hold_slack_ns,0.035301
 link_group,period_ns,8.333
-link_group,power_mw,26.3951
-link_group,setup_slack_ns,0.556948
+link_group,power_mw,26.457
+link_group,setup_slack_ns,0.548865
 link_group,synth_cells,19154
 link_group,timed_endpoints,50836
-link_group,wire_length_um,2.24779e+06
+link_group,wire_length_um,2.27111e+06
 link_group_140,bench_close_latency_cycles,21
 link_group_140,bench_full_load_cycles,2446
 link_group_140,bench_full_load_from_ns,3040
 link_group_140,bench_full_load_to_ns,20514
 link_group_140,bench_out_words_per_cycle,4
 link_group_140,bench_peak_in_words_per_cycle,16
-link_group_140,cell_area_um2,613681
+link_group_140,cell_area_um2,612391
 link_group_140,core_area_um2,1.72451e+06
 link_group_140,die_area_um2,1.75279e+06
 link_group_140,excepted_endpoints,0
 link_group_140,exceptions,12
-link_group_140,hold_slack_ns,0.037461
+link_group_140,hold_slack_ns,0.035301
 link_group_140,period_ns,7.143
-link_group_140,power_mw,30.7939
-link_group_140,setup_slack_ns,0.457375
+link_group_140,power_mw,30.8661
+link_group_140,setup_slack_ns,0.472042
 link_group_140,synth_cells,19154
 link_group_140,timed_endpoints,50836
-link_group_140,wire_length_um,2.24779e+06
+link_group_140,wire_length_um,2.27111e+06
 link_group_timeout,bench_close_latency_cycles,21
 link_group_timeout,bench_full_load_cycles,2446
 link_group_timeout,bench_full_load_from_ns,3546
@@ -59,38 +59,38 @@ tsb_top,bench_full_load_from_ns,3546
 tsb_top,bench_full_load_to_ns,23931
 tsb_top,bench_out_words_per_cycle,4
 tsb_top,bench_peak_in_words_per_cycle,16
-tsb_top,cell_area_um2,495767
+tsb_top,cell_area_um2,494014
 tsb_top,core_area_um2,1.10104e+07
 tsb_top,die_area_um2,1.1427e+07
-tsb_top,excepted_endpoints,1632
+tsb_top,excepted_endpoints,1640
 tsb_top,exceptions,18
-tsb_top,hold_slack_ns,0.089797
+tsb_top,hold_slack_ns,0.081704
 tsb_top,max_delays_ns,8.333
 tsb_top,period_ns,8.333
-tsb_top,power_mw,129.883
-tsb_top,setup_slack_ns,0.438614
-tsb_top,synth_cells,12991
-tsb_top,timed_endpoints,45284
-tsb_top,wire_length_um,1.84582e+06
+tsb_top,power_mw,129.663
+tsb_top,setup_slack_ns,0.609234
+tsb_top,synth_cells,12978
+tsb_top,timed_endpoints,45300
+tsb_top,wire_length_um,1.81455e+06
 tsb_top_140,bench_close_latency_cycles,21
 tsb_top_140,bench_full_load_cycles,2446
 tsb_top_140,bench_full_load_from_ns,3040
 tsb_top_140,bench_full_load_to_ns,20514
 tsb_top_140,bench_out_words_per_cycle,4
 tsb_top_140,bench_peak_in_words_per_cycle,16
-tsb_top_140,cell_area_um2,495767
+tsb_top_140,cell_area_um2,494014
 tsb_top_140,core_area_um2,1.10104e+07
 tsb_top_140,die_area_um2,1.1427e+07
-tsb_top_140,excepted_endpoints,1632
+tsb_top_140,excepted_endpoints,1640
 tsb_top_140,exceptions,18
-tsb_top_140,hold_slack_ns,0.089797
+tsb_top_140,hold_slack_ns,0.081704
 tsb_top_140,max_delays_ns,7.143
 tsb_top_140,period_ns,7.143
-tsb_top_140,power_mw,151.531
-tsb_top_140,setup_slack_ns,0.438614
-tsb_top_140,synth_cells,12991
-tsb_top_140,timed_endpoints,45284
-tsb_top_140,wire_length_um,1.84582e+06
+tsb_top_140,power_mw,151.275
+tsb_top_140,setup_slack_ns,0.609234
+tsb_top_140,synth_cells,12978
+tsb_top_140,timed_endpoints,45300
+tsb_top_140,wire_length_um,1.81455e+06
 tsb_top_timeout,bench_close_latency_cycles,21
 tsb_top_timeout,bench_full_load_cycles,2446
 tsb_top_timeout,bench_full_load_from_ns,3546
