@@ -358,7 +358,7 @@ The four SRAMs sit along the north edge in R0, with their pins facing south into
 SRAMs 0 and 1 start at the west edge and SRAMs 2 and 3 end at the east edge, 10 µm apart within each pair, and the core width beyond the SRAM row (about 181 µm) is a full-height column between SRAMs 1 and 2.
 The compactor and its reader sit in the middle of the band around that column, and the packer east of them under SRAMs 2 and 3, so that the read buses of all four SRAMs converge on the middle from both sides, and the packer's output stays near the east pins.
 Release 1.0 had no such column, and at the wider release 1.1 outline a column at the east edge left the east half of the band to the compactor, reader, packer and two links, where global routing overflowed (run record *Release 1.1, placement trial at the new outline*).
-Where the column meets the band, link 1's buses turn east under SRAM 1's south-east corner and link 2's west under SRAM 2's south-west corner, so a partial placement blockage holds the rows from 30 µm on either side of each of those SRAM edges and 60 µm below the SRAM row to 40% cell density, which leaves their horizontal tracks to those nets (run record *Release 2.2*).
+Where the column meets the band, link 1's buses turn east under SRAM 1's south-east corner and link 2's west under SRAM 2's south-west corner, so a partial placement blockage holds the rows from 30 µm on either side of each of those SRAM edges and 60 µm below the SRAM row to 40% cell density, which leaves their horizontal tracks to those nets (run record *Holding-FIFO fix and new layouts*).
 The plan put each link's logic under its own SRAM, with the bucket writer beside the port-A address pins, because its fill pointer is read, incremented, written back and sent to the SRAM address in one cycle, with eight epochs interleaving on it.
 No placement constraint holds that order.
 Small fences that held each writer under its SRAM were tried at the new outline and cost more overflow than they saved, so the writers of links 2 and 3 lie under SRAM 1 and the column, with the address paths still meeting timing.

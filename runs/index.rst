@@ -63,6 +63,16 @@ group release 2.1     link_group  SIGNOFF PASS, release,  +0.46      0       +0.
                                   timed runs                                                                              reset assertion open (release_2_1.rst)
 top release 2.1       tsb_top     SIGNOFF PASS, release,  +0.44      0       +0.09      0 edges     0    495,767          release 2.0's layout; release 2.1
                                   timed runs                                                                              (release_2_1.rst)
+fix first pass        link_group  GDS, flow timing        -0.06      --      +0.09      13 edges    0    --               FIFO fix netlist; column-mouth congestion
+                                                                                                                          (fifo_fix.rst)
+fix first top         tsb_top     global route            -1.16      --      +0.10      3 edges     --   --               top overflow gate failed; flow-only
+                                                                                                                          reset path (fifo_fix.rst)
+fix blockage trials   link_group  GDS, flow timing        +0.41,     --      +0.03,     6 and 12    0    --               60 x 60 um blockage at 40% kept,
+                                                          +0.31              +0.07      edges                             120 x 90 um not (fifo_fix.rst)
+group main (fix)      link_group  SIGNOFF PASS, 140 and   +0.47      0       +0.04      6 edges     0    612,391          working tree, not released
+                                  120 MHz                                                                                 (fifo_fix.rst)
+top main (fix)        tsb_top     SIGNOFF PASS, 140 and   +0.61      0       +0.08      0 edges     0    494,014          working tree, not released
+                                  120 MHz                                                                                 (fifo_fix.rst)
 ====================  ==========  ======================  =========  ======  =========  ==========  ===  ===============  ==========================================
 
 The top trials are the runs of the top's floorplan and hold work on the partition before the start rule; their figures are the flow's own timing on per-corner parasitics.
@@ -77,6 +87,7 @@ The release 1.1 rows are the clean run of commit 93a122d (``release_1_1.rst``).
 The release 1.2 rows are the clean run of commit 89349d1 (``release_1_2.rst``), and its trials the partition's global-route trials with the islands in.
 The 2.0 trial, fixes and pass rows are runs of the working tree; the 2.0 pass rows are the layouts signed off at commit cdf5c84. The release 2.0 rows are the clean run of commit 4bb443e (``release_2_0.rst``), whose final DEFs have the same checksums as the pass rows'. Their setup and hold are sign-off's at 140 MHz, the trial's the router's after the clock tree.
 The release 2.1 rows are the clean run of commit 4a4a6b6 (``release_2_1.rst``), with the final DEFs of release 2.0 and its figures, and the timed runs of the final netlists at slow and fast.
+The fix rows are runs of the working tree with the holding-FIFO fix: the first pass of both levels on release 2.1's scripts, the partition with the column-mouth blockage at two sizes (setup before the timing ECO stage, hold the flow's), and the kept layouts' whole sign-offs at 140 MHz; these are not a release, and no clean run was made of them.
 The release 1.3 rows are the clean run of commit d9ce907 (``release_1_3.rst``), levels ``link_group_timeout`` and ``tsb_top_timeout``; their overflow is the base's, since the change's incremental routing stored no new marker.
 
 Group pass 3 is the whole sign-off of the pass 2 layout with the outline fix, after the testbench reached the mutant bars.

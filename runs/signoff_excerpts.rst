@@ -4,7 +4,7 @@ Sign-off report excerpts
 The verdicts of ``signoff run --release`` on each level, from the release 1.2 run of commit 89349d1 on a clean checkout
 (run record *Release 1.2*). Each check's line gives its items and the time it ended, in seconds from the run's start.
 Release 1.1's excerpts are in this file as of commit 89349d1, and release 1.0's as of commit 60a403c.
-Release 2.0's verdicts, from its release run of commit 4bb443e, are in the section *Release 2.0*, and release 2.1's in the last one.
+Release 2.0's verdicts, from its release run of commit 4bb443e, are in the section *Release 2.0*, release 2.1's in the section *Release 2.1*, and those of main with the holding-FIFO fix, which is not released, in the last one.
 
 link_group
 ----------
@@ -338,6 +338,55 @@ The verdicts of ``signoff run --release`` on the four configurations of release 
    PASS  mutants      2 of 2 items passed, 424 s
    PASS  drc          3 of 3 items passed, 492 s
    PASS  lvs          11 of 11 items passed, 517 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tsb_top_140: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. code-block:: text
+
+   SIGNOFF PASS link_group_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS link_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Main at commit 7a54955 (not released)
+-------------------------------------
+
+The verdicts of ``signoff run --release`` on the four configurations of the working tree at commit 7a54955, with the holding-FIFO fix and the new layouts, after the whole runs with ``--record`` (run record *Holding-FIFO fix and new layouts*). ``tsb_top_140`` in full, the others by their verdict lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  structure    6 of 6 items passed, 16 s
+   PASS  crossings    8 of 8 items passed, 50 s
+   PASS  placement    3 of 3 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 93 s
+   PASS  antenna      1 of 1 items passed, 99 s
+   PASS  bench        20 of 20 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 117 s
+   PASS  electrical   37 of 37 items passed, 120 s
+   PASS  macros       11 of 11 items passed, 123 s
+   PASS  slack        90 of 90 items passed, 124 s
+   PASS  corners      18 of 18 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  clocks       20 of 20 items passed, 268 s
+   PASS  routing      6 of 6 items passed, 271 s
+   PASS  gatesim      24 of 24 items passed, 271 s
+   PASS  exceptions   3 of 3 items passed, 271 s
+   PASS  constrained  33 of 33 items passed, 271 s
+   PASS  sdc          43 of 43 items passed, 280 s
+   PASS  power        3 of 3 items passed, 423 s
+   PASS  rtl          7 of 7 items passed, 486 s
+   PASS  ir           2 of 2 items passed, 560 s
+   PASS  mutants      2 of 2 items passed, 574 s
+   PASS  drc          3 of 3 items passed, 749 s
+   PASS  lvs          11 of 11 items passed, 757 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
