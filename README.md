@@ -103,7 +103,7 @@ The sign-off is the machine's `signoff` command (version 1.6d); only its SIGNOFF
 | `make views-link_group` | the partition from RTL to GDS and its timing views |
 | `make tsb_top-layout` | the top from RTL to GDS on the partition's views, with timing and a picture |
 | `make signoff` | both levels from a clean checkout to GDS for 140 MHz, `signoff run` on `link_group_140`, `link_group`, `tsb_top_140` and `tsb_top`, then the own checks with their bad-input cases, the path classes, the final-netlist simulations with the stuck-cell BIST case, shift IR, the four-state reset check, hit latency and the strict antenna check (added after release 2.0); summary in `build/signoff-run/summary.txt` |
-| `make eco-partition`, `make eco-top` | a metal-only change on a released base, named by `ECO_NAME` (`flow/eco/eco.mk`); release 1.3's timeout was one, and is rebuilt from its commit |
+| `make eco-partition`, `make eco-top` | a metal-only change on a released base, named by `ECO_NAME` (`flow/eco/eco.mk`); release 1.3's timeout was one, and is rebuilt from its commit, d9ce907; main's holding-FIFO fix was made by new layouts and uses no spare |
 | `make handoff` | the hand-off views and IR reports of both levels in `build/handoff`, with the SDC of both grades and the top's and partition's pins compared with release 1.2's |
 | `make grade-designs` | `designs/tsb_top_140.json` and `designs/link_group_140.json` from the 120 MHz descriptions |
 | `make own-checks` | flat timing (with each link gate's enable against its reserve), hold-buffer area, utilization, chain lengths, shift-edge spacing, the clock tree's balance of gated and ungated sinks with the link gates' reserve, the groups' reset multiplexers and the spare islands, on the final layouts |
